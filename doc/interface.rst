@@ -1,0 +1,197 @@
+Maltonic-WFS interface
+======================
+
+This is what the block shows at its ports and registers. The function behind
+it is in the specification (doc/spec.rst), whose formulas this document
+refers to by section.
+
+Ports
+-----
+
+=====================  ===  ==============  =====  ======================================
+port                   dir  width           clock  meaning
+=====================  ===  ==============  =====  ======================================
+clk_core               in   1                      core clock, 115 MHz
+rst_core_n             in   1               async  core reset, active low
+pix_valid              in   1               core   pixel present
+pix_frame_start        in   1               core   first pixel of a frame, with pix_valid
+pix_line_start         in   1               core   first pixel of a line, with pix_valid
+pix_data               in   12              core   pixel, unsigned
+slope_valid            out  1               core   record present, one cycle
+slope_record           out  64              core   record, see Record
+mirror_in              in   136             core   mirror command from the west
+mirror_out             out  136             core   mirror_in two cycles later
+pclk                   in   1                      APB clock, 50 MHz
+presetn                in   1               async  APB reset, active low
+psel, penable, pwrite  in   1 each          pclk   APB3 control
+paddr                  in   12              pclk   byte address, bits 1:0 ignored
+pwdata                 in   32              pclk   write data
+prdata                 out  32             pclk   read data
+pready                 out  1               pclk   transfer done
+pslverr                out  1               pclk   error response
+tck                    in   1                      TAP clock, 20 MHz
+trst_n                 in   1               async  TAP reset, active low
+tms, tdi               in   1 each          tck    IEEE 1149.1
+tdo                    out  1               tck    changes on the falling edge of tck
+tdo_en                 out  1               tck    high while shifting IR or DR
+scan_en                in   1               test   scan shift enable
+scan_in                in   8               test   chain inputs
+scan_out               out  8               test   chain outputs
+=====================  ===  ==============  =====  ======================================
+
+Every output comes from a register. The reset inputs are asserted
+asynchronously and released synchronously inside the block. ``scan_out`` is
+low until scan is inserted in the layout.
+
+Pixel port
+----------
+
+A pixel is taken on every rising edge of ``clk_core`` with ``pix_valid`` high.
+There is no backpressure. Pixels arrive in raster order, 128 per line and 128
+lines per frame. ``pix_frame_start`` marks the first pixel of a frame and
+``pix_line_start`` the first of every line; a frame start also counts as a
+line start. Gaps of any length may fall anywhere. The outcome of a wrong line
+length, an early frame start and a missing frame start is given in the
+specification, section Errors and recovery. Pixels are dropped while
+``rst_core_n`` is low, before the first accepted frame start after its
+release, while ``CTRL.ENABLE`` is low at a frame start, and from a BIST request
+until the next frame start after the run.
+
+Record port
+-----------
+
+``slope_valid`` is high for one cycle per record, with ``slope_record`` valid
+in the same cycle. Records leave in subaperture order, one per slot, at most
+one per 64 cycles, and the last record of a band leaves at most 1,100 cycles
+after the band's last pixel.
+
+=======  =============  ================================================
+bits     field          meaning
+=======  =============  ================================================
+15:0     slope_x        signed, 12 fraction bits, pixels
+31:16    slope_y        signed, 12 fraction bits, pixels
+47:32    weight         unsigned, specification section Noise and weight
+55:48    index          ``16*row + col`` of the subaperture
+56       NOFIT_X        x slope is the integer peak
+57       NOFIT_Y        y slope is the integer peak
+58       INVALID        templates or noise state not trusted
+59       CAPTURE        slot ran in a template-capture frame
+63:60    frame tag      low four bits of the accepted-frame count
+=======  =============  ================================================
+
+Between records ``slope_record`` holds the last record. Both outputs are zero
+during and after ``rst_core_n`` until the first record.
+
+Mirror bus
+----------
+
+``mirror_out`` equals ``mirror_in`` two ``clk_core`` cycles earlier, in every
+cycle. While ``rst_core_n`` is low and for two cycles after, ``mirror_out`` is
+zero. The bus has no other function.
+
+APB registers
+-------------
+
+APB3, 32-bit, no wait states. ``pready`` is high only in the access phase of
+a transfer, and ``prdata`` is valid with it. A read or write of an address
+outside the map, and a write to a read-only register, gives ``pslverr`` and
+changes nothing; such a read returns zero. Writes take effect at the end of
+the access phase. Fields not listed read as zero and ignore writes.
+
+=======  ========  ======  =====================  =======  ==============================================
+address  name      access  field                  reset    meaning
+=======  ========  ======  =====================  =======  ==============================================
+0x000    ID        RO      31:0                   note 1   block and OFFSETS
+0x004    CTRL      RW      0 ENABLE               1        accept frames
+                           1 CAPTURE              0        template-capture frames
+                           2 CLEAR                0        state-clear frames
+0x008    GAIN      RW      8:0                    16       template gain, out of 256; writes above 256 store 256
+0x00C    THRESH    RW      11:0                   0        truncation threshold, pixel units
+0x010    READVAR   RW      11:0                   0        read-noise variance, pixel units squared
+0x014    SMOOTH    RW      2:0                    3        smoothing shift ``k``
+0x018    STATUS    RO      0 VALID                0        core clears INVALID for new slots
+                           1 READY                0        core holds a configuration set
+                           2 PENDING              0        a written set is still on its way to the core
+                           3 BIST                 0        a BIST run is requested or running
+0x01C    FRAMES    RO      15:0                   0        accepted frames, wraps
+0x020    ERRORS    RO      7:0 LINE               0        line errors, saturating
+                           15:8 FRAME             0        early frame starts, saturating
+=======  ========  ======  =====================  =======  ==============================================
+
+Note 1: ID reads ``0x5746_0000 + 256*OFFSETS + 1``.
+
+CTRL, GAIN, THRESH, READVAR and SMOOTH form the configuration set. They reach
+the core as a whole set, and the core applies the set when it opens slot 0 of
+band 0 of a frame. STATUS, FRAMES and ERRORS are snapshots of the core, a few
+cycles of each clock old; after ``presetn`` they read zero until the first
+snapshot arrives, and after ``rst_core_n`` they show the core's reset values.
+The core counters are cleared only by ``rst_core_n``.
+
+Where requests meet
+-------------------
+
+=============================================  =========================================================
+case                                           outcome
+=============================================  =========================================================
+correlator, ingest and updater on one buffer   fixed phases 0, 1 and 2 of a four-cycle count; no conflict
+correlator and updater on template banks       banks ``c mod 8`` and ``(c-1) mod 8`` differ; no conflict
+APB write while a set is in transfer           transfer finishes with the old set; the new set follows
+two writes before the next frame switch        the later value is applied; intermediate sets may be skipped
+set arriving while slots are in flight         slots keep the set they opened with
+APB write against a core status update         status registers are read-only; write gives pslverr
+APB read against a status update               order free: old or new snapshot, never a mix
+``presetn`` during a transfer                  the core takes the whole set or none
+``rst_core_n`` with a set applied              core returns to defaults, then receives the whole set again
+``rst_core_n`` while APB is in reset           core runs on defaults and accepts frames
+BIST request against traffic                   no new slot; frame dropped; started slots finish first
+BIST_START during a run                        no effect
+BIST against APB and mirror traffic            unaffected
+=============================================  =========================================================
+
+TAP
+---
+
+IEEE 1149.1 with a 4-bit instruction register, captured as ``0001``. After
+``trst_n`` or in Test-Logic-Reset the instruction is IDCODE. Unlisted codes
+select BYPASS.
+
+====  ===========  ====  ========================================================
+code  instruction  DR    function
+====  ===========  ====  ========================================================
+0001  IDCODE       32    ``0x1574_6001``: version 1, part 0x5746, manufacturer 0
+0100  BIST_START   1     bypass bit; Update-IR sets the BIST request
+0101  BIST_STATUS  122   captures the results, see below
+0110  SCAN_CONFIG  1     bit 0 is ``scan_mode``; captured and updated as usual
+1111  BYPASS       1     bypass
+====  ===========  ====  ========================================================
+
+The manufacturer field is zero and is set at integration.
+
+The BIST request stays set until the core reports the run done, and is
+cleared by ``trst_n``. BIST_STATUS, shifted out LSB first:
+
+=========  =====================================================================
+bits       meaning
+=========  =====================================================================
+0          DONE: the last requested run has finished
+1          BUSY: a run is requested and not yet done
+13:2       FAIL: one bit per memory
+121:14     first failing address of memory ``m`` at bits ``14+9m`` up (9 bits)
+=========  =====================================================================
+
+FAIL and the addresses read zero unless DONE is set. Memories 0 to 2 are the
+band buffers, 3 to 10 the template banks 0 to 7, and 11 the noise state.
+A BIST run takes under 6,000 core cycles from the request reaching the core
+to done. It destroys the templates and the noise state, and later records
+carry INVALID until a template-capture frame and a state-clear frame have run.
+
+Test procedures
+---------------
+
+- Memory test: load BIST_START, wait 6,000 core cycles (or poll BIST_STATUS
+  until DONE), read BIST_STATUS.
+- Scan: load SCAN_CONFIG with 1, then shift and capture with ``test_clk`` on
+  ``clk_core`` and ``pclk`` together and ``scan_en`` as usual. The chain
+  description lists the order and the lockup latches.
+- After a BIST run or a core reset: one frame with CTRL.CAPTURE and
+  CTRL.CLEAR set, then clear both.

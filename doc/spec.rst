@@ -1,0 +1,423 @@
+Maltonic-WFS slope processor slice: specification
+==================================================
+
+Maltonic-WFS is one slice of the wavefront-sensor front end. It takes one
+quadrant of a 256 x 256 detector, 128 x 128 pixels or 16 x 16 subapertures of
+8 x 8 pixels, at one pixel per core cycle. Each subaperture window is
+correlated against its own template at a set of shifts, the peak is fitted to
+x and y slopes, the template and a noise estimate are brought up to date, and
+one 64-bit record per subaperture goes to the reconstructor. The slice also
+carries the reconstructor's 136-bit mirror-command bus across the block in
+exactly two core cycles.
+
+The block is one flat level, ``maltonic_wfs``, in IHP SG13G2 at 115 MHz with
+twelve single-port SRAM macros, full scan in eight chains, March C- memory
+BIST and an IEEE 1149.1 TAP. What the ports and registers show is given in
+the interface description (doc/interface.rst), which is the document to
+verify from. This document gives the function, the numbers and the reasons.
+
+Geometry and data flow
+----------------------
+
+=====================  =========================================================
+item                   value
+=====================  =========================================================
+quadrant               128 x 128 pixels, raster order, 12-bit unsigned pixels
+subaperture            8 x 8 pixels, 16 x 16 subapertures, index ``16*row + col``
+band                   8 detector rows (one subaperture row), 1,024 pixels
+band word              four pixels, pixel ``p`` of the word in bits ``12p+11:12p``
+band word address      ``32*r + w`` for row ``r`` (0 to 7) and word column ``w``
+subaperture window     16 band words: rows 0 to 7, word columns ``2c`` and ``2c+1``
+slot                   64 core cycles, one subaperture
+frame                  16 bands, 256 slots, 16,384 cycles at full rate
+=====================  =========================================================
+
+Pixels are packed into one of three band buffers. A scheduler opens one
+64-cycle slot per subaperture, in raster order of subapertures, once every
+word of that subaperture's window has been written. In the slot the
+correlator streams the window one pixel per cycle against the template, and
+the peak fit turns the correlation sums into slopes. During the following
+slot the template updater re-reads the window and the template and writes
+the template back. The noise estimator works on the same window stream and
+keeps one state word per subaperture. The record unit joins slopes, weight,
+index and flags into one record.
+
+Memories
+--------
+
+=============  =================================  =====  =============================================
+group          macro                              count  contents
+=============  =================================  =====  =============================================
+band buffer    RM_IHPSG13_1P_256x48_c2_bm_bist    3      one band, four pixels a word
+template bank  RM_IHPSG13_1P_512x64_c2_bm_bist    8      templates of two subaperture columns
+noise state    RM_IHPSG13_1P_256x64_c2_bm_bist    1      smoothed flux and variance per subaperture
+=============  =================================  =====  =============================================
+
+Every macro sits behind a wrapper (``wfs_sram_256x48``, ``wfs_sram_512x64``,
+``wfs_sram_256x64``) that ties ``A_DLY`` to 1 and both bit masks to all ones,
+and brings out the functional port, the BIST port and the read data. Read
+data is registered in a capture flip-flop at the macro's pin edge, with no
+logic ahead of it, and used one cycle later. At the slow corner the 512x64
+macro gives its data up to 6.99 ns after the clock with derates, which leaves
+about 1.45 ns of the period for the wire and the capture flop's setup.
+
+Template bank ``k`` holds the subaperture columns ``c`` with ``c mod 8 = k``.
+A template is 64 values of 16 bits, four values a word in raster order (value
+``v`` of the word in bits ``16v+15:16v``), 16 words a subaperture. The word
+address in the bank is ``{c[3], row[3:0], word[3:0]}``. The noise state word
+of subaperture ``i`` lies at address ``i``.
+
+Ingest
+------
+
+``wfs_ingest`` counts columns (0 to 127), rows (0 to 127) and bands. A pixel
+is taken when ``pix_valid`` is high. ``pix_frame_start`` and
+``pix_line_start`` are read only with ``pix_valid`` and mark the first pixel of
+a frame and of a line. A frame start also counts as a line start.
+
+Pixels are packed four to a word. A complete word waits in one holding
+register until the next write phase of the band buffers, which comes within
+four cycles, so gaps in ``pix_valid`` never move the phases.
+
+The band pointer selects the buffer that ingest writes. It is a free-running
+count modulo 3, advanced at the end of every band and cleared only by
+``rst_core_n``. A pointer cleared at frame start would put band 15 of one
+frame and band 0 of the next into the same buffer, whose last slots are then
+still unread. Every slot carries the pointer value of its band.
+
+Ingest accepts a frame start only when the block is enabled (``CTRL.ENABLE``),
+the core holds a configuration set (see Configuration), no BIST run is
+pending or running, and ``rst_core_n`` is released. Pixels outside an accepted
+frame are dropped.
+
+Errors and recovery
+~~~~~~~~~~~~~~~~~~~
+
+===========================  =========================================================
+case                         outcome
+===========================  =========================================================
+short line                   line start before column 128: line error, frame dropped
+long line                    pixel at column 128 without a line start: line error, frame dropped
+frame start in mid-frame     frame error; the new frame starts at once
+pixel without frame start    after a complete frame or a dropped one: pixel dropped, no count
+===========================  =========================================================
+
+When a frame is dropped or cut short by an early frame start, ingest and the
+scheduler resynchronise at band 0 of the next accepted frame. Slots of the
+broken band that have not started are discarded, started slots finish and
+give their records. The band pointer advances past the broken band only if a
+slot of it had started, because only then may its buffer still be read.
+Error counts are kept per kind, saturate at 255, and are seen in ``ERRORS``.
+
+Scheduler and slot timing
+-------------------------
+
+``wfs_scheduler`` opens slots in subaperture order. Slot ``c`` of band ``b``
+opens when both hold:
+
+- the last word of its window (row 7, word column ``2c+1``) has been written
+  to the band buffer, and
+- the previous slot opened at least 64 cycles earlier.
+
+A slot therefore never reads a word that is still to be written, whatever
+the gaps in ``pix_valid``. At full rate slot 0 of a band opens about 908
+cycles after the band's first pixel, slots then follow every 64 cycles, and
+the last record of the band leaves about 990 cycles after its last pixel,
+against the limit of 1,100.
+
+The slot context holds the subaperture index, the band buffer, the frame tag
+(four bits, counted per accepted frame), the invalid flag and the
+configuration set. It travels with the slot through the correlator, fit,
+update, noise and record stages.
+
+Band buffer phases
+~~~~~~~~~~~~~~~~~~
+
+Each band buffer is accessed on fixed phases of a free-running count of four
+core cycles: the correlator reads on phase 0, ingest writes on phase 1 and the
+updater reads on phase 2. Phase 3 is unused. The three users can meet on one
+buffer because the slots of band ``b`` run while ingest writes band ``b+1``,
+and sometimes still while it finishes band ``b``; the phases make the order
+free of conflicts. A read and a write of the same word in one phase cycle
+cannot occur, because a slot opens only after its words are written.
+
+Three buffers are more than full rate needs. With two, band ``b``'s last
+update would end about 108 cycles before ingest of band ``b+2`` overwrites
+its buffer. The third buffer gives about 1,100 cycles of slack for slots that
+slip behind pixel gaps.
+
+Template bank access
+~~~~~~~~~~~~~~~~~~~~
+
+During slot ``s`` the correlator reads 16 words from bank ``k(s)`` and the
+updater, working on slot ``s-1``, reads 16 words from bank ``k(s-1)`` and
+writes 16. Consecutive columns never share a bank, column 15 to column 0
+included, so a bank never sees both users in one slot.
+
+Correlation
+-----------
+
+Shifts ``(dx, dy)`` are taken from the table below in order. ``OFFSETS``
+selects the first 5 (the cross) or all 9. The order also breaks ties.
+
+=====  =====  =====
+index  dx     dy
+=====  =====  =====
+0      0      0
+1      -1     0
+2      1      0
+3      0      -1
+4      0      1
+5      -1     -1
+6      1      -1
+7      -1     1
+8      1      1
+=====  =====  =====
+
+The correlation sum for shift ``(dx, dy)`` over the 36 interior window pixels
+is
+
+.. code-block:: text
+
+   C(dx, dy) = sum over x = 1..6, y = 1..6 of W(x, y) * T(x - dx, y - dy)
+
+with ``W`` the 12-bit pixel and ``T`` the 16-bit template value. Products are
+28 bits, sums 34 bits, unsigned. Only the interior counts, so every shifted
+template value exists and every sum has the same 36 terms. With the edge
+pixels included a diagonal shift would sum 49 products against 64 at zero
+shift, and a flat background would pull the peak toward zero shift.
+
+The window is streamed in raster order, one pixel per cycle, with the
+template alongside it. The template value for shift ``(dx, dy)`` lies
+``8*dy + dx`` places behind the current raster position, so a 19-tap delay
+line gives all ``OFFSETS`` values. Products are registered before they are
+accumulated.
+
+Peak fit
+--------
+
+``wfs_peak_fit`` finds the integer peak ``(px, py)``: the first shift in table
+order whose sum is strictly greater than every earlier one.
+
+A sub-pixel fit along x is made only where the shifts ``(px-1, py)`` and
+``(px+1, py)`` both exist and the curvature is negative:
+
+.. code-block:: text
+
+   cl = C(px-1, py)    c0 = C(px, py)    cr = C(px+1, py)
+   d  = cl - 2*c0 + cr                   fit only if d < 0
+   q  = floor(|cr - cl| * 4096 / (2 * |d|))
+   slope_x = 4096*px + sign(cr - cl) * q
+
+Otherwise ``slope_x = 4096*px`` and flag ``NOFIT_X`` is set. The y axis is the
+same with ``(px, py-1)`` and ``(px, py+1)``. Since ``c0`` is the largest sum,
+``|cr - cl| <= |d|`` and ``q <= 2048``. Slopes are signed 16-bit numbers with
+12 fraction bits, in pixels, positive where the window's spot lies at larger
+x or y than the template's. A peak on the edge of the shift set, a flat or
+convex correlation, a zero window and a zero denominator all give the
+integer slope and the flag. With the cross set, the fit along an axis exists
+only where the peak is at ``(0, 0)``.
+
+The quotient comes from a sequential restoring divider, 12 quotient bits.
+
+Template update
+---------------
+
+``wfs_template_updater`` works on slot ``s`` during slot ``s+1``. With gain
+``g`` (``GAIN``, 0 to 256) every template value with a source pixel inside
+the window becomes
+
+.. code-block:: text
+
+   t = T(x, y)
+   w = 16 * W(x + px, y + py)          (pixel in template units, 12.4)
+   T'(x, y) = t + floor(g * (w - t) / 256)
+
+and values whose source ``(x + px, y + py)`` lies outside the window keep
+their value. ``floor`` is an arithmetic shift of the signed 26-bit product.
+``T'`` always lies between ``t`` and ``w``, so no clamp is needed. ``g = 256``
+replaces the template with the re-centred window.
+
+In a template-capture frame (``CTRL.CAPTURE``) every value becomes
+``16 * W(x, y)``, with no shift, because the template before it is not
+trusted.
+
+Noise and weight
+----------------
+
+``wfs_noise_estimator`` works on the window stream of the slot. With the
+truncation threshold ``t`` (``THRESH``) and read-noise variance ``r``
+(``READVAR``):
+
+.. code-block:: text
+
+   u(x, y) = W(x, y) - t  if W(x, y) > t, else 0     over all 64 pixels
+   F = sum of u                                       18 bits
+   n = count of u > 0                                 0 to 64
+   V = F + n * r                                      19 bits
+
+The state word holds ``Fs`` in bits 31:0 and ``Vs`` in bits 63:32, both with
+eight fraction bits. With smoothing shift ``k`` (``SMOOTH``, 0 to 7):
+
+.. code-block:: text
+
+   Fs' = Fs + floor((256*F - Fs) / 2^k)
+   Vs' = Vs + floor((256*V - Vs) / 2^k)
+
+In a state-clear frame (``CTRL.CLEAR``) ``Fs' = 256*F`` and ``Vs' = 256*V``.
+The state is read once and written once per slot. The reconstructor weight
+is
+
+.. code-block:: text
+
+   f = Fs' >> 8     v = Vs' >> 8
+   weight = 0                          if v = 0
+          = 65535                      if f*f >= 65536*v
+          = floor(f*f / v)             otherwise
+
+from a sequential divider with 16 quotient bits.
+
+Record
+------
+
+One record leaves per slot on ``slope_record`` with ``slope_valid`` high for
+one cycle. There is no backpressure.
+
+=======  =============  ==========================================================
+bits     field          meaning
+=======  =============  ==========================================================
+15:0     slope_x        signed, 12 fraction bits, pixels
+31:16    slope_y        signed, 12 fraction bits, pixels
+47:32    weight         unsigned
+55:48    index          ``16*row + col``
+56       NOFIT_X        x slope is the integer peak
+57       NOFIT_Y        y slope is the integer peak
+58       INVALID        templates or noise state not trusted
+59       CAPTURE        the slot ran in a template-capture frame
+63:60    frame tag      low four bits of the accepted-frame count
+=======  =============  ==========================================================
+
+``INVALID`` is set on every record after ``rst_core_n`` and after a BIST run,
+since either can leave the templates and the noise state damaged or at zero.
+It is cleared for slots that open after a complete frame (the slot of
+subaperture 255 finished) has run with ``CTRL.CAPTURE``, and a complete frame
+has run with ``CTRL.CLEAR``. Both may be the same frame. The slots of those
+frames themselves still carry the flag.
+
+Mirror pass-through
+-------------------
+
+``wfs_mirror_pipe`` registers ``mirror_in`` twice, so ``mirror_out`` follows it
+by exactly two core cycles. The registers are cleared by ``rst_core_n``, so the
+reconstructor sees zeros while the core is in reset. Stage 1 is placed just
+inside the west edge and stage 2 just inside the east edge.
+
+Configuration
+-------------
+
+The register map is in the interface description. The APB side holds the
+register file. Any write to a configuration register marks the set dirty. A
+dirty set is copied into a transfer register and sent to the core by a
+four-phase request and acknowledge. The core takes the whole set in one
+cycle, so it never applies part of a set.
+
+The core keeps the received set as staged and applies it when the scheduler
+opens slot 0 of band 0 of a frame, not at ``pix_frame_start``. At full rate
+the previous frame's last band is still being processed about 900 cycles into
+the next frame, and each slot keeps the set that it opened with.
+
+Resets
+------
+
+===============  =====================================================================
+reset alone      effect
+===============  =====================================================================
+``rst_core_n``   pipeline, slots and records in flight dropped, mirror registers cleared,
+                 staged and applied sets to defaults, ``INVALID`` set, BIST run ended.
+                 After release ingest waits for a frame start and for a configuration set.
+``presetn``      register file to defaults; the core keeps its applied set. A transfer cut
+                 by the reset is either taken whole by the core or not at all.
+``trst_n``       TAP controller, instruction register, BIST request and scan configuration
+                 cleared directly; the TAP follows TMS from the first TCK edge after release.
+===============  =====================================================================
+
+After a core reset the core asks the APB side for the whole set again, and
+ingest accepts a frame start only once the set has arrived. Where the APB
+side is itself in reset, the core runs on defaults and does not wait. Each
+reset is asserted asynchronously and released synchronously in its own
+domain, except ``trst_n``, whose release is timed against ``tck`` as IEEE
+1149.1 requires. While a domain is in reset its port takes no transfer:
+``pready`` is not driven high outside an APB access, pixels are dropped, and
+TAP instructions are not loaded.
+
+Memory BIST
+-----------
+
+One March C- sequencer in ``wfs_mbist`` drives all twelve macros at once
+through their BIST ports at the core clock, with one collar per macro. The
+sequence has ten operations per address:
+
+.. code-block:: text
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+over 512 addresses, one operation per cycle, so the run takes 5,120 cycles
+plus the start handshake and the idle cycles around ``A_BIST_EN``, under
+6,000. The collars of the 256-word macros stay idle on the upper half of each
+sweep. Each collar keeps a fail flag and the first failing address.
+
+A run is started from the TAP (``BIST_START``). The request is a level held
+by the TAP until it sees the run done, and the core starts a run only after
+it has seen the request low since its own reset, so that a reset of either
+side alone never starts a run. The scheduler then opens no new slot, ingest
+drops the current frame, the pipeline drains, and the memories are taken
+with no functional access in the cycle before and after ``A_BIST_EN``
+changes. Results stay stable from done until the next run. A run destroys
+the templates and the noise state, so ``INVALID`` is set.
+
+Scan
+----
+
+Scan is inserted in the layout: eight chains stitched in placement order,
+lengths within eight flip-flops of each other, with a lockup latch
+(``sg13g2_dllrq_1``) where a chain passes between the ``clk_core`` and
+``pclk`` trees. No chain ends on a synchroniser's first stage. The TAP's own
+flip-flops hold the test configuration and stay out of the chains.
+
+``SCAN_CONFIG`` sets ``scan_mode``. Then clock gates open through their test
+enable, asynchronous resets come straight from the reset pins, and the
+registers after each SRAM capture a known value, so that capture is free of
+X. In the ``shift`` and ``capture`` constraints ``scan_mode`` is held at 1, and
+``scan_en`` at 1 and 0.
+
+Clocks and modes
+----------------
+
+=========  ===========  ========  ==========================================
+clock      port         period    domain
+=========  ===========  ========  ==========================================
+clk_core   clk_core     8.695 ns  pixels, slots, macros, mirror bus, BIST
+pclk       pclk         20 ns     APB register file
+tck        tck          50 ns     TAP
+test_clk   clk_core,    40 ns     scan shift and capture; one tester source
+           pclk
+=========  ===========  ========  ==========================================
+
+The three functional clocks are mutually asynchronous. Crossings:
+
+- APB to core: the configuration transfer register, held while the request
+  is high and taken by a two-flop synchroniser of the request.
+- Core to APB: a status snapshot, sent the same way.
+- Core reset and APB reset levels: synchronised, for the retransfer rule.
+- TAP to core: the BIST request level, synchronised.
+- Core to TAP: BIST done, synchronised; the results are read only once done
+  is seen, and are stable by then.
+
+Every crossing and asynchronous input is bounded by ``set_max_delay
+-ignore_clock_latency`` of one destination period, with ``set_false_path
+-hold``.
+
+Modes: ``func``, ``mbist``, ``shift`` and ``capture``, in that order. In
+``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk`` from one
+25 MHz source, so ``test_clk`` is one clock on both ports and the ``pclk`` tree
+is built to the ``clk_core`` tree's insertion delay.
