@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. A second reading of the plan
+added cases R2-1 to R2-5. Every finding below was worked through a concrete
+case, and each has the test or run that covers it. Bench runs are named by
+their ``+test=`` plusarg in the testbench (tb/maltonic_wfs_tb.sv).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Band buffer chosen as band number mod 3. Band 15 and the next frame's
+       band 0 share buffer 0, so slots 4 to 15 of the bottom row read rows
+       that the next frame has already overwritten.
+     - high
+     - Free-running modulo-3 band pointer, advanced at every band, cleared
+       only by ``rst_core_n``, carried in the slot context.
+     - bench ``workload``: four frames back to back at full rate, every
+       record and the final templates compared with the model
+   * - DR-2
+     - Metal5 straps only over the lower 38.8 um of each macro leave every
+       VDDARRAY! pin (Metal4, 45.5 um to the far edge) unconnected.
+     - high
+     - Metal5 straps cross the whole macro height, counted in the Metal5
+       track budget.
+     - CI unconnected-supply check on the placed design; sign-off ``grid``
+       and ``macros``
+   * - DR-3
+     - With a toggle request, ``trst_n`` alone or ``rst_core_n`` alone after a
+       BIST run starts another run in mid-traffic and wipes the templates.
+     - high
+     - Four-phase level request held until done; the core starts only after
+       it has seen the request low since its own reset, and only from an
+       idle scheduler.
+     - bench ``resets``: BIST run, then each reset alone in mid-traffic, no
+       second run and records as the model predicts
+   * - DR-4
+     - "Five taps per rail" read as ten sources would sign off a grid that
+       drops four times more on a chip that provides five.
+     - high
+     - Sign-off with five feed points per rail in all (three north, two
+       south), TopMetal1 edge bars, straps budgeted for one-end feed.
+     - sign-off ``ir`` with exactly these ``power.sources``
+   * - DR-5
+     - Configuration switched at ``pix_frame_start`` reaches slots 2 to 15 of
+       the previous frame's last band, which have not started yet.
+     - medium
+     - Switch when the scheduler opens slot 0 of band 0; every slot carries
+       its configuration set.
+     - bench ``config``: writes in mid-frame and in the last band
+   * - DR-6
+     - A two-flop release of ``trst_n`` keeps the TAP in Test-Logic-Reset for
+       two edges, so a sequence from the first edge loads no instruction.
+     - medium
+     - ``trst_n`` resets the controller and instruction register directly,
+       removal timed against ``tck``.
+     - bench ``tap``: IDCODE, BIST_START and SCAN_CONFIG from the first TCK
+       edge; sign-off recovery and removal on ``tck``
+   * - DR-7
+     - The access table let ingest write "the other buffer", which is false
+       once slot 0 starts before its band is complete.
+     - medium
+     - Fixed phases on every buffer, and a slot opens only when every word
+       that it reads is written.
+     - bench ``workload`` and ``gaps`` with the figure
+       ``band_latency_cycles``
+   * - DR-8
+     - BIST runs all twelve macros at once, about 90 mW, twice the grid's
+       design current.
+     - medium
+     - Grid over the template columns sized for about 85 mA per rail; the
+       limit binds the functional workload only.
+     - second sign-off configuration running ``power`` and ``ir`` on the BIST
+       workload
+   * - DR-9
+     - ``test_clk`` drives the large ``clk_core`` tree and the small ``pclk``
+       tree, whose insertion delays differ by more than 0.6 ns.
+     - medium
+     - ``pclk`` tree built to the ``clk_core`` tree's insertion delay.
+     - skew script on ``test_clk`` in ``shift`` and ``capture``; sign-off hold
+       in ``capture`` at the fast corner
+   * - DR-10
+     - About 1 ns of SRAM input hold at the slow corner on about 1,650 pins
+       costs 4 to 7% of cell area in delay cells.
+     - medium
+     - Write and BIST data as shared buses delayed once before fan-out;
+       macro clocks may lead their launch registers by up to 0.3 ns.
+     - hold-buffer area script at the first full pass
+   * - DR-11
+     - The reason given for three band buffers was wrong: two fit at full
+       rate.
+     - low
+     - Text corrected; the third buffer is slack for pixel gaps.
+     - specification, section Band buffer phases
+   * - DR-12
+     - SRAM power line counted the noise-state macro at 0.75 accesses a
+       cycle.
+     - low
+     - Text corrected to two accesses a slot.
+     - none needed
+   * - DR-13
+     - A fit centred on the middle shift gives -1.5 for the sums 10, 20, 40,
+       on the wrong side of the peak.
+     - medium
+     - Fit only where the peak has both neighbours and negative curvature,
+       else the integer slope with a flag.
+     - bench ``peaks``: peak at every shift, flat, convex and zero windows
+   * - DR-14
+     - ``presetn`` a few core cycles after a configuration request could let
+       the core take a mix of old and default words.
+     - medium
+     - Transfer register without reset, held while the request is high; the
+       core takes the set in one cycle.
+     - bench ``config``: ``presetn`` at each phase of a transfer
+   * - DR-15
+     - March C- leaves the templates at zero, so every fit is 0/0.
+     - medium
+     - Records carry INVALID until a template-capture frame and a
+       state-clear frame have run.
+     - bench ``tap``: functional frames after BIST
+   * - R2-1
+     - Slot 0 opened at cycle 852 reads its last row near cycle 910; a
+       100-cycle gap in ``pix_valid`` after pixel 895 makes it read row 7 of
+       band ``b-3``.
+     - high
+     - A slot opens only after the last word of its window is written.
+       The last record then leaves about 990 cycles after the band's last
+       pixel.
+     - bench ``gaps``: a 100-cycle gap after pixel 895
+   * - R2-2
+     - Sums over the whole window cover 64, 56 or 49 terms, so a background
+       pulls the peak to zero shift (a spot of 300 on 100 displaced by one
+       pixel gives 0.17 pixel).
+     - high
+     - Sum over the 36 interior pixels, for which every shifted template
+       value exists.
+     - bench ``peaks``: spot on a background displaced by one pixel
+   * - R2-3
+     - A core reset during a template write can damage a template through
+       the macro's input hold window, but later records are not flagged.
+     - medium
+     - ``rst_core_n`` sets INVALID like a BIST run, cleared only after the
+       capture and clear frames.
+     - bench ``resets``
+   * - R2-4
+     - After ``rst_core_n`` alone the core runs on defaults while APB reads
+       return the programmed values.
+     - medium
+     - The core asks for the whole set again after its reset, and ingest
+       takes no frame until it arrives; with the APB side in reset the core
+       runs on defaults.
+     - bench ``resets``
+   * - R2-5
+     - After an early frame start the scheduler and ingest have no agreed
+       recovery, so records stop or bands stay offset.
+     - medium
+     - Unstarted slots of the broken band are discarded, started ones
+       finish, both units resynchronise at band 0, and the pointer advances
+       only if a slot of the band had started.
+     - bench ``errors``
