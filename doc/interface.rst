@@ -125,7 +125,8 @@ the core as a whole set, and the core applies the set when it opens slot 0 of
 band 0 of a frame. STATUS, FRAMES and ERRORS are snapshots of the core, a few
 cycles of each clock old; after ``presetn`` they read zero until the first
 snapshot arrives, and after ``rst_core_n`` they show the core's reset values.
-The core counters are cleared only by ``rst_core_n``.
+The core counters are cleared only by ``rst_core_n``. READY, once set, stays
+set until the next core reset, also across a reset of the APB side.
 
 Where requests meet
 -------------------
@@ -168,7 +169,9 @@ code  instruction  DR    function
 The manufacturer field is zero and is set at integration.
 
 The BIST request stays set until the core reports the run done, and is
-cleared by ``trst_n``. BIST_STATUS, shifted out LSB first:
+cleared by ``trst_n``. A core reset during a run ends the run without done,
+so BUSY then stays set until ``trst_n``, and no new run starts until the
+request has been cleared and set again. BIST_STATUS, shifted out LSB first:
 
 =========  =====================================================================
 bits       meaning
