@@ -90,13 +90,14 @@ module wfs_peak_fit
 
   // NEIGHBOUR SUMS
   // Axis 0 is x, fitted along the row of the peak, and axis 1 is y, along its column. A line
-  // fits only where both neighbours of its middle shift are in use.
-  logic [1:0][2:0][SUM_BITS-1:0] lower_sums;
-  logic [1:0][2:0][SUM_BITS-1:0] upper_sums;
-  logic [1:0][2:0]               line_fits;
+  // fits only where both neighbours of its middle shift are in use. Line 3 lies outside the
+  // table and fills the index range.
+  logic [1:0][3:0][SUM_BITS-1:0] lower_sums;
+  logic [1:0][3:0][SUM_BITS-1:0] upper_sums;
+  logic [1:0][3:0]               line_fits;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-    for (genvar line = 0; line < 3; line++) begin : g_line
+    for (genvar line = 0; line < 4; line++) begin : g_line
       localparam int LOWER = axis == 0 ? shift_index(-1, line - 1) : shift_index(line - 1, -1);
       localparam int UPPER = axis == 0 ? shift_index(1, line - 1) : shift_index(line - 1, 1);
 

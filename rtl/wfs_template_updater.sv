@@ -69,8 +69,10 @@ module wfs_template_updater
   end
 
   // SLOT PARAMETERS
-  // A capture slot writes the unshifted window, which is gain 256 at zero shift.
+  // A capture slot writes the unshifted window as gain 256 at zero shift from a template of
+  // zero, so that a template never written since power-up cannot reach the result.
   slot_t      slot_reg;
+  logic       capture;
   logic [1:0] shift_x;
   logic [1:0] shift_y;
   logic [8:0] gain;
@@ -78,6 +80,7 @@ module wfs_template_updater
   always_ff @(posedge clk) begin
     if (launch) begin
       slot_reg <= peak_ctx;
+      capture <= peak_ctx.cfg.capture;
       shift_x <= peak_ctx.cfg.capture ? 2'd0 : peak_x;
       shift_y <= peak_ctx.cfg.capture ? 2'd0 : peak_y;
       gain <= peak_ctx.cfg.capture ? 9'd256 : peak_ctx.cfg.gain;
@@ -134,6 +137,7 @@ module wfs_template_updater
   // second word and its writes need.
   logic       row_valid;
   logic       row_last;
+  logic       row_capture;
   logic [2:0] row_target;
   logic [1:0] row_shift_x;
   logic [8:0] row_gain;
@@ -153,6 +157,7 @@ module wfs_template_updater
   always_ff @(posedge clk) begin
     if (active && row_step == 3'd6) begin
       row_target <= template_row;
+      row_capture <= capture;
       row_shift_x <= shift_x;
       row_gain <= gain;
       row_bank <= slot_reg.index[2:0];
@@ -183,11 +188,11 @@ module wfs_template_updater
   assign upd_busy = pending || active || row_token != '0;
 
   // UPDATE LANES
-  logic [9:0][PIXEL_BITS-1:0]        padded_pixels;
+  logic [15:0][PIXEL_BITS-1:0]       padded_pixels;
   logic [LANES-1:0][TEMPLATE_BITS-1:0] lane_template;
   logic [LANES-1:0][25:0]            lane_product;
 
-  assign padded_pixels = {12'd0, row_high, row_low, 12'd0};
+  assign padded_pixels = {84'd0, row_high, row_low, 12'd0};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [3:0]               source;
@@ -199,7 +204,7 @@ module wfs_template_updater
 
     assign source = {1'b0, second_word, 2'(lane)} + 4'd1 + {{2{row_shift_x[1]}}, row_shift_x};
     assign source_inside = source != 4'd0 && source != 4'd9;
-    assign template_value = upd_tb_data[16 * lane +: 16];
+    assign template_value = row_capture ? 16'd0 : upd_tb_data[16 * lane +: 16];
     assign difference = {1'b0, padded_pixels[source], 4'd0} - {1'b0, template_value};
     assign lane_gain = source_inside ? row_gain : 9'd0;
     assign product = $signed({1'b0, lane_gain}) * $signed(difference);
