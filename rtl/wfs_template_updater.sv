@@ -32,11 +32,15 @@ module wfs_template_updater
   output logic        upd_busy
 );
 
-  localparam int LANES = 4;
+  localparam int TAPS = 20;
+  localparam int READ_ARM = 9;          // first template read goes out two steps later
+  localparam int VALUE_ARM = 13;        // first value reaches the multiplier one step later
+  localparam int WRITE_ARM = 18;        // first template write goes out two steps later
 
   // START
   // Window reads go out at phase 2, so a slot starts at phase 1 and takes its parameters
-  // one cycle later, after the previous slot's last row has left the first stage.
+  // one cycle later. Each later stream copies what it needs when it starts, because the
+  // next slot can start before this one's last values are written.
   logic       pending;
   logic       start;
   logic       launch;
@@ -112,125 +116,191 @@ module wfs_template_updater
     end
   end
 
-  // ROW BUFFER
-  logic [2:0]  row;
-  logic [2:0]  row_step;
-  logic        row_inside;
-  logic [2:0]  template_row;
-  logic [47:0] row_low;
-  logic [47:0] row_high;
+  // WINDOW STREAM
+  // Band data is good only in the cycle after the read's data phase, so each word is
+  // captured and then sent on one pixel a cycle, in the same phase pattern every slot.
+  logic [47:0]                     window_word_reg;
+  logic [1:0]                      pixel_lane;
+  logic [TAPS-1:0][PIXEL_BITS-1:0] window_taps;
 
-  assign row = step[5:3];
-  assign row_step = step[2:0];
-  assign template_row = row - {shift_y[1], shift_y};
-  assign row_inside = !(shift_y == 2'd1 && row == 3'd0) && !(shift_y == 2'b11 && row == 3'd7);
+  assign pixel_lane = phase - 2'd1;
 
   always_ff @(posedge clk) begin
-    if (active && row_step == 3'd2)
-      row_low <= upd_bb_data;
-    if (active && row_step == 3'd6)
-      row_high <= upd_bb_data;
+    if (active && step[1:0] == 2'd2)
+      window_word_reg <= upd_bb_data;
+    window_taps <= {window_taps[TAPS-2:0], window_word_reg[12 * pixel_lane +: 12]};
   end
 
-  // ROW CONTEXT
-  // The last rows of a slot finish while the next slot starts, so each row carries what its
-  // second word and its writes need.
-  logic       row_valid;
-  logic       row_last;
-  logic       row_capture;
-  logic [2:0] row_target;
-  logic [1:0] row_shift_x;
-  logic [8:0] row_gain;
-  logic [2:0] row_bank;
-  logic [4:0] row_base;
+  // TEMPLATE READS
+  logic       read_active;
+  logic [3:0] read_word;
+  logic [2:0] read_bank;
+  logic [4:0] read_base;
+  logic       template_read;
+
+  assign template_read = read_active && phase == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_valid <= 1'b0;
-      row_last <= 1'b0;
-    end else if (active && row_step == 3'd6) begin
-      row_valid <= row_inside;
-      row_last <= row == 3'd7;
+      read_active <= 1'b0;
+      read_word <= '0;
+    end else if (active && step == 6'(READ_ARM)) begin
+      read_active <= 1'b1;
+      read_word <= '0;
+    end else if (template_read) begin
+      read_word <= read_word + 1'b1;
+      if (read_word == 4'd15)
+        read_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (active && row_step == 3'd6) begin
-      row_target <= template_row;
-      row_capture <= capture;
-      row_shift_x <= shift_x;
-      row_gain <= gain;
-      row_bank <= slot_reg.index[2:0];
-      row_base <= {slot_reg.index[3], slot_reg.index[7:4]};
+    if (active && step == 6'(READ_ARM)) begin
+      read_bank <= slot_reg.index[2:0];
+      read_base <= {slot_reg.index[3], slot_reg.index[7:4]};
     end
-    if (active && step == 6'd62)
-      upd_ctx <= slot_reg;
   end
 
-  // ROW PIPELINE
-  logic [4:1] row_token;
-  logic       first_word;
-  logic       second_word;
-
-  assign first_word = active && row_step == 3'd7;
-  assign second_word = row_token[1];
+  // VALUE STREAM
+  // Value p meets the window pixel 8*py + px places from it on tap 10 - 8*py - px.
+  logic       value_active;
+  logic [5:0] value;
+  logic       value_capture;
+  logic [1:0] value_shift_x;
+  logic [1:0] value_shift_y;
+  logic [8:0] value_gain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_token <= '0;
+      value_active <= 1'b0;
+      value <= '0;
+    end else if (active && step == 6'(VALUE_ARM)) begin
+      value_active <= 1'b1;
+      value <= '0;
+    end else if (value_active) begin
+      value <= value + 1'b1;
+      if (value == 6'd63)
+        value_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active && step == 6'(VALUE_ARM)) begin
+      value_capture <= capture;
+      value_shift_x <= shift_x;
+      value_shift_y <= shift_y;
+      value_gain <= gain;
+    end
+  end
+
+  // UPDATE
+  logic                     source_inside;
+  logic [PIXEL_BITS-1:0]    source_pixel;
+  logic [TEMPLATE_BITS-1:0] template_value;
+  logic [16:0]              difference;
+  logic signed [25:0]       product;
+
+  assign source_inside = !(value_shift_x == 2'b11 && value[2:0] == 3'd0)
+                         && !(value_shift_x == 2'b01 && value[2:0] == 3'd7)
+                         && !(value_shift_y == 2'b11 && value[5:3] == 3'd0)
+                         && !(value_shift_y == 2'b01 && value[5:3] == 3'd7);
+
+  always_comb begin
+    case ({value_shift_y, value_shift_x})
+      4'b1111: source_pixel = window_taps[19];
+      4'b1100: source_pixel = window_taps[18];
+      4'b1101: source_pixel = window_taps[17];
+      4'b0011: source_pixel = window_taps[11];
+      4'b0001: source_pixel = window_taps[9];
+      4'b0111: source_pixel = window_taps[3];
+      4'b0100: source_pixel = window_taps[2];
+      4'b0101: source_pixel = window_taps[1];
+      default: source_pixel = window_taps[10];
+    endcase
+  end
+
+  assign template_value = value_capture ? 16'd0 : upd_tb_data[16 * value[1:0] +: 16];
+
+  // A value whose source lies outside the window keeps its template value. The difference
+  // is cleared rather than the gain, so that the neighbouring slot's pixel on the tap never
+  // reaches the product.
+  assign difference = source_inside ? {1'b0, source_pixel, 4'd0} - {1'b0, template_value} : 17'd0;
+  assign product = $signed({1'b0, value_gain}) * $signed(difference);
+
+  // RESULT
+  logic                     stage_valid;
+  logic [1:0]               stage_lane;
+  logic [TEMPLATE_BITS-1:0] stage_template;
+  logic signed [25:0]       stage_product;
+  logic [TEMPLATE_BITS-1:0] result;
+  logic [2:0][TEMPLATE_BITS-1:0] result_pack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= value_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (value_active) begin
+      stage_lane <= value[1:0];
+      stage_template <= template_value;
+      stage_product <= product;
+    end
+  end
+
+  assign result = stage_template + 16'(stage_product >>> 8);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && stage_lane != 2'd3)
+      result_pack[stage_lane] <= result;
+    if (stage_valid && stage_lane == 2'd3)
+      upd_tb_wdata <= {result, result_pack};
+  end
+
+  // WRITES
+  logic       write_active;
+  logic       last_write;
+  logic [3:0] write_word;
+  logic [2:0] write_bank;
+  logic [4:0] write_base;
+  logic       template_write;
+
+  assign template_write = write_active && phase == 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_active <= 1'b0;
+      write_word <= '0;
+      last_write <= 1'b0;
       upd_done <= 1'b0;
     end else begin
-      row_token <= {row_token[3:1], first_word};
-      upd_done <= row_token[4] && row_last;
-    end
-  end
-
-  assign upd_busy = pending || active || row_token != '0;
-
-  // UPDATE LANES
-  logic [15:0][PIXEL_BITS-1:0]       padded_pixels;
-  logic [LANES-1:0][TEMPLATE_BITS-1:0] lane_template;
-  logic [LANES-1:0][25:0]            lane_product;
-
-  assign padded_pixels = {84'd0, row_high, row_low, 12'd0};
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [3:0]               source;
-    logic                     source_inside;
-    logic [TEMPLATE_BITS-1:0] template_value;
-    logic [16:0]              difference;
-    logic [8:0]               lane_gain;
-    logic signed [25:0]       product;
-
-    assign source = {1'b0, second_word, 2'(lane)} + 4'd1 + {{2{row_shift_x[1]}}, row_shift_x};
-    assign source_inside = source != 4'd0 && source != 4'd9;
-    assign template_value = row_capture ? 16'd0 : upd_tb_data[16 * lane +: 16];
-    assign difference = {1'b0, padded_pixels[source], 4'd0} - {1'b0, template_value};
-    assign lane_gain = source_inside ? row_gain : 9'd0;
-    assign product = $signed({1'b0, lane_gain}) * $signed(difference);
-
-    always_ff @(posedge clk) begin
-      if ((first_word || second_word) && row_valid) begin
-        lane_template[lane] <= template_value;
-        lane_product[lane] <= product;
+      last_write <= template_write && write_word == 4'd15;
+      upd_done <= last_write;
+      if (active && step == 6'(WRITE_ARM)) begin
+        write_active <= 1'b1;
+        write_word <= '0;
+      end else if (template_write) begin
+        write_word <= write_word + 1'b1;
+        if (write_word == 4'd15)
+          write_active <= 1'b0;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if ((row_token[1] || row_token[2]) && row_valid)
-        upd_tb_wdata[16 * lane +: 16] <= lane_template[lane] + 16'(lane_product[lane][25:8]);
+  always_ff @(posedge clk) begin
+    if (active && step == 6'(WRITE_ARM)) begin
+      write_bank <= slot_reg.index[2:0];
+      write_base <= {slot_reg.index[3], slot_reg.index[7:4]};
+      upd_ctx <= slot_reg;
     end
   end
 
+  assign upd_busy = pending || active || read_active || value_active || stage_valid || write_active || last_write;
+
   // TEMPLATE REQUESTS
-  // Template reads go out at phases 2 and 3 and writes at phases 3 and 1, so phase 0 is
-  // left to the correlator.
-  logic template_read;
-  logic template_write;
-
-  assign template_read = active && (row_step == 3'd3 || row_step == 3'd4) && row_inside;
-  assign template_write = row_token[1] || row_token[3];
-
+  // Reads go out at phase 1 and writes at phase 2, leaving phase 0 to the correlator.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_tb_rd <= 1'b0;
@@ -239,13 +309,13 @@ module wfs_template_updater
       upd_tb_addr <= '0;
     end else begin
       upd_tb_rd <= template_read;
-      upd_tb_wr <= template_write && row_valid;
+      upd_tb_wr <= template_write;
       if (template_read) begin
-        upd_tb_bank <= slot_reg.index[2:0];
-        upd_tb_addr <= {slot_reg.index[3], slot_reg.index[7:4], template_row, row_step == 3'd4};
+        upd_tb_bank <= read_bank;
+        upd_tb_addr <= {read_base, read_word};
       end else if (template_write) begin
-        upd_tb_bank <= row_bank;
-        upd_tb_addr <= {row_base, row_target, row_token[3]};
+        upd_tb_bank <= write_bank;
+        upd_tb_addr <= {write_base, write_word};
       end
     end
   end
@@ -253,5 +323,8 @@ module wfs_template_updater
   // CHECKS
   no_overlap : assert property (@(posedge clk) disable iff (!rst_n) start |-> !active || step == 6'd63);
   no_phase_zero : assert property (@(posedge clk) disable iff (!rst_n) upd_tb_rd || upd_tb_wr |-> phase != 2'd0);
+  reads_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(READ_ARM) |-> !read_active);
+  values_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(VALUE_ARM) |-> !value_active || value == 6'd63);
+  writes_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(WRITE_ARM) |-> !write_active);
 
 endmodule
