@@ -131,36 +131,6 @@ module wfs_template_updater
     window_taps <= {window_taps[TAPS-2:0], window_word_reg[12 * pixel_lane +: 12]};
   end
 
-  // TEMPLATE READS
-  logic       read_active;
-  logic [3:0] read_word;
-  logic [2:0] read_bank;
-  logic [4:0] read_base;
-  logic       template_read;
-
-  assign template_read = read_active && phase == 2'd0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_active <= 1'b0;
-      read_word <= '0;
-    end else if (active && step == 6'(READ_ARM)) begin
-      read_active <= 1'b1;
-      read_word <= '0;
-    end else if (template_read) begin
-      read_word <= read_word + 1'b1;
-      if (read_word == 4'd15)
-        read_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (active && step == 6'(READ_ARM)) begin
-      read_bank <= slot_reg.index[2:0];
-      read_base <= {slot_reg.index[3], slot_reg.index[7:4]};
-    end
-  end
-
   // VALUE STREAM
   // Value p meets the window pixel 8*py + px places from it on tap 10 - 8*py - px.
   logic       value_active;
@@ -259,48 +229,46 @@ module wfs_template_updater
       upd_tb_wdata <= {result, result_pack};
   end
 
-  // WRITES
-  logic       write_active;
-  logic       last_write;
-  logic [3:0] write_word;
-  logic [2:0] write_bank;
-  logic [4:0] write_base;
-  logic       template_write;
+  // TEMPLATE ACCESS
+  // Stream 0 reads the template words at phase 1 and stream 1 writes them back at phase 2,
+  // leaving phase 0 to the correlator. Requests are loaded one cycle ahead.
+  logic [1:0]      stream_active;
+  logic [1:0]      stream_go;
+  logic [1:0][3:0] stream_word;
+  logic [1:0][2:0] stream_bank;
+  logic [1:0][4:0] stream_base;
 
-  assign template_write = write_active && phase == 2'd1;
+  for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+    localparam int ARM = stream == 0 ? READ_ARM : WRITE_ARM;
+    localparam logic [1:0] LOAD_PHASE = 2'(stream);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_active <= 1'b0;
-      write_word <= '0;
-      last_write <= 1'b0;
-      upd_done <= 1'b0;
-    end else begin
-      last_write <= template_write && write_word == 4'd15;
-      upd_done <= last_write;
-      if (active && step == 6'(WRITE_ARM)) begin
-        write_active <= 1'b1;
-        write_word <= '0;
-      end else if (template_write) begin
-        write_word <= write_word + 1'b1;
-        if (write_word == 4'd15)
-          write_active <= 1'b0;
+    logic arm;
+
+    assign arm = active && step == 6'(ARM);
+    assign stream_go[stream] = stream_active[stream] && phase == LOAD_PHASE;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stream_active[stream] <= 1'b0;
+        stream_word[stream] <= '0;
+      end else if (arm) begin
+        stream_active[stream] <= 1'b1;
+        stream_word[stream] <= '0;
+      end else if (stream_go[stream]) begin
+        stream_word[stream] <= stream_word[stream] + 1'b1;
+        if (stream_word[stream] == 4'd15)
+          stream_active[stream] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arm) begin
+        stream_bank[stream] <= slot_reg.index[2:0];
+        stream_base[stream] <= {slot_reg.index[3], slot_reg.index[7:4]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active && step == 6'(WRITE_ARM)) begin
-      write_bank <= slot_reg.index[2:0];
-      write_base <= {slot_reg.index[3], slot_reg.index[7:4]};
-      upd_ctx <= slot_reg;
-    end
-  end
-
-  assign upd_busy = pending || active || read_active || value_active || stage_valid || write_active || last_write;
-
-  // TEMPLATE REQUESTS
-  // Reads go out at phase 1 and writes at phase 2, leaving phase 0 to the correlator.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_tb_rd <= 1'b0;
@@ -308,23 +276,40 @@ module wfs_template_updater
       upd_tb_bank <= '0;
       upd_tb_addr <= '0;
     end else begin
-      upd_tb_rd <= template_read;
-      upd_tb_wr <= template_write;
-      if (template_read) begin
-        upd_tb_bank <= read_bank;
-        upd_tb_addr <= {read_base, read_word};
-      end else if (template_write) begin
-        upd_tb_bank <= write_bank;
-        upd_tb_addr <= {write_base, write_word};
+      upd_tb_rd <= stream_go[0];
+      upd_tb_wr <= stream_go[1];
+      if (stream_go != 2'b00) begin
+        upd_tb_bank <= stream_bank[stream_go[1]];
+        upd_tb_addr <= {stream_base[stream_go[1]], stream_word[stream_go[1]]};
       end
     end
   end
 
+  // DONE
+  logic last_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write <= 1'b0;
+      upd_done <= 1'b0;
+    end else begin
+      last_write <= stream_go[1] && stream_word[1] == 4'd15;
+      upd_done <= last_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active && step == 6'(WRITE_ARM))
+      upd_ctx <= slot_reg;
+  end
+
+  assign upd_busy = pending || active || stream_active != 2'b00 || value_active || stage_valid || last_write;
+
   // CHECKS
   no_overlap : assert property (@(posedge clk) disable iff (!rst_n) start |-> !active || step == 6'd63);
   no_phase_zero : assert property (@(posedge clk) disable iff (!rst_n) upd_tb_rd || upd_tb_wr |-> phase != 2'd0);
-  reads_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(READ_ARM) |-> !read_active);
+  reads_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(READ_ARM) |-> !stream_active[0]);
   values_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(VALUE_ARM) |-> !value_active || value == 6'd63);
-  writes_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(WRITE_ARM) |-> !write_active);
+  writes_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(WRITE_ARM) |-> !stream_active[1]);
 
 endmodule
