@@ -1,0 +1,109 @@
+include tools/tools.mk
+
+TOP := maltonic_wfs
+OFFSETS ?= 9
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/place
+EQUIV_DIR := $(BUILD)/equiv
+CHECKED := $(LAYOUT_DIR)/3_3_placed
+MODES := func mbist shift capture
+
+PACKAGES := rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,256x48 512x64 256x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad equiv clean-layout FORCE
+
+synth: $(NETLIST)
+floorplan: $(LAYOUT_DIR)/2_5_grid.odb
+place: $(LAYOUT_DIR)/reports/3_4_timing_summary.txt
+ci-flow: $(CHECKED).checked
+
+# CONTENT STAMPS
+# A stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a stage restarts on a changed input and never on a touched one.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),OFFSETS=$(OFFSETS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/synth_summary.txt
+
+# LAYOUT STAGES
+# stage NAME SCRIPT INPUTS
+define stage
+$(LAYOUT_DIR)/$(1).sha: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	$$(call run_layout,flow/$(2).tcl,$(LAYOUT_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST) $(SDC_FILES)))
+$(eval $(call stage,2_2_macros,macros,$(LAYOUT_DIR)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb))
+$(eval $(call stage,2_4_scan_swap,scan_swap,$(LAYOUT_DIR)/2_3_pins.odb))
+$(eval $(call stage,2_5_grid,grid,$(LAYOUT_DIR)/2_4_scan_swap.odb))
+$(eval $(call stage,3_1_global,global_place,$(LAYOUT_DIR)/2_5_grid.odb))
+$(eval $(call stage,3_2_stitched,scan_stitch,$(LAYOUT_DIR)/3_1_global.odb))
+$(eval $(call stage,3_3_placed,detail_place,$(LAYOUT_DIR)/3_2_stitched.odb))
+
+$(LAYOUT_DIR)/3_4_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_3_placed.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/reports/3_4_timing_summary.txt: $(LAYOUT_DIR)/3_4_timing.sha
+	$(call run_layout,flow/timing.tcl,$(LAYOUT_DIR)/3_4_timing.log)
+	@cat $@
+
+# CHECKS
+# The constraint check holds the legalised database to each mode's constraints, and the floorplan check holds it and the settings to the floorplan and scan rules.
+$(CHECKED).checked: $(CHECKED).odb flow/check_constraints.tcl flow/check_floorplan.tcl $(SDC_FILES)
+	@for mode in $(MODES); do \
+	  CHECK_MODE=$$mode CHECK_STAGE=$(notdir $(CHECKED)) $(call run_layout,flow/check_constraints.tcl,$(LAYOUT_DIR)/check_$$mode.log); \
+	  tail -1 $(LAYOUT_DIR)/check_$$mode.log; \
+	done
+	CHECK_STAGE=$(notdir $(CHECKED)) $(call run_layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
+	@tail -3 $(LAYOUT_DIR)/check_floorplan.log
+	@touch $@
+
+check-floorplan: $(CHECKED).odb
+	CHECK_STAGE=$(notdir $(CHECKED)) $(call run_layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
+	@tail -3 $(LAYOUT_DIR)/check_floorplan.log
+
+# The checker must refuse the settings in tests/cases, which raise the top routing layer.
+check-floorplan-bad: $(CHECKED).odb
+	@if CHECK_STAGE=$(notdir $(CHECKED)) CHECK_SETTINGS=tests/cases/floorplan_top_layer.tcl \
+	    $(call run_layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_bad.log) > /dev/null; then \
+	  echo "check-floorplan-bad: the checker passed a bad floorplan"; exit 1; \
+	else \
+	  grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: refused as it should be"; \
+	fi
+
+# EQUIVALENCE
+# The last netlist of the CI flow is proved equal to the RTL with scan_en held low.
+equiv: $(CHECKED).odb
+	$(call run_equivalence,$(EQUIV_DIR),$(CHECKED).v,$(EQUIV_DIR).log)
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
+
+FORCE:

@@ -1,0 +1,19 @@
+source flow/common.tcl
+open_stage 3_2_stitched
+
+set_dont_use $layout_dont_use
+estimate_parasitics -placement
+
+# PORT BUFFERS AND REPAIR
+# Every switching port gets its own buffer, and the wide nets that scan adds (scan_en, the chain links) are buffered with the rest.
+buffer_ports
+repair_design
+global_connect
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+save_stage 3_3_placed
+write_def [file join $build 3_3_placed.def]
+write_verilog [file join $build 3_3_placed.v]

@@ -1,0 +1,82 @@
+# KIT
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set kit [file join $pdk_root ihp-sg13g2 libs.ref]
+set tech_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
+set cell_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
+set slow_lib [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_lib [file join $kit sg13g2_stdcell lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rc_values [file join $flow_home platforms ihp-sg13g2 setRC.tcl]
+
+set band_buffer RM_IHPSG13_1P_256x48_c2_bm_bist
+set template_bank RM_IHPSG13_1P_512x64_c2_bm_bist
+set noise_state RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $band_buffer $template_bank $noise_state]
+set macro_lefs [lmap master $macro_masters { file join $kit sg13g2_sram lef $master.lef }]
+set macro_slow_libs [lmap master $macro_masters { file join $kit sg13g2_sram lib ${master}_slow_1p08V_125C.lib }]
+set macro_fast_libs [lmap master $macro_masters { file join $kit sg13g2_sram lib ${master}_fast_1p32V_m55C.lib }]
+
+# DESIGN
+set top maltonic_wfs
+set threads 4
+set func_sdc constraints/func.sdc
+
+# SYNTHESIS
+# Pad cells are barred so that no input pad stands in for a buffer. The bus holder is no logic cell, and clock gates come only from the RTL.
+set synth_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1}
+set kept_cells {sg13g2_slgcp_1}
+
+# FLOORPLAN
+set core_utilisation 0.52
+set layout_growth 1.20                ;# scan, clock tree and repair on top of the synthesized area
+set core_aspect 1.5                   ;# width over height
+set site CoreSite
+set margin_x 19.2                     ;# 40 sites
+set margin_y 56.7                     ;# 15 rows, room for the supply bars
+
+# MACROS
+set macro_halo 20.0
+set bank_channel 100.0                ;# between the pin edges of a facing pair
+set mirror_gap 120.0                  ;# between the two pairs of a column
+set band_channel 40.0                 ;# between neighbouring band buffers
+set mouth_depth 60.0                  ;# soft blockage reaching into the core from a channel mouth
+set logic_band 40.0                   ;# least rows between a macro row and the column
+
+# PINS
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set north_pins {pix_* clk_core rst_core_n}
+set south_pins {slope_*}
+set west_pins {mirror_in*}
+set east_pins {mirror_out* pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr tck trst_n tms tdi tdo tdo_en scan_*}
+
+# ROUTING
+set min_route_layer Metal1
+set max_route_layer Metal5
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_width 1.6             ;# Metal5 over the macros, every supply band crossed in either orientation
+set macro_strap_pitch 25.0
+set top_width 16.0                    ;# TopMetal1, which also keeps that layer above its least density
+set top_pitch 120.0
+set top_offset 30.0
+set bar_width 20.0                    ;# north and south ring sides on Metal5, with TopMetal1 bars over them
+set bar_spacing 6.0
+set bar_offset 2.0
+set side_width 4.0                    ;# east and west ring sides on TopMetal1
+set side_spacing 2.0
+set side_offset 2.0
+set bar_clearance 3.0
+set bar_via_step 40.0
+
+# PLACEMENT
+set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1}
+set place_density 0.55
+set place_seed 1
+
+# SCAN
+set scan_chains 8
+set chain_spread 8                    ;# longest less shortest chain, in flip-flops
+set lockup_cell sg13g2_dllrq_1
+set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}

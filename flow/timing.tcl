@@ -1,0 +1,20 @@
+source flow/common.tcl
+open_stage 3_3_placed
+
+# Clocks are ideal until the tree is built. Wires are estimated from the placement, and the constraints carry the derates and uncertainty.
+estimate_parasitics -placement
+
+set reports [file join $build reports]
+file mkdir $reports
+set summary [open [file join $reports 3_4_timing_summary.txt] w]
+puts $summary "corner slow_1p08V_125C, placed, ideal clocks"
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
+close $summary
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports 3_4_setup_paths.txt]
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports 3_4_hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 3_4_electrical.txt]
+report_design_area > [file join $reports 3_4_area.txt]

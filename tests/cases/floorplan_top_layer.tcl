@@ -1,0 +1,1 @@
+set max_route_layer TopMetal1
