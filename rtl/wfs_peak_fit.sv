@@ -113,68 +113,104 @@ module wfs_peak_fit
     end
   end
 
-  // FIT PER AXIS
-  logic [1:0][1:0]  peak_position;
-  logic [1:0]       axis_done;
+  // FIT OPERANDS
+  // The x operands are formed in the setup cycle and the y operands in the next one, while
+  // the sums are still held. One divider then takes x and y in turn.
+  logic                        second_setup;
+  logic                        axis;
+  logic [1:0]                  line;
+  logic [SUM_BITS-1:0]         lower;
+  logic [SUM_BITS-1:0]         upper;
+  logic [SUM_BITS:0]           outer;
+  logic [SUM_BITS:0]           curvature;
+  logic [SUM_BITS:0]           difference;
+  logic                        negative;
+  logic [SUM_BITS-1:0]         numerator;
+  logic [DENOMINATOR_BITS-1:0] denominator;
+  logic                        fits;
+  logic [1:0][1:0]             peak_position;
+
+  assign peak_position = {peak_y, peak_x};
+  assign axis = second_setup;
+  assign line = peak_position[!axis] + 2'd1;
+  assign lower = lower_sums[axis][line];
+  assign upper = upper_sums[axis][line];
+
+  // Both neighbours are at most the peak, so -d = 2*c0 - cl - cr is never negative.
+  assign outer = {1'b0, lower} + {1'b0, upper};
+  assign curvature = {best_sum, 1'b0} - outer;
+  assign denominator = {curvature, 1'b0};
+  assign difference = {1'b0, upper} - {1'b0, lower};
+  assign negative = difference[SUM_BITS];
+  assign numerator = negative ? SUM_BITS'(-difference) : difference[SUM_BITS-1:0];
+  assign fits = peak_position[axis] == 2'd0 && line_fits[axis][line] && denominator != '0;
+
+  logic [SUM_BITS-1:0]         held_numerator;
+  logic [DENOMINATOR_BITS-1:0] held_denominator;
+  logic [1:0]                  fits_reg;
+  logic [1:0]                  negative_reg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      second_setup <= 1'b0;
+    else
+      second_setup <= setup;
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup || second_setup) begin
+      fits_reg[axis] <= fits;
+      negative_reg[axis] <= negative;
+    end
+    if (second_setup) begin
+      held_numerator <= numerator;
+      held_denominator <= denominator;
+    end
+  end
+
+  // DIVISION
+  logic                     divider_start;
+  logic                     divider_axis;
+  logic                     divider_done;
+  logic [FRACTION_BITS-1:0] quotient;
+
+  assign divider_start = setup || (divider_done && !divider_axis);
+
+  wfs_divider #(
+    .NUMERATOR_BITS   (SUM_BITS + FRACTION_BITS),
+    .DENOMINATOR_BITS (DENOMINATOR_BITS),
+    .QUOTIENT_BITS    (FRACTION_BITS)
+  ) u_divider (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (divider_start),
+    .numerator   ({setup ? numerator : held_numerator, FRACTION_BITS'(0)}),
+    .denominator (setup ? denominator : held_denominator),
+    .busy        (),
+    .done        (divider_done),
+    .quotient    (quotient)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      divider_axis <= 1'b0;
+    else if (divider_start)
+      divider_axis <= !setup;
+  end
+
+  // SLOPES
+  logic [15:0]      whole;
+  logic [15:0]      fraction;
   logic [1:0][15:0] slope;
   logic [1:0]       nofit;
 
-  assign peak_position = {peak_y, peak_x};
+  assign whole = {{2{peak_position[divider_axis][1]}}, peak_position[divider_axis], 12'd0};
+  assign fraction = negative_reg[divider_axis] ? -16'(quotient) : 16'(quotient);
 
-  for (genvar axis = 0; axis < 2; axis++) begin : g_fit
-    logic [1:0]                  line;
-    logic [SUM_BITS-1:0]         lower;
-    logic [SUM_BITS-1:0]         upper;
-    logic [DENOMINATOR_BITS-1:0] denominator;
-    logic [SUM_BITS-1:0]         numerator;
-    logic                        negative;
-    logic                        fits;
-    logic [FRACTION_BITS-1:0]    quotient;
-    logic                        fits_reg;
-    logic                        negative_reg;
-    logic [15:0]                 whole;
-    logic [15:0]                 fraction;
-
-    assign line = peak_position[1 - axis] + 2'd1;
-    assign lower = lower_sums[axis][line];
-    assign upper = upper_sums[axis][line];
-
-    // Both neighbours are at most the peak, so -d is the sum of two non-negative gaps.
-    assign denominator = {(DENOMINATOR_BITS - 1)'(best_sum - lower) + (DENOMINATOR_BITS - 1)'(best_sum - upper), 1'b0};
-    assign negative = upper < lower;
-    assign numerator = negative ? lower - upper : upper - lower;
-    assign fits = peak_position[axis] == 2'd0 && line_fits[axis][line] && denominator != '0;
-
-    wfs_divider #(
-      .NUMERATOR_BITS   (SUM_BITS + FRACTION_BITS),
-      .DENOMINATOR_BITS (DENOMINATOR_BITS),
-      .QUOTIENT_BITS    (FRACTION_BITS)
-    ) u_divider (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .start       (setup),
-      .numerator   ({numerator, FRACTION_BITS'(0)}),
-      .denominator (denominator),
-      .busy        (),
-      .done        (axis_done[axis]),
-      .quotient    (quotient)
-    );
-
-    always_ff @(posedge clk) begin
-      if (setup) begin
-        fits_reg <= fits;
-        negative_reg <= negative;
-      end
-    end
-
-    assign whole = {{2{peak_position[axis][1]}}, peak_position[axis], 12'd0};
-    assign fraction = negative_reg ? -16'(quotient) : 16'(quotient);
-
-    always_ff @(posedge clk) begin
-      if (axis_done[axis]) begin
-        slope[axis] <= fits_reg ? whole + fraction : whole;
-        nofit[axis] <= !fits_reg;
-      end
+  always_ff @(posedge clk) begin
+    if (divider_done) begin
+      slope[divider_axis] <= fits_reg[divider_axis] ? whole + fraction : whole;
+      nofit[divider_axis] <= !fits_reg[divider_axis];
     end
   end
 
@@ -189,7 +225,7 @@ module wfs_peak_fit
       fit_valid <= 1'b0;
       fit_busy <= 1'b0;
     end else begin
-      fit_valid <= axis_done[0];
+      fit_valid <= divider_done && divider_axis;
       if (sum_valid)
         fit_busy <= 1'b1;
       else if (fit_valid)
@@ -198,7 +234,7 @@ module wfs_peak_fit
   end
 
   // CHECKS
-  sums_held : assert property (@(posedge clk) disable iff (!rst_n) scanning || setup |-> $stable(sum_values));
+  sums_held : assert property (@(posedge clk) disable iff (!rst_n) scanning || setup || second_setup |-> $stable(sum_values));
   one_slot_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) sum_valid |-> !fit_busy);
 
 endmodule
