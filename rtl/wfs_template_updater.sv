@@ -117,8 +117,8 @@ module wfs_template_updater
   end
 
   // WINDOW STREAM
-  // Band data is good only in the cycle after the read's data phase, so each word is
-  // captured and then sent on one pixel a cycle, in the same phase pattern every slot.
+  // Band data for the updater is valid for a single cycle, so each word is captured and
+  // then sent on one pixel a cycle, in the same phase pattern every slot.
   logic [47:0]                     window_word_reg;
   logic [1:0]                      pixel_lane;
   logic [TAPS-1:0][PIXEL_BITS-1:0] window_taps;
