@@ -22,9 +22,6 @@ EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
 
-comma := ,
-space := $(subst ,, )
-
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad equiv clean-layout FORCE
 
 synth: $(NETLIST)
