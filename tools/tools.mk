@@ -7,8 +7,10 @@ space := $(subst ,, )
 run_synthesis = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
 # PLACE AND ROUTE
+# layout_command SCRIPT LOG, for a caller that judges the exit status itself
+layout_command = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 # run_layout SCRIPT LOG
-run_layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+run_layout = $(call layout_command,$(1),$(2)) || { tail -20 $(2); exit 1; }
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
