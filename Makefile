@@ -89,7 +89,7 @@ check-floorplan: $(CHECKED).odb
 # The checker must refuse the settings in tests/cases, which raise the top routing layer.
 check-floorplan-bad: $(CHECKED).odb
 	@if CHECK_STAGE=$(notdir $(CHECKED)) CHECK_SETTINGS=tests/cases/floorplan_top_layer.tcl \
-	    $(call run_layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_bad.log) > /dev/null; then \
+	    $(call layout_command,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_bad.log); then \
 	  echo "check-floorplan-bad: the checker passed a bad floorplan"; exit 1; \
 	else \
 	  grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: refused as it should be"; \

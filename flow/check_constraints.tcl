@@ -28,5 +28,5 @@ foreach line [split $report \n] {
     }
 }
 
-puts "check constraints $mode: $failures failures"
+puts "check constraints $mode: failures $failures"
 exit [expr {$failures > 0}]

@@ -106,6 +106,20 @@ foreach macro $boxes {
     if {$master eq $noise_state && ($facing ne "north" || abs($y1 - $core_bottom) > 4)} { fail "macro $name: noise state not on the south edge with pins up" }
 }
 
+# Each column of banks leaves the mirror gap open between its two pairs.
+set columns {}
+foreach macro $boxes {
+    if {[lindex $macro 5] eq $template_bank} { dict lappend columns [lindex $macro 1] $macro }
+}
+dict for {column banks} $columns {
+    set banks [lsort -real -index 2 $banks]
+    if {[llength $banks] != 4} {
+        fail "macros: [llength $banks] template banks in the column at $column um, not 4"
+    } elseif {[lindex $banks 2 2] - [lindex $banks 1 4] < $mirror_gap - 0.01} {
+        fail [format "macros: mirror gap of %.2f um in the column at %.1f um" [expr {[lindex $banks 2 2] - [lindex $banks 1 4]}] $column]
+    }
+}
+
 # KEEP-OUTS
 # No cell may stand within the halo of a macro.
 set halos [lmap macro $boxes {
@@ -322,5 +336,5 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 }
 puts "check floorplan: chains of [join $lengths {, }] flip-flops"
 
-puts "check floorplan: $failures failures"
+puts "check floorplan: failures $failures"
 exit [expr {$failures > 0}]

@@ -23,10 +23,17 @@ proc size_of {master} {
     list [microns [$cell getWidth]] [microns [$cell getHeight]]
 }
 
-# Positions go on the site and row grid, so that rows cut cleanly around every macro.
+# Macros stand on the site and row grid, so that rows cut cleanly around each of them.
+proc row_above {y} {
+    expr {$::core_bottom + ceil(($y - $::core_bottom) / 3.78 - 1e-6) * 3.78}
+}
+
+proc row_below {y} {
+    expr {$::core_bottom + floor(($y - $::core_bottom) / 3.78 + 1e-6) * 3.78}
+}
+
 proc place {inst x y orient} {
-    set x [expr {$::core_left + floor(($x - $::core_left) / 0.48) * 0.48}]
-    set y [expr {$::core_bottom + floor(($y - $::core_bottom) / 3.78) * 3.78}]
+    set x [expr {$::core_left + floor(($x - $::core_left) / 0.48 + 1e-6) * 0.48}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
@@ -35,7 +42,7 @@ proc place {inst x y orient} {
 # Three strips along the north edge, pins facing south toward ingest and the band port. The gap between the second and the third takes the pixel pins.
 lassign [size_of $band_buffer] strip_width strip_height
 set buffers [instances_of $band_buffer]
-set strip_y [expr {$core_top - $strip_height}]
+set strip_y [row_below [expr {$core_top - $strip_height}]]
 place [lindex $buffers 0] $core_left $strip_y R0
 place [lindex $buffers 1] [expr {$core_left + $strip_width + $band_channel}] $strip_y R0
 place [lindex $buffers 2] [expr {$core_right - $strip_width}] $strip_y R0
@@ -44,14 +51,17 @@ place [lindex $buffers 2] [expr {$core_right - $strip_width}] $strip_y R0
 # Two columns of two facing pairs, west and east. In a pair the upper bank (R0) has its pins down and the lower one (MX) up, across the bank channel. The mirror bus passes through the gap between the pairs at mid-height.
 lassign [size_of $template_bank] bank_width bank_height
 set banks [instances_of $template_bank]
+
+# The upper pair is rounded up and the lower pair down, so that neither the gap nor the channels shrink on the grid.
 set middle [expr {($core_bottom + $core_top) / 2.0}]
 set lower_pair_top [expr {$middle - $mirror_gap / 2.0}]
-set upper_pair_bottom [expr {$middle + $mirror_gap / 2.0}]
+set upper_pair_bottom [row_above [expr {$middle + $mirror_gap / 2.0}]]
+set lower_pair_upper [row_below [expr {$lower_pair_top - $bank_height}]]
 set rows_y [list \
-    [expr {$upper_pair_bottom + $bank_height + $bank_channel}] \
+    [row_above [expr {$upper_pair_bottom + $bank_height + $bank_channel}]] \
     $upper_pair_bottom \
-    [expr {$lower_pair_top - $bank_height}] \
-    [expr {$lower_pair_top - 2 * $bank_height - $bank_channel}]]
+    $lower_pair_upper \
+    [row_below [expr {$lower_pair_upper - $bank_height - $bank_channel}]]]
 set orients {R0 MX R0 MX}
 foreach column [list $core_left [expr {$core_right - $bank_width}]] first {0 4} {
     for {set k 0} {$k < 4} {incr k} {
