@@ -15,10 +15,10 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-PDK_ROOT ?= /opt/pdk
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,256x48 512x64 256x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+EQUIV_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,256x48 512x64 256x64,$(PLATFORM)/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
 export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
 

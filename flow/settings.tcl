@@ -1,20 +1,20 @@
 # KIT
-set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
-set kit [file join $pdk_root ihp-sg13g2 libs.ref]
-set tech_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
-set cell_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
-set slow_lib [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_lib [file join $kit sg13g2_stdcell lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+# Views come from the flow's IHP SG13G2 platform, which sign-off reads too. Its technology LEF names the top via rules differently from the PDK's own copy, so a layout made with one cannot be read with the other.
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set rc_values [file join $flow_home platforms ihp-sg13g2 setRC.tcl]
+set platform [file join $flow_home platforms ihp-sg13g2]
+set tech_lef [file join $platform lef sg13g2_tech.lef]
+set cell_lef [file join $platform lef sg13g2_stdcell.lef]
+set slow_lib [file join $platform lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_lib [file join $platform lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+set rc_values [file join $platform setRC.tcl]
 
 set band_buffer RM_IHPSG13_1P_256x48_c2_bm_bist
 set template_bank RM_IHPSG13_1P_512x64_c2_bm_bist
 set noise_state RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $band_buffer $template_bank $noise_state]
-set macro_lefs [lmap master $macro_masters { file join $kit sg13g2_sram lef $master.lef }]
-set macro_slow_libs [lmap master $macro_masters { file join $kit sg13g2_sram lib ${master}_slow_1p08V_125C.lib }]
-set macro_fast_libs [lmap master $macro_masters { file join $kit sg13g2_sram lib ${master}_fast_1p32V_m55C.lib }]
+set macro_lefs [lmap master $macro_masters { file join $platform lef $master.lef }]
+set macro_slow_libs [lmap master $macro_masters { file join $platform lib ${master}_slow_1p08V_125C.lib }]
+set macro_fast_libs [lmap master $macro_masters { file join $platform lib ${master}_fast_1p32V_m55C.lib }]
 
 # DESIGN
 set top maltonic_wfs
