@@ -1,0 +1,238 @@
+Floorplan, power grid and scan
+==============================
+
+Maltonic-WFS is laid out flat as a 3:2 rectangle, long side east-west, with
+its twelve SRAM macros around the edges and the datapath in the middle. The
+template banks stand in two columns on the west and east edges, the band
+buffers line the north edge, and the noise state macro sits on the south
+edge. Every macro turns its pin edge toward the logic that reads it. The
+layout scripts in ``flow/`` build this by query from the synthesized
+netlist, one database per stage, and ``flow/settings.tcl`` holds their
+settings by stage.
+
+Outline
+-------
+
+Utilisation counts standard cells and macros over the core, as sign-off
+counts it. We size the core from the synthesized cell area, grown by an
+allowance for scan flip-flops, the clock tree and repair:
+
+.. code-block:: text
+
+   core area = (macro area + 1.20 x synthesized cell area) / 0.52
+
+With OFFSETS = 9 synthesis gives 436,414 um2 of cells, and the twelve macros
+take 1,506,549 um2. The core is then 3,904,000 um2, which at 3:2 is 427 rows
+of 3.78 um and 5,044 sites of 0.48 um, or 2,421.1 x 1,614.1 um. Utilisation
+with the allowance is 51.9%. The outline is worked out again at every
+synthesis until RTL freeze, when its figures are fixed.
+
+The core must also hold the macro columns. A column of four banks with two
+100 um bank channels and the 120 um mirror gap is 1,085.4 um tall. With a
+macro row and two halos above and below it, and 40 um of rows between each
+macro row and the column, the core needs at least 1,483 um of height. The
+floorplan stage stops if the derived core is lower.
+
+The die adds margins of 19.2 um east and west and 56.7 um north and south,
+which carry the ring and the supply bars, so it measures 2,459.5 x 1,727.5 um.
+
+Macros
+------
+
+==================  ==============  =====  ===========  ====================================
+macro               instances       place  orient       pin edge faces
+==================  ==============  =====  ===========  ====================================
+band buffer 0 to 2  ``g_buffer[k]`` north  R0           south, into ingest and the band port
+template bank 0, 4  ``g_bank[k]``   top    R0           south, into the upper bank channel
+template bank 1, 5  ``g_bank[k]``          MX           north, into the upper bank channel
+template bank 2, 6  ``g_bank[k]``          R0           south, into the lower bank channel
+template bank 3, 7  ``g_bank[k]``   bottom MX           north, into the lower bank channel
+noise state         ``u_state``     south  MX           north, into the noise estimator
+==================  ==============  =====  ===========  ====================================
+
+- Banks 0 to 3 form the west column and banks 4 to 7 the east column, each
+  flush with its core edge and centred on the core's mid-height.
+- The two banks of a pair face each other across a channel of 103.5 um. The
+  channel holds the capture registers, address selects and BIST collars, and
+  opens toward the correlator.
+- The pairs of a column are 122.4 um apart. The mirror bus enters through the
+  west gap and leaves through the east one.
+- Band buffers 0 and 1 start at the north-west corner, 40 um apart, and band
+  buffer 2 is flush with the north-east corner. The 591 um between buffers 1
+  and 2 take the pixel, clock and reset pins.
+- The noise state macro is centred on the south edge.
+
+Upper positions are rounded up to the row grid and lower ones down, so that
+neither the channels nor the mirror gap shrink below their settings.
+
+Every macro keeps a 20 um halo. The rows are cut around it, and a hard
+placement blockage over the same halo keeps the global placer out as well. A
+soft blockage 60 um deep stands just outside the open end of each bank
+channel, so that general logic does not fill the mouth that the channel's
+wires leave by.
+
+Pins
+----
+
+=====  =========================================================  =======================
+edge   ports                                                      where
+=====  =========================================================  =======================
+north  ``pix_*``, ``clk_core``, ``rst_core_n``                    between band buffers 1 and 2
+south  ``slope_*``                                                east of the noise state macro
+west   ``mirror_in``                                              in the west mirror gap
+east   ``mirror_out``                                             in the east mirror gap
+east   APB (``p*``), TAP (``t*``), ``scan_en``, ``scan_in``,      below the east column
+       ``scan_out``
+=====  =========================================================  =======================
+
+Pins on the east and west edges use Metal3 and Metal5, those on the north and
+south edges Metal2 and Metal4. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+=========  ============================  ========  ==========================
+layer      role                          width um  pitch um
+=========  ============================  ========  ==========================
+Metal1     rails along the rows          0.44      3.78
+TopMetal1  straps, north to south        16        120 a net, VDD at offset 30
+Metal5     straps across every macro     1.6       25 a pair
+Metal5     ring sides, north and south   20        two rings 6 um apart
+TopMetal1  ring sides, east and west     4         two rings 2 um apart
+TopMetal1  bars over the north and       20        one a net and edge
+           south ring sides
+=========  ============================  ========  ==========================
+
+The rails take their supply straight from the TopMetal1 straps through via
+stacks. Metal5 straps over the rows would run parallel to the rails, reach
+none of them and block the stacks, and their tracks are wanted by the mirror
+bus and the template buses, so Metal5 carries supply only over the macros and
+in the ring.
+
+Each macro has its supply pins on Metal4 in two bands: VDD! along the pin
+edge, VDDARRAY! from 45.5 um to the far edge, and VSS! over the full height.
+The macro straps cross the whole height at a 25 um pitch, so that in either
+orientation at least one VDD strap meets the VDD! band and the others meet
+VDDARRAY!. The floorplan check looks for a via on every supply pin of every
+macro.
+
+The chip feeds each supply through five taps, three on the north edge and two
+on the south, which land on TopMetal1 bars over the ring's Metal5 sides. VDD
+holds the outer ring and its straps run out to both outer bars. The inner VSS
+bar is cut where a VDD strap crosses it, and its pieces are tied to the Metal5
+ring side below by via arrays every 40 um. Both nets' straps therefore reach a
+bar at each end.
+
+The straps cover 26.7% of TopMetal1, above the layer's least density of 25%.
+
+We estimate the static drop at 40 mA per rail, the design current of the
+functional workload, with each strap fed from one end:
+
+======================================  =========  ===========
+part                                    budget mV  estimate mV
+======================================  =========  ===========
+taps and edge bars                      4          1.5
+TopMetal1 straps, 20 a net              6          2.1
+Metal5 and via stacks                   5          0.1
+Metal1 rails                            2          0.1
+margin                                  2
+======================================  =========  ===========
+
+Fed from both ends, as the straps now are, the strap drop is a quarter of
+the figure above. Under BIST, at about 85 mA per rail mostly in the bank
+columns, the straps stay near 1 mV. These are hand estimates, and sign-off's
+IR check on the routed layout decides.
+
+Scan
+----
+
+The flip-flops are swapped for their scan twins after the floorplan and
+before the grid (``sg13g2_dfrbp_*`` to ``sg13g2_sdfrbp_*`` and
+``sg13g2_dfrbpq_*`` to ``sg13g2_sdfrbpq_*``). The TAP's own flip-flops stay
+plain. After global placement the flip-flops are dealt into eight horizontal
+stripes of equal count from north to south, one chain a stripe. A chain runs
+west along the upper half of its stripe and back east along the lower half,
+so that both its ends lie near its ports on the east edge.
+
+- Within a stripe the larger clock tree comes first, so a chain changes tree
+  at most once.
+- A lockup latch (``sg13g2_dllrq_1``) sits at each change of tree. It is open
+  while the launching clock is low, and its reset is tied high.
+- A first synchroniser stage never ends a chain. If one falls last, it swaps
+  places with the nearest flip-flop of the same tree before it.
+- The chain order and the latches are written to ``scan_chains.txt`` in the
+  layout build folder.
+
+With the present RTL the chains hold 4,343 flip-flops, 542 or 543 each. The
+159 ``pclk`` flip-flops fall into the three southern stripes, so chains 5, 6
+and 7 carry one lockup latch each.
+
+Flow
+----
+
+====================  ===========================  ==========================================
+database              script                       step
+====================  ===========================  ==========================================
+``2_1_floorplan``     ``flow/floorplan.tcl``       outline, rows, tracks, routing layers
+``2_2_macros``        ``flow/macros.tcl``          macros, halos, channel mouths
+``2_3_pins``          ``flow/pins.tcl``            pins by edge
+``2_4_scan_swap``     ``flow/scan_swap.tcl``       scan flip-flops
+``2_5_grid``          ``flow/grid.tcl``            supply nets, grid, edge bars
+``3_1_global``        ``flow/global_place.tcl``    timing-driven global placement
+``3_2_stitched``      ``flow/scan_stitch.tcl``     chains by location
+``3_3_placed``        ``flow/detail_place.tcl``    port buffers, repair, legalisation
+reports               ``flow/timing.tcl``          slow corner with derates and uncertainty
+====================  ===========================  ==========================================
+
+Each stage reads the database before it and writes its own. Make restarts a
+stage only when the content of one of its inputs has changed. The targets
+are ``synth``, ``floorplan``, ``place``, ``ci-flow`` and ``equiv``.
+
+``make ci-flow`` reads each mode's constraints on the placed database and
+fails on a name that matches nothing, an unconstrained endpoint, a register
+without a clock or a loop. It then holds the database and the settings to the
+floorplan and scan rules with ``flow/check_floorplan.tcl``: utilisation,
+outline, macro legality, orientation and facing pairs, mirror gap, halos and
+channel mouths, pin edges, routing layers, supplies, and the chains traced
+from port to port. ``make check-floorplan-bad`` shows the check refusing the
+settings in ``tests/cases/floorplan_top_layer.tcl``.
+
+Results
+-------
+
+Figures after detailed placement, OFFSETS = 9, at the slow corner with 5%
+derates, uncertainty and ideal clocks:
+
+=============================  ==============  ================
+item                           target          placed
+=============================  ==============  ================
+utilisation                    52%             52.6%
+aspect, long side east-west    3:2             1.50
+setup WNS                      0 ns or better  +0.478 ns
+setup TNS                      0 ns            0 ns
+hold WNS                       0 ns or better  -0.620 ns
+chain lengths                  within 8        542 to 543
+lockup latches                 one a change    3
+early sign-off on the DEF      pass            sdc, constrained and exceptions pass
+=============================  ==============  ================
+
+The worst setup paths run inside the correlator, from the window delay line
+to the product registers. Every hold miss (98 endpoints) is on an SRAM
+``A_DIN`` pin, as the review expected. Hold is repaired after the clock tree
+is built.
+
+Open points
+-----------
+
+- The cell area grew by 26% from synthesis to legal placement. The scan
+  flip-flops took 14.4%, the global placer's buffers and sizing for slew,
+  load and the fan-out limit of 8 took 7.6%, one tie cell for each flip-flop
+  without a reset took 2.4%, and port buffers and repair took 1.4%.
+  Utilisation is 52.6% before the clock tree and hold repair, against the 52%
+  target. The allowance of 1.20 is too small, and the outline must be derived
+  with the growth measured at RTL freeze.
+- The IR figures above are hand estimates. The grid has not been through
+  sign-off's grid and IR checks, which need the routed layout.
+- Placement timing uses ideal clocks and estimated wires. Hold into the
+  SRAMs, scan shift hold across the lockup latches and the port budgets
+  after the tree are still to be closed.
