@@ -45,14 +45,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last [expr {($chain + 1) * $total / $scan_chains - 1}]
     set stripe [lrange $placed $first $last]
-    set split [expr {[llength $stripe] / 2}]
     set groups {}
     foreach member $stripe {
         dict lappend groups [lindex $member 1] $member
     }
     set order {}
-    foreach tree [lsort -command {apply {{a b} {upvar groups groups; expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}}}} [dict keys $groups]] {
-        set members [dict get $groups $tree]
+    set sizes [lmap {tree members} $groups { list $tree [llength $members] }]
+    foreach size [lsort -integer -decreasing -index 1 $sizes] {
+        set members [dict get $groups [lindex $size 0]]
         set half [expr {[llength $members] / 2}]
         set upper [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
         set lower [lsort -integer -index 2 [lrange $members $half end]]

@@ -5,7 +5,6 @@ set platform [file join $flow_home platforms ihp-sg13g2]
 set tech_lef [file join $platform lef sg13g2_tech.lef]
 set cell_lef [file join $platform lef sg13g2_stdcell.lef]
 set slow_lib [file join $platform lib sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_lib [file join $platform lib sg13g2_stdcell_fast_1p32V_m40C.lib]
 set rc_values [file join $platform setRC.tcl]
 
 set band_buffer RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -14,7 +13,6 @@ set noise_state RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $band_buffer $template_bank $noise_state]
 set macro_lefs [lmap master $macro_masters { file join $platform lef $master.lef }]
 set macro_slow_libs [lmap master $macro_masters { file join $platform lib ${master}_slow_1p08V_125C.lib }]
-set macro_fast_libs [lmap master $macro_masters { file join $platform lib ${master}_fast_1p32V_m55C.lib }]
 
 # DESIGN
 set top maltonic_wfs
@@ -32,7 +30,7 @@ set layout_growth 1.20                ;# scan, clock tree and repair on top of t
 set core_aspect 1.5                   ;# width over height
 set site CoreSite
 set margin_x 19.2                     ;# 40 sites
-set margin_y 56.7                     ;# 15 rows, room for the supply bars
+set margin_y 56.7                     ;# 15 rows, room for the ring and its bars
 
 # MACROS
 set macro_halo 20.0
