@@ -22,12 +22,13 @@ EQUIV_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad equiv clean-layout FORCE
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad equiv early ci clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
 place: $(LAYOUT_DIR)/reports/3_4_timing_summary.txt
 ci-flow: $(CHECKED).checked
+ci: ci-flow equiv early
 
 # CONTENT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a stage restarts on a changed input and never on a touched one.
@@ -99,6 +100,11 @@ check-floorplan-bad: $(CHECKED).odb
 # The last netlist of the CI flow is proved equal to the RTL with scan_en held low.
 equiv: $(CHECKED).odb
 	$(call run_equivalence,$(EQUIV_DIR),$(CHECKED).v,$(EQUIV_DIR).log)
+
+# EARLY SIGN-OFF
+# Sign-off's constraint checks run on the placed DEF in every mode and corner.
+early: $(CHECKED).odb
+	signoff run signoff/$(TOP).toml --early $(CHECKED).def
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
