@@ -95,7 +95,7 @@ Power grid
 layer      role                          width um  pitch um
 =========  ============================  ========  ==========================
 Metal1     rails along the rows          0.44      3.78
-TopMetal1  straps, north to south        16        120 a net, VDD at offset 30
+TopMetal1  straps, north to south        16        120 a net, VSS first at 30
 Metal5     straps across every macro     1.6       25 a pair
 Metal5     ring sides, north and south   20        two rings 6 um apart
 TopMetal1  ring sides, east and west     4         two rings 2 um apart
