@@ -39,16 +39,16 @@ which carry the ring and the supply bars, so it measures 2,459.5 x 1,727.5 um.
 Macros
 ------
 
-==================  ==============  =====  ===========  ====================================
-macro               instances       place  orient       pin edge faces
-==================  ==============  =====  ===========  ====================================
-band buffer 0 to 2  ``g_buffer[k]`` north  R0           south, into ingest and the band port
-template bank 0, 4  ``g_bank[k]``   top    R0           south, into the upper bank channel
-template bank 1, 5  ``g_bank[k]``          MX           north, into the upper bank channel
-template bank 2, 6  ``g_bank[k]``          R0           south, into the lower bank channel
-template bank 3, 7  ``g_bank[k]``   bottom MX           north, into the lower bank channel
-noise state         ``u_state``     south  MX           north, into the noise estimator
-==================  ==============  =====  ===========  ====================================
+===================  ================  ==============  ======  ====================================
+macro                instance          place           orient  pin edge faces
+===================  ================  ==============  ======  ====================================
+band buffer 0 to 2   ``g_buffer[k]``   north edge      R0      south, into ingest and the band port
+template bank 0, 4   ``g_bank[k]``     column top      R0      south, into the upper bank channel
+template bank 1, 5   ``g_bank[k]``     column          MX      north, into the upper bank channel
+template bank 2, 6   ``g_bank[k]``     column          R0      south, into the lower bank channel
+template bank 3, 7   ``g_bank[k]``     column bottom   MX      north, into the lower bank channel
+noise state          ``u_state``       south edge      MX      north, into the noise estimator
+===================  ================  ==============  ======  ====================================
 
 - Banks 0 to 3 form the west column and banks 4 to 7 the east column, each
   flush with its core edge and centred on the core's mid-height.
