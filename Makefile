@@ -110,3 +110,4 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 FORCE:
+include checks/checks.mk

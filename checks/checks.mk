@@ -1,0 +1,68 @@
+include tools/checks_tools.mk
+
+CHECKS_DIR := $(BUILD)/checks
+HANDOFF_DIR := $(BUILD)/handoff
+CHECK_TIMEOUT := 300
+
+# STAGE UNDER CHECK
+# The netlist and the database default to the routed design once it exists, else to the newest numbered layout stage. Either can be set on the command line.
+stage_files = $(wildcard $(BUILD)/*/[3-9]_[0-9]_*.$(1))
+latest_stage = $(or $(firstword $(wildcard $(BUILD)/*/final.$(1))),$(firstword $(filter %/$(lastword $(sort $(notdir $(call stage_files,$(1))))),$(call stage_files,$(1)))))
+CHECK_NETLIST ?= $(call latest_stage,v)
+CHECK_DB ?= $(call latest_stage,odb)
+
+# SIMULATION MODELS
+# The kit's cell and SRAM models are read where they lie.
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach macro,256x48 512x64 256x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_FILES := $(PACKAGES) tb/wfs_model_pkg.sv tb/maltonic_wfs_tb.sv
+
+# SHARED STEPS
+# need FILE WHAT: a missing input fails the check
+need = @test -n "$(1)" -a -f "$(1)" || { echo "$@: no $(2) at '$(1)'"; exit 1; }
+
+# simulated NAME LOG: the run before it ended well and printed its own pass line
+simulated = status=$$?; grep -v -i warning $(2) | tail -14; test $$status -eq 0 && grep -q '^$(1) PASS' $(2)
+
+# refuse COMMAND LOG PATTERN: the command fails on a planted fault, and its log names that fault
+define refuse
+	@mkdir -p $(CHECKS_DIR)
+	@if $(1); then echo "$@: the bad input passed"; exit 1; fi; \
+	grep -m 3 -e '$(3)' $(2) || { echo "$@: failed, but not on the planted fault"; tail -8 $(2); exit 1; }; \
+	echo "$@: refused as it should be"
+endef
+
+# edited CASE NETLIST: a copy of the netlist under check with the fault from tests/cases
+edited = CHECK_SOURCE=$(CHECK_NETLIST) CHECK_CASE=tests/cases/$(1).tcl CHECK_OUTPUT=$(2) \
+  $(call run_check_layout,checks/edit_netlist.tcl,$(2:.v=.log)) || { tail -8 $(2:.v=.log); exit 1; }
+
+# CHAIN DESCRIPTION
+# The hand-off description is traced again from the netlist under check every time, so that it always matches what check-scan simulates.
+scan-chains:
+	$(call need,$(CHECK_NETLIST),netlist)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_SOURCE=$(CHECK_NETLIST) CHAIN_OUTPUT=$(HANDOFF_DIR)/scan_chains.txt \
+	  $(call run_check_layout,checks/scan_chains.tcl,$(CHECKS_DIR)/scan_chains.log) || { tail -12 $(CHECKS_DIR)/scan_chains.log; exit 1; }
+	@grep -h -e '^chain' -e '^scan chains' $(CHECKS_DIR)/scan_chains.log
+
+# SCAN SHIFT
+CHECKS += check-scan
+BAD_CHECKS += check-scan-bad
+CHAIN_LENGTHS = $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$6}' $(HANDOFF_DIR)/scan_chains.txt)
+
+check-scan: scan-chains
+	$(call run_gate_simulation,scan_shift_tb,$(GATE_MODELS) $(CHECK_NETLIST) checks/scan_shift_tb.sv,$(CHAIN_LENGTHS),$(CHECKS_DIR)/scan.log,checks); \
+	$(call simulated,SCAN,$(CHECKS_DIR)/scan.log)
+
+# Chain 3 takes its data from scan_in[2].
+check-scan-bad: scan-chains
+	$(call edited,scan_crossed_inputs,$(CHECKS_DIR)/scan_bad.v)
+	$(call refuse,$(call run_gate_simulation,scan_shift_tb,$(GATE_MODELS) $(CHECKS_DIR)/scan_bad.v checks/scan_shift_tb.sv,$(CHAIN_LENGTHS),$(CHECKS_DIR)/scan_bad_run.log,checks),$(CHECKS_DIR)/scan_bad_run.log,ERROR chain 3)
+
+# ALL CHECKS
+.PHONY: checks checks-bad scan-chains $(CHECKS) $(BAD_CHECKS)
+checks: $(CHECKS)
+checks-bad: $(BAD_CHECKS)
