@@ -62,6 +62,23 @@ check-scan-bad: scan-chains
 	$(call edited,scan_crossed_inputs,$(CHECKS_DIR)/scan_bad.v)
 	$(call refuse,$(call run_gate_simulation,scan_shift_tb,$(GATE_MODELS) $(CHECKS_DIR)/scan_bad.v checks/scan_shift_tb.sv,$(CHAIN_LENGTHS),$(CHECKS_DIR)/scan_bad_run.log,checks),$(CHECKS_DIR)/scan_bad_run.log,ERROR chain 3)
 
+# RESET STATE
+CHECKS += check-reset
+BAD_CHECKS += check-reset-bad
+
+check-reset:
+	$(call need,$(CHECK_NETLIST),netlist)
+	@mkdir -p $(CHECKS_DIR)
+	$(call run_gate_simulation,reset_state_tb,$(GATE_MODELS) $(CHECK_NETLIST) checks/reset_state_tb.sv,,$(CHECKS_DIR)/reset.log,checks); \
+	$(call simulated,RESET,$(CHECKS_DIR)/reset.log)
+
+# pslverr comes from a register without reset.
+check-reset-bad:
+	$(call need,$(CHECK_NETLIST),netlist)
+	@mkdir -p $(CHECKS_DIR)
+	$(call edited,reset_unreset_output,$(CHECKS_DIR)/reset_bad.v)
+	$(call refuse,$(call run_gate_simulation,reset_state_tb,$(GATE_MODELS) $(CHECKS_DIR)/reset_bad.v checks/reset_state_tb.sv,,$(CHECKS_DIR)/reset_bad_run.log,checks),$(CHECKS_DIR)/reset_bad_run.log,pslverr is)
+
 # ALL CHECKS
 .PHONY: checks checks-bad scan-chains $(CHECKS) $(BAD_CHECKS)
 checks: $(CHECKS)
