@@ -79,6 +79,28 @@ check-reset-bad:
 	$(call edited,reset_unreset_output,$(CHECKS_DIR)/reset_bad.v)
 	$(call refuse,$(call run_gate_simulation,reset_state_tb,$(GATE_MODELS) $(CHECKS_DIR)/reset_bad.v checks/reset_state_tb.sv,,$(CHECKS_DIR)/reset_bad_run.log,checks),$(CHECKS_DIR)/reset_bad_run.log,pslverr is)
 
+# MEMORY BIST
+CHECKS += check-bist
+BAD_CHECKS += check-bist-bad
+BIST_CYCLE_LIMIT := 6000
+
+# The testbench's TAP run starts BIST three times, and each run must finish within the limit.
+check-bist:
+	$(call need,$(CHECK_NETLIST),netlist)
+	@mkdir -p $(CHECKS_DIR)
+	$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist.log,tb); \
+	$(call simulated,BENCH,$(CHECKS_DIR)/bist.log)
+	@cycles=$$(awk '$$1 == "FIGURE" && $$2 == "bist_cycles" {print $$3}' $(CHECKS_DIR)/bist.log); \
+	test -n "$$cycles" -a "$$cycles" -lt $(BIST_CYCLE_LIMIT) || { echo "$@: bist_cycles '$$cycles', limit $(BIST_CYCLE_LIMIT)"; exit 1; }; \
+	echo "$@: bist_cycles $$cycles of $(BIST_CYCLE_LIMIT) on $(CHECK_NETLIST)"
+
+# A BIST data bit of one template bank is stuck at 0.
+check-bist-bad:
+	$(call need,$(CHECK_NETLIST),netlist)
+	@mkdir -p $(CHECKS_DIR)
+	$(call edited,bist_stuck_data,$(CHECKS_DIR)/bist_bad.v)
+	$(call refuse,$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECKS_DIR)/bist_bad.v $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist_bad_run.log,tb),$(CHECKS_DIR)/bist_bad_run.log,BIST_STATUS FAIL)
+
 # ALL CHECKS
 .PHONY: checks checks-bad scan-chains $(CHECKS) $(BAD_CHECKS)
 checks: $(CHECKS)
