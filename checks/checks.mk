@@ -101,6 +101,56 @@ check-bist-bad:
 	$(call edited,bist_stuck_data,$(CHECKS_DIR)/bist_bad.v)
 	$(call refuse,$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECKS_DIR)/bist_bad.v $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist_bad_run.log,tb),$(CHECKS_DIR)/bist_bad_run.log,BIST_STATUS FAIL)
 
+# DATABASE FIGURES
+CHECKS += check-util check-skew check-holdbuf
+BAD_CHECKS += check-util-bad check-skew-bad check-holdbuf-bad
+CHECK_MODES := func shift capture
+
+# layout_check SCRIPT LOG [ENVIRONMENT]: one measuring script on the database under check
+layout_check = $(3) CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/$(1),$(2)); status=$$?; \
+  grep -v -e '^read ' -e '^\[' -e '^generated-by' $(2); test $$status -eq 0
+
+check-util:
+	$(call need,$(CHECK_DB),database)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,utilisation.tcl,$(CHECKS_DIR)/util.log)
+
+check-holdbuf:
+	$(call need,$(CHECK_DB),database)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,hold_buffers.tcl,$(CHECKS_DIR)/holdbuf.log)
+
+check-skew:
+	$(call need,$(CHECK_DB),database)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for mode in $(CHECK_MODES); do \
+	  $(call layout_check,clock_skew.tcl,$(CHECKS_DIR)/skew_$$mode.log,CHECK_MODE=$$mode) || failed=1; \
+	done; test $$failed -eq 0
+
+# The macros are removed, a clock tree is built with one flip-flop held back by two delay cells, and hold buffers are added beyond the limit.
+check-util-bad:
+	$(call need,$(CHECK_DB),database)
+	$(call refuse,CHECK_CASE=tests/cases/util_no_macros.tcl CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/utilisation.tcl,$(CHECKS_DIR)/util_bad.log),$(CHECKS_DIR)/util_bad.log,utilisation: FAIL)
+
+check-skew-bad:
+	$(call need,$(CHECK_DB),database)
+	$(call refuse,CHECK_CASE=tests/cases/skew_late_register.tcl CHECK_MODE=func CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/clock_skew.tcl,$(CHECKS_DIR)/skew_bad.log),$(CHECKS_DIR)/skew_bad.log,clk_core .* over)
+
+check-holdbuf-bad:
+	$(call need,$(CHECK_DB),database)
+	$(call refuse,CHECK_CASE=tests/cases/holdbuf_delay_cells.tcl CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/hold_buffers.tcl,$(CHECKS_DIR)/holdbuf_bad.log),$(CHECKS_DIR)/holdbuf_bad.log,hold buffers: FAIL)
+
+# IR HAND-OFF
+CHECKS += check-ir-handoff
+BAD_CHECKS += check-ir-handoff-bad
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+
+check-ir-handoff:
+	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT) $(HANDOFF_DIR)/ir_drop.txt signoff/$(TOP).limits.toml
+
+check-ir-handoff-bad:
+	$(call refuse,tclsh checks/ir_handoff.tcl tests/cases/ir_missing_figure.json $(CHECKS_DIR)/ir_drop_bad.txt signoff/$(TOP).limits.toml > $(CHECKS_DIR)/ir_bad.log 2>&1,$(CHECKS_DIR)/ir_bad.log,has no ir_drop)
+
 # ALL CHECKS
 .PHONY: checks checks-bad scan-chains $(CHECKS) $(BAD_CHECKS)
 checks: $(CHECKS)
