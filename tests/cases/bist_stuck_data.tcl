@@ -1,4 +1,3 @@
-# One BIST write-data bit of a template bank is stuck at 0, so March C- must find that bank failing.
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] case_stuck_tie]
 set stuck [odb::dbNet_create $block case_stuck_bit]
 [$tie findITerm L_LO] connect $stuck

@@ -1,4 +1,3 @@
-# pslverr is driven from an SRAM capture register, which has no reset, in place of its own flip-flop.
 set port_net [[$block findBTerm pslverr] getNet]
 [$port_net getFirstOutput] disconnect
 foreach inst [$block getInsts] {
