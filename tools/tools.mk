@@ -40,3 +40,10 @@ define run_equivalence
 	log=$$(realpath $(3)) && cd $$(realpath $(1)) && { eqcheck --config job.yaml >> $$log 2>&1 || { tail -30 $$log; exit 1; }; }
 	@grep -h Verdict $(3)
 endef
+
+# GDS AND PICTURES
+# Open tools stream the GDS from the final DEF and draw the layout.
+# run_stream SCRIPT DEF GDS LOG
+run_stream = klayout -zz -r $(1) -rd platform=$(PLATFORM) -rd def_file=$(2) -rd gds_file=$(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+# run_picture SCRIPT DEF PNG LOG
+run_picture = PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
