@@ -4,7 +4,7 @@ TOP := maltonic_wfs
 OFFSETS ?= 9
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/place
+LAYOUT_DIR := $(BUILD)/layout
 EQUIV_DIR := $(BUILD)/equiv
 CHECKED := $(LAYOUT_DIR)/3_3_placed
 MODES := func mbist shift capture
@@ -22,11 +22,18 @@ EQUIV_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad equiv early ci clean-layout FORCE
+FINAL := $(LAYOUT_DIR)/final
+HANDOFF_DIR := $(BUILD)/handoff
+CORNERS := slow typ fast
+OWN_CHECKS ?= $(CHECKS)
+
+.PHONY: synth floorplan place cts route views picture ci-flow check-floorplan check-floorplan-bad equiv early ci signoff clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
 place: $(LAYOUT_DIR)/reports/3_4_timing_summary.txt
+cts: $(LAYOUT_DIR)/4_2_repaired.odb
+route: $(FINAL).def $(FINAL).gds
 ci-flow: $(CHECKED).checked
 ci: ci-flow equiv early
 
@@ -65,6 +72,19 @@ $(eval $(call stage,3_1_global,global_place,$(LAYOUT_DIR)/2_5_grid.odb))
 $(eval $(call stage,3_2_stitched,scan_stitch,$(LAYOUT_DIR)/3_1_global.odb))
 $(eval $(call stage,3_3_placed,detail_place,$(LAYOUT_DIR)/3_2_stitched.odb))
 
+$(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_3_placed.odb $(SDC_FILES)))
+$(eval $(call stage,4_2_repaired,cts_repair,$(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILES)))
+$(eval $(call stage,5_1_grt,global_route,$(LAYOUT_DIR)/4_2_repaired.odb $(SDC_FILES)))
+$(eval $(call stage,5_2_route,detail_route,$(LAYOUT_DIR)/5_1_grt.odb $(SDC_FILES)))
+$(eval $(call stage,final,final,$(LAYOUT_DIR)/5_2_route.odb $(SDC_FILES)))
+
+# The final stage writes its DEF, netlist and parasitics beside its database.
+$(FINAL).def $(FINAL).v: $(FINAL).odb ;
+
+$(FINAL).gds: $(FINAL).def flow/stream_gds.py
+	$(call run_stream,flow/stream_gds.py,$<,$@,$(FINAL)_gds.log)
+
+# TIMING AFTER PLACEMENT
 $(LAYOUT_DIR)/3_4_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_3_placed.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -106,8 +126,34 @@ equiv: $(CHECKED).odb
 early: $(CHECKED).odb
 	signoff run signoff/$(TOP).toml --early $(CHECKED).def
 
+# HAND-OFF VIEWS
+# Each corner's Liberty view is written in a session that has only that corner's libraries, so that no arc takes another corner's delays.
+views: $(FINAL).gds $(FINAL).v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL).v $(HANDOFF_DIR)/$(TOP).v
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/views_$$corner.log); \
+	done
+	@ls $(HANDOFF_DIR)
+
+# LAYOUT PICTURE
+picture: $(FINAL).def flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(FINAL).def,$(LAYOUT_DIR)/layout.png,$(LAYOUT_DIR)/picture.log)
+	cp $(LAYOUT_DIR)/layout.png doc/layout.png
+
+# SIGN-OFF
+# A clean build from synthesis to GDS, then the sign-off command, then the project's own checks. Every part runs, and the target fails if any of them failed.
+signoff:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
+	$(MAKE) route
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	exit $$status
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 FORCE:
-include checks/checks.mk
+-include checks/checks.mk

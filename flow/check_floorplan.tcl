@@ -16,7 +16,7 @@ proc box_microns {box} {
 
 # SETTINGS
 if {$core_utilisation != 0.52} { fail "settings: utilisation $core_utilisation, not 0.52" }
-if {$layout_growth < 1.15 || $layout_growth > 1.20} { fail "settings: growth $layout_growth outside 1.15 to 1.20" }
+if {$layout_growth < 1.30 || $layout_growth > 1.35} { fail "settings: growth $layout_growth outside 1.30 to 1.35" }
 if {$core_aspect != 1.5} { fail "settings: aspect $core_aspect, not 3:2" }
 if {$macro_halo < 20} { fail "settings: macro halo $macro_halo um under 20" }
 if {$bank_channel < 80 || $bank_channel > 120} { fail "settings: bank channel $bank_channel um outside 80 to 120" }

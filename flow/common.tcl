@@ -15,6 +15,23 @@ proc open_stage {name} {
     source $::rc_values
 }
 
+# From the clock tree on, every mode is timed at the slow and the fast corner in one session. A scene exists before its mode's constraints are read, so that the port budgets find the tree's mean arrival in it.
+proc open_scenes {name} {
+    foreach lib $::fast_libs {
+        read_liberty $lib
+    }
+    read_db [file join $::build $name.odb]
+    source $::rc_values
+    foreach mode $::timing_modes {
+        set_mode $mode
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
+        }
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    set_mode func
+}
+
 proc save_stage {name} {
     write_db [file join $::build $name.odb]
 }
@@ -88,4 +105,34 @@ proc is_first_stage {inst} {
         return [expr {[clock_root [$from findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
     }
     expr {$kind eq "logic" && [string match *tie* [[$from getMaster] getName]]}
+}
+
+proc report_scenes {channel} {
+    puts $channel [format "%-14s %9s %9s %9s %9s" scene setup_wns setup_tns hold_wns hold_tns]
+    foreach scene [get_scenes] {
+        set figures [lmap value [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+            [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]] { expr {$value * 1e9} }]
+        puts $channel [format "%-14s %9.3f %9.3f %9.3f %9.3f" [$scene name] {*}$figures]
+    }
+}
+
+# Register clock arrivals of each clock in every scene, from the port budgets' own search.
+proc report_latencies {channel clocks} {
+    foreach clock $clocks {
+        dict for {scene pins} [::clock_arrival::sinks $clock] {
+            set times [dict values $pins]
+            puts $channel [format "%-9s %-14s %5d registers  min %.3f  mean %.3f  max %.3f ns" $clock $scene [llength $times] \
+                [tcl::mathfunc::min {*}$times] [::clock_arrival::mean $pins] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+}
+
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
 }

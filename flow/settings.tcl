@@ -6,6 +6,7 @@ set tech_lef [file join $platform lef sg13g2_tech.lef]
 set cell_lef [file join $platform lef sg13g2_stdcell.lef]
 set slow_lib [file join $platform lib sg13g2_stdcell_slow_1p08V_125C.lib]
 set rc_values [file join $platform setRC.tcl]
+set rcx_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 
 set band_buffer RM_IHPSG13_1P_256x48_c2_bm_bist
 set template_bank RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -13,6 +14,12 @@ set noise_state RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $band_buffer $template_bank $noise_state]
 set macro_lefs [lmap master $macro_masters { file join $platform lef $master.lef }]
 set macro_slow_libs [lmap master $macro_masters { file join $platform lib ${master}_slow_1p08V_125C.lib }]
+set fast_libs [concat [file join $platform lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+    [lmap master $macro_masters { file join $platform lib ${master}_fast_1p32V_m55C.lib }]]
+set corner_libs(slow) [concat $slow_lib $macro_slow_libs]
+set corner_libs(fast) $fast_libs
+set corner_libs(typ) [concat [file join $platform lib sg13g2_stdcell_typ_1p20V_25C.lib] \
+    [lmap master $macro_masters { file join $platform lib ${master}_typ_1p20V_25C.lib }]]
 
 # DESIGN
 set top maltonic_wfs
@@ -26,7 +33,7 @@ set kept_cells {sg13g2_slgcp_1}
 
 # FLOORPLAN
 set core_utilisation 0.52
-set layout_growth 1.20                ;# scan, clock tree and repair on top of the synthesized area
+set layout_growth 1.32                ;# scan, clock tree and repair on top of the synthesized area, as measured at the first route
 set core_aspect 1.5                   ;# width over height
 set site CoreSite
 set margin_x 19.2                     ;# 40 sites
@@ -78,3 +85,24 @@ set scan_chains 8
 set chain_spread 8                    ;# longest less shortest chain, in flip-flops
 set lockup_cell sg13g2_dllrq_1
 set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+# CLOCK TREE
+set timing_modes {func shift capture}  ;# mbist reads the func constraints unchanged
+set cts_cluster_size 8                ;# the library's fanout limit binds the tree too
+set cts_max_skew 0.3
+set pclk_delay_cell sg13g2_buf_4
+set pclk_tolerance 0.05
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.1                   ;# hold into the SRAM inputs moves by this much once the routes are in
+set hold_buffer_percent 8
+
+# GLOBAL ROUTE
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# DETAILED ROUTE
+set routed_hold_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
