@@ -34,6 +34,7 @@ module wfs_record_out
   logic        held_capture;
   logic [3:0]  held_tag;
   logic [15:0] held_weight;
+  logic [5:0]  gap;
   logic        emit;
 
   // Both halves arrive once per slot and in slot order, so one register each is enough
@@ -52,7 +53,9 @@ module wfs_record_out
       held_weight <= weight;
   end
 
-  assign emit = fit_waiting && weight_waiting;
+  // The fit and weight latencies both vary with the data, so records are
+  // spaced by 64 cycles here to keep the port at one record per slot time.
+  assign emit = fit_waiting && weight_waiting && gap == 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,10 +63,15 @@ module wfs_record_out
       weight_waiting <= 1'b0;
       slope_valid <= 1'b0;
       slope_record <= 64'd0;
+      gap <= 6'd0;
     end else begin
       fit_waiting <= fit_valid || (fit_waiting && !emit);
       weight_waiting <= weight_valid || (weight_waiting && !emit);
       slope_valid <= emit;
+      if (emit)
+        gap <= 6'd63;
+      else if (gap != 6'd0)
+        gap <= gap - 6'd1;
       if (emit)
         slope_record <= {held_tag, held_capture, held_invalid, held_nofit_y, held_nofit_x,
                          held_index, held_weight, held_slope_y, held_slope_x};
@@ -71,5 +79,9 @@ module wfs_record_out
   end
 
   assign idle = !fit_waiting && !weight_waiting && !slope_valid;
+
+  // CHECKS
+  fit_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) fit_valid |-> !fit_waiting || emit);
+  weight_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) weight_valid |-> !weight_waiting || emit);
 
 endmodule
