@@ -100,10 +100,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
             [$latch findITerm D] connect $previous
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-            set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
+            set tie_net [odb::dbNet_create $block scan_lockup_high_$chain]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
-            set previous [net_of [$latch findITerm Q] scan_lockup_$chain]
+            set previous [net_of [$latch findITerm Q] scan_lockup_q_$chain]
             lappend entries "lockup [$latch getName]"
             incr latches
         }
