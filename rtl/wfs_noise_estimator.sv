@@ -102,28 +102,39 @@ module wfs_noise_estimator
   end
 
   // SMOOTHING
-  logic [31:0]        old_flux;
-  logic [31:0]        old_variance;
-  logic signed [32:0] flux_delta;
-  logic signed [32:0] variance_delta;
-  logic signed [32:0] flux_step;
-  logic signed [32:0] variance_step;
+  // The target 256*F has no bits below the shift, so floor((256*F - Fs) / 2^k)
+  // equals (256*F >> k) - (Fs >> k), less one where Fs has bits below the
+  // shift. The three terms then share one adder instead of a subtractor and
+  // an adder in series.
+  logic [31:0] old_flux;
+  logic [31:0] old_variance;
+  logic [31:0] flux_target;
+  logic [31:0] variance_target;
+  logic [31:0] low_mask;
+  logic        flux_even;
+  logic        variance_even;
+  logic [31:0] flux_smoothed;
+  logic [31:0] variance_smoothed;
 
   assign old_flux = ns_rdata[31:0];
   assign old_variance = ns_rdata[63:32];
-  assign flux_delta = {7'd0, flux, 8'd0} - {1'b0, old_flux};
-  assign variance_delta = {6'd0, variance, 8'd0} - {1'b0, old_variance};
-  assign flux_step = flux_delta >>> slot_smooth;
-  assign variance_step = variance_delta >>> slot_smooth;
+  assign flux_target = {6'd0, flux, 8'd0};
+  assign variance_target = {5'd0, variance, 8'd0};
+  assign low_mask = ~(32'hffff_ffff << slot_smooth);
+  assign flux_even = (old_flux & low_mask) == 32'd0;
+  assign variance_even = (old_variance & low_mask) == 32'd0;
+  assign flux_smoothed = old_flux + (flux_target >> slot_smooth) + ~(old_flux >> slot_smooth) + 32'(flux_even);
+  assign variance_smoothed = old_variance + (variance_target >> slot_smooth) + ~(old_variance >> slot_smooth)
+                             + 32'(variance_even);
 
   always_ff @(posedge clk) begin
     if (sums_ready) begin
       if (slot_clear) begin
-        state_next[31:0] <= {6'd0, flux, 8'd0};
-        state_next[63:32] <= {5'd0, variance, 8'd0};
+        state_next[31:0] <= flux_target;
+        state_next[63:32] <= variance_target;
       end else begin
-        state_next[31:0] <= old_flux + flux_step[31:0];
-        state_next[63:32] <= old_variance + variance_step[31:0];
+        state_next[31:0] <= flux_smoothed;
+        state_next[63:32] <= variance_smoothed;
       end
       weight_index <= slot_index;
       weight_clear <= slot_clear;
