@@ -27,7 +27,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 CORNERS := slow typ fast
 OWN_CHECKS ?= $(CHECKS)
 
-.PHONY: synth floorplan place cts route views picture ci-flow check-floorplan check-floorplan-bad equiv early ci signoff clean-layout FORCE
+.PHONY: synth floorplan place cts route views picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci signoff clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
@@ -136,6 +136,12 @@ views: $(FINAL).gds $(FINAL).v
 	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/views_$$corner.log); \
 	done
 	@ls $(HANDOFF_DIR)
+
+# SUPPLY FEED POINTS
+# Prints sign-off's power sources for the routed outline.
+power-sources: $(FINAL).odb
+	$(call run_layout,flow/power_sources.tcl,$(LAYOUT_DIR)/power_sources.log)
+	@grep '^sources' $(LAYOUT_DIR)/power_sources.log
 
 # LAYOUT PICTURE
 picture: $(FINAL).def flow/picture.tcl

@@ -32,7 +32,7 @@ set total [tcl::mathop::+ {*}[lmap {tree members} $trees { llength $members }]]
 puts "scan stitch: $total flip-flops in trees [dict keys $trees], [llength $first_stages] first synchroniser stages"
 
 # CHAINS BY LOCATION
-# The flip-flops are dealt into horizontal stripes of equal count from north to south, one chain a stripe. A chain runs west along the upper half of its stripe and back east along the lower half, so that it starts and ends near its ports on the east edge. Within a stripe the larger tree comes first and the other follows it, so a chain changes tree at most once.
+# The flip-flops are dealt into horizontal stripes of equal count from north to south, one chain a stripe. A chain runs west along the upper half of its stripe and back east along the lower half, so that it starts and ends near its ports on the east edge. Within a stripe the smaller tree comes first and the larger one follows it, so a chain changes tree at most once and ends on the larger tree. A chain that ended on a pclk flip-flop would carry a pclk path to scan_out, which the functional constraints time against clk_core.
 set placed {}
 foreach {tree members} $trees {
     foreach inst $members {
@@ -51,7 +51,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set order {}
     set sizes [lmap {tree members} $groups { list $tree [llength $members] }]
-    foreach size [lsort -integer -decreasing -index 1 $sizes] {
+    foreach size [lsort -integer -increasing -index 1 $sizes] {
         set members [dict get $groups [lindex $size 0]]
         set half [expr {[llength $members] / 2}]
         set upper [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
