@@ -1,0 +1,81 @@
+// TAP ACCESS
+// A scan is queued whole, so that the agent drives its TCK cycles back to back.
+
+localparam bit [3:0] IR_IDCODE = 4'b0001;
+localparam bit [3:0] IR_BIST_START = 4'b0100;
+localparam bit [3:0] IR_BIST_STATUS = 4'b0101;
+localparam bit [3:0] IR_SCAN_CONFIG = 4'b0110;
+localparam bit [3:0] IR_BYPASS = 4'b1111;
+localparam bit [31:0] IDCODE_VALUE = 32'h1574_6001;
+localparam int STATUS_BITS = 122;
+
+function void port_queue(port_command_t command);
+  port_commands.push_back(command);
+  port_issued++;
+endfunction
+
+task port_wait();
+  while (port_done < port_issued) @(negedge clk_core);
+endtask
+
+function void tap_queue(bit mode, bit data_in = 1'b0, bit shifting = 1'b0, bit [1:0] mark = 2'd0);
+  port_command_t command = '0;
+  command.action = TAP_STEP;
+  command.mode = mode;
+  command.data_in = data_in;
+  command.shifting = shifting;
+  command.mark = mark;
+  port_queue(command);
+endfunction
+
+// trst_n is released on a falling edge, and the rising edge after it moves to Run-Test/Idle.
+function void tap_reset_pulse();
+  port_command_t command = '0;
+  command.action = TAP_RESET;
+  port_queue(command);
+  command.action = TAP_RELEASE;
+  port_queue(command);
+endfunction
+
+task tap_instruction(input bit [3:0] code, output bit [3:0] captured);
+  port_wait();
+  tap_bits.delete();
+  tap_queue(1'b1);
+  tap_queue(1'b1);
+  tap_queue(1'b0);
+  tap_queue(1'b0);
+  for (int i = 0; i < 4; i++) tap_queue(i == 3, code[i], 1'b1);
+  tap_queue(1'b1, 1'b0, 1'b0, 2'd1);
+  tap_queue(1'b0);
+  port_wait();
+  for (int i = 0; i < 4; i++) captured[i] = tap_bits[4 + i];
+  if (captured !== 4'b0001) report_error($sformatf("instruction register captured %b, expected 0001", captured));
+endtask
+
+task tap_data(input int length, input bit [127:0] data_in, output bit [127:0] data_out);
+  port_wait();
+  tap_bits.delete();
+  tap_queue(1'b1);
+  tap_queue(1'b0);
+  tap_queue(1'b0, 1'b0, 1'b0, 2'd2);
+  for (int i = 0; i < length; i++) tap_queue(i == length - 1, data_in[i], 1'b1);
+  tap_queue(1'b1);
+  tap_queue(1'b0);
+  port_wait();
+  data_out = '0;
+  for (int i = 0; i < length; i++) data_out[i] = tap_bits[3 + i];
+endtask
+
+// Shifts only the first bit of BIST_STATUS, which is DONE.
+task tap_poll_done(output bit done);
+  port_wait();
+  tap_bits.delete();
+  tap_queue(1'b1);
+  tap_queue(1'b0);
+  tap_queue(1'b0, 1'b0, 1'b0, 2'd2);
+  tap_queue(1'b1, 1'b0, 1'b1);
+  tap_queue(1'b1);
+  tap_queue(1'b0);
+  port_wait();
+  done = tap_bits[3];
+endtask
