@@ -2,90 +2,10 @@ module maltonic_wfs_tb;
   import wfs_model_pkg::*;
 
   // RUN SELECTION
-  real   period_ns = 8.695;
   string test_name = "workload";
   int    seed = 1;
 
-  // CLOCKS
-  logic clk_core = 1'b0;
-  logic pclk = 1'b0;
-  logic tck = 1'b0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0 * 1ns) clk_core = ~clk_core;
-  end
-
-  // odd start offsets keep the edges of the three clocks drifting against each other
-  initial begin
-    #(3.3ns);
-    forever #(10ns) pclk = ~pclk;
-  end
-
-  initial begin
-    #(7.1ns);
-    forever #(25ns) tck = ~tck;
-  end
-
-  // PORTS
-  logic         rst_core_n = 1'b0;
-  logic         presetn = 1'b0;
-  logic         trst_n = 1'b0;
-  logic         pix_valid = 1'b0;
-  logic         pix_frame_start = 1'b0;
-  logic         pix_line_start = 1'b0;
-  logic [11:0]  pix_data = '0;
-  wire          slope_valid;
-  wire  [63:0]  slope_record;
-  logic [135:0] mirror_in = '0;
-  wire  [135:0] mirror_out;
-  logic         psel = 1'b0;
-  logic         penable = 1'b0;
-  logic         pwrite = 1'b0;
-  logic [11:0]  paddr = '0;
-  logic [31:0]  pwdata = '0;
-  wire  [31:0]  prdata;
-  wire          pready;
-  wire          pslverr;
-  logic         tms = 1'b1;
-  logic         tdi = 1'b0;
-  wire          tdo;
-  wire          tdo_en;
-  logic         scan_en = 1'b0;
-  logic [7:0]   scan_in = '0;
-  wire  [7:0]   scan_out;
-
-  maltonic_wfs dut (
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .pix_valid       (pix_valid),
-    .pix_frame_start (pix_frame_start),
-    .pix_line_start  (pix_line_start),
-    .pix_data        (pix_data),
-    .slope_valid     (slope_valid),
-    .slope_record    (slope_record),
-    .mirror_in       (mirror_in),
-    .mirror_out      (mirror_out),
-    .pclk            (pclk),
-    .presetn         (presetn),
-    .psel            (psel),
-    .penable         (penable),
-    .pwrite          (pwrite),
-    .paddr           (paddr),
-    .pwdata          (pwdata),
-    .prdata          (prdata),
-    .pready          (pready),
-    .pslverr         (pslverr),
-    .tck             (tck),
-    .trst_n          (trst_n),
-    .tms             (tms),
-    .tdi             (tdi),
-    .tdo             (tdo),
-    .tdo_en          (tdo_en),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out)
-  );
+  `include "wfs_bench_ports.svh"
 
   // ERRORS
   int error_count = 0;
@@ -650,13 +570,6 @@ module maltonic_wfs_tb;
     endtask
 
     // RESETS
-    task port_action(port_action_t action);
-      port_command_t command = '0;
-      command.action = action;
-      port_queue(command);
-      port_wait();
-    endtask
-
     task assert_core_reset();
       port_action(CORE_RESET);
     endtask

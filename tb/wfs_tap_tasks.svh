@@ -18,6 +18,13 @@ task port_wait();
   while (port_done < port_issued) @(negedge clk_core);
 endtask
 
+task port_action(port_action_t action);
+  port_command_t command = '0;
+  command.action = action;
+  port_queue(command);
+  port_wait();
+endtask
+
 function void tap_queue(bit mode, bit data_in = 1'b0, bit shifting = 1'b0, bit [1:0] mark = 2'd0);
   port_command_t command = '0;
   command.action = TAP_STEP;
