@@ -50,7 +50,7 @@ bench: $(BENCH_RUNS_FILE)
 	@while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
 	  poppy sim $(POPPY_FLAGS) --top maltonic_wfs_tb $(SIM_RTL) $(BENCH_FILES) $(KIT_SRAMS) $(KIT_CELLS) \
-	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/poppy/$$name.log 2>&1; \
+	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/poppy/$$name.log 2>&1 || true; \
 	done < $(BENCH_RUNS_FILE)
 	$(call judge_runs,$(SIM_DIR)/poppy)
 
@@ -70,7 +70,7 @@ bench-verilator: $(SIM_DIR)/verilator/maltonic_wfs_tb $(BENCH_RUNS_FILE)
 	@rm -rf $(SIM_DIR)/verilator/runs && mkdir -p $(SIM_DIR)/verilator/runs
 	@start=$$(date +%s.%N); while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
-	  $< $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator/runs/$$name.log 2>&1; \
+	  $< $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator/runs/$$name.log 2>&1 || true; \
 	done < $(BENCH_RUNS_FILE); \
 	echo "all runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"
 	$(call judge_runs,$(SIM_DIR)/verilator/runs)
