@@ -9,6 +9,10 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
+# TEST CONFIGURATION
+# The TAP's scan configuration register holds scan_mode at 0 in functional use. The clock gates then follow their enables, the resets pass through their synchronisers and the SRAM read data reaches its registers.
+set_case_analysis 0 [get_pins [get_full_name [get_cells -hierarchical *u_tap*scan_mode*]]/Q]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]

@@ -58,10 +58,10 @@ reason = "registers are word-aligned, so the two lowest address bits are unused,
 # POWER
 # The chip feeds each rail through five TopMetal2 taps in all, three on the north edge and two on the south edge, which land on the TopMetal1 edge bars. The points follow the outline: flow/power_sources.tcl prints them for the routed database.
 [power]
-sources.VDD = [["TopMetal1", 425.2, 1731.44], ["TopMetal1", 1233.2, 1731.44], ["TopMetal1", 2073.2, 1731.44],
-               ["TopMetal1", 623.4, 18.70], ["TopMetal1", 1870.2, 18.70]]
-sources.VSS = [["TopMetal1", 415.7, 1705.44], ["TopMetal1", 1246.8, 1705.44], ["TopMetal1", 2077.9, 1705.44],
-               ["TopMetal1", 623.4, 44.70], ["TopMetal1", 1870.2, 44.70]]
+sources.VDD = [["TopMetal1", 425.2, 1735.22], ["TopMetal1", 1265.2, 1735.22], ["TopMetal1", 2073.2, 1735.22],
+               ["TopMetal1", 624.8, 18.70], ["TopMetal1", 1874.5, 18.70]]
+sources.VSS = [["TopMetal1", 416.6, 1709.22], ["TopMetal1", 1249.7, 1709.22], ["TopMetal1", 2082.7, 1709.22],
+               ["TopMetal1", 624.8, 44.70], ["TopMetal1", 1874.5, 44.70]]
 
 # CROSSINGS
 [[crossing]]
@@ -86,11 +86,6 @@ scheme = "qualified"
 from = ["u_mbist.g_band_buffer[*].collar.fail", "u_mbist.g_band_buffer[*].collar.fail_addr", "u_mbist.g_template_bank[*].collar.fail", "u_mbist.g_template_bank[*].collar.fail_addr", "u_mbist.noise_state_collar.fail", "u_mbist.noise_state_collar.fail_addr"]
 to = ["u_tap.data_shift"]
 reason = "BIST results are stable once BIST is done, and the TAP selects them only after its synchronised done flag is set"
-
-[[crossing]]
-scheme = "static"
-from = ["u_tap.scan_mode"]
-reason = "scan configuration, loaded through the TAP before a test and held for all of it; it stays 0 in functional use"
 
 [[crossing]]
 scheme = "reset"
