@@ -647,6 +647,10 @@ module maltonic_wfs_tb;
         polls++;
         if (restart_midway && polls == 40) begin
           bit [31:0] value;
+          tap_data(STATUS_BITS, '0, status);
+          if (status[1:0] !== 2'b10 || status[121:2] !== '0) begin
+            report_error($sformatf("BIST_STATUS during a run reads %h", status[121:0]));
+          end
           apb_read(ADDR_STATUS, value);
           if (value[3:1] !== 3'b101) report_error($sformatf("STATUS reads %h during BIST", value));
           tap_instruction(IR_BIST_START, captured);
@@ -889,6 +893,13 @@ module maltonic_wfs_tb;
       tap_instruction(IR_IDCODE, captured);
       tap_data(32, '0, data);
       if (data[31:0] !== IDCODE_VALUE) report_error($sformatf("IDCODE reads %h", data[31:0]));
+
+      // Test-Logic-Reset reached through TMS alone also selects IDCODE
+      tap_instruction(IR_BYPASS, captured);
+      repeat (5) tap_queue(1'b1);
+      tap_queue(1'b0);
+      tap_data(32, '0, data);
+      if (data[31:0] !== IDCODE_VALUE) report_error($sformatf("IDCODE after Test-Logic-Reset reads %h", data[31:0]));
 
       // BYPASS, also for codes that are not listed
       foreach (bypass_codes[i]) begin
