@@ -14,18 +14,21 @@ Outline
 -------
 
 Utilisation counts standard cells and macros over the core, as sign-off
-counts it. We size the core from the synthesized cell area, grown by an
-allowance for scan flip-flops, the clock tree and repair:
+counts it. We size the core from the synthesized cell area, grown by the
+factor that scan, the clock tree and repair added in the first routed layout:
 
 .. code-block:: text
 
-   core area = (macro area + 1.20 x synthesized cell area) / 0.52
+   core area = (macro area + 1.32 x synthesized cell area) / 0.52
 
 With OFFSETS = 9 synthesis gives 436,414 um2 of cells, and the twelve macros
-take 1,506,549 um2. The core is then 3,904,000 um2, which at 3:2 is 427 rows
-of 3.78 um and 5,044 sites of 0.48 um, or 2,421.1 x 1,614.1 um. Utilisation
-with the allowance is 51.9%. The outline is worked out again at every
-synthesis until RTL freeze, when its figures are fixed.
+take 1,506,549 um2. The core is then 4,004,000 um2, which at 3:2 is 432 rows
+of 3.78 um and 5,103 sites of 0.48 um, or 2,449.4 x 1,633.0 um. The first
+floorplan allowed 1.20 for the growth, and its routed layout reached 53.2%
+with 573,991 um2 of cells, a growth of 1.315. On the outline above the
+routed layout holds 569,954 um2 of cells and sits at 51.9%. The outline is
+worked out again at every synthesis until RTL freeze, when its figures are
+fixed.
 
 The core must also hold the macro columns. A column of four banks with two
 100 um bank channels and the 120 um mirror gap is 1,085.4 um tall. With a
@@ -34,7 +37,7 @@ macro row and the column, the core needs at least 1,483 um of height. The
 floorplan stage stops if the derived core is lower.
 
 The die adds margins of 19.2 um east and west and 56.7 um north and south,
-which carry the ring and the supply bars, so it measures 2,459.5 x 1,727.5 um.
+which carry the ring and the supply bars, so it measures 2,487.8 x 1,746.4 um.
 
 Macros
 ------
@@ -58,7 +61,7 @@ noise state          ``u_state``       south edge      MX      north, into the n
 - The pairs of a column are 122.4 um apart. The mirror bus enters through the
   west gap and leaves through the east one.
 - Band buffers 0 and 1 start at the north-west corner, 40 um apart, and band
-  buffer 2 is flush with the north-east corner. The 591 um between buffers 1
+  buffer 2 is flush with the north-east corner. The 626 um between buffers 1
   and 2 take the pixel, clock and reset pins.
 - The noise state macro is centred on the south edge.
 
@@ -154,8 +157,10 @@ stripes of equal count from north to south, one chain a stripe. A chain runs
 west along the upper half of its stripe and back east along the lower half,
 so that both its ends lie near its ports on the east edge.
 
-- Within a stripe the larger clock tree comes first, so a chain changes tree
-  at most once.
+- Within a stripe the smaller clock tree comes first and the larger one
+  follows, so a chain changes tree at most once and ends on a ``clk_core``
+  flip-flop. A chain that ended on a ``pclk`` flip-flop would give a ``pclk``
+  path to ``scan_out``, which the functional constraints time on ``clk_core``.
 - A lockup latch (``sg13g2_dllrq_1``) sits at each change of tree. It is open
   while the launching clock is low, and its reset is tied high.
 - A first synchroniser stage never ends a chain. If one falls last, it swaps
@@ -166,6 +171,63 @@ so that both its ends lie near its ports on the east edge.
 With the present RTL the chains hold 4,343 flip-flops, 542 or 543 each. The
 159 ``pclk`` flip-flops fall into the three southern stripes, so chains 5, 6
 and 7 carry one lockup latch each.
+
+Capture registers
+-----------------
+
+The 512-word banks give read data 6.42 to 6.99 ns after their clock at the
+slow corner, which leaves about 1.45 ns for the wire and the setup of the
+capture register. After global placement every ``A_DOUT`` pin's register,
+with the single-fanout cells between them (a port buffer and the scan-mode
+gate), is moved to just outside the halo in front of the pin, and
+legalisation gives them sites in the channel. This happens before the chains
+are stitched, so that the chains follow the registers.
+
+Clock trees
+-----------
+
+The trees for ``clk_core``, ``pclk`` and ``tck`` are built with leaf clusters
+of at most eight sinks, the library's fanout limit, and a skew bound of
+0.3 ns, half the limit within a domain. The tree builder balances each clock
+port's net on its own, also under the shift constraints where ``test_clk``
+drives both ports. The ``pclk`` tree (159 registers, three levels) came out
+about 0.7 ns ahead of the ``clk_core`` tree (4,196 registers, eight levels),
+so buffers are added at the ``pclk`` root until its mean register arrival is
+within 50 ps of that of ``clk_core`` at the slow corner. Capture paths
+between the two trees then hold in the test modes.
+
+The SRAM clock pins come out of the tree about 0.25 ns before the registers
+that launch into them. That is within the 0.3 ns the plan allows, and it
+covers most of the SRAM input hold.
+
+Setup and hold are then repaired with the constraints read again on the
+built tree. Every mode is timed at both corners in one session (func, shift
+and capture, each at the slow and fast corner, mbist being the func
+constraints), and hold is repaired with a margin of 0.1 ns.
+
+Routing
+-------
+
+Global routing uses Metal1 to Metal5 for signals, with its capacity cut by
+0.5 on Metal2, 0.4 on Metal3 and 0.15 on Metal4 and Metal5. The first route
+with the stock cuts for this kit (0.65 and 0.5 on the lower two layers)
+overflowed at the mouth of the west lower bank channel and where the mirror
+bus crosses the correlator, with free tracks under every edge. Setup and hold
+are repaired again on the global routes, and antennas are repaired with
+``sg13g2_antennanp`` diodes at a 10% margin.
+
+Detailed routing is followed by repair on extracted wires with a hold margin
+of 0.05 ns, and by plain fill cells (``sg13g2_fill_1`` to ``_8``), since the
+kit's decap cells break rule M1.b. The final stage extracts with the kit's
+nominal rules, scales the capacitance by 1.12 for the slow corner and 0.88 for
+the fast one as sign-off does, and writes the database, DEF and netlist. The
+GDS is merged from the DEF and the kit's cell and SRAM layouts with KLayout.
+
+Sign-off feeds each supply at five points on the TopMetal1 bars, three on the
+north edge (at a sixth, a half and five sixths of the die width) and two on
+the south edge (a quarter and three quarters). The points follow the outline,
+so ``flow/power_sources.tcl`` prints them for the routed database whenever
+the outline changes.
 
 Flow
 ----
@@ -182,11 +244,23 @@ database              script                       step
 ``3_2_stitched``      ``flow/scan_stitch.tcl``     chains by location
 ``3_3_placed``        ``flow/detail_place.tcl``    port buffers, repair, legalisation
 reports               ``flow/timing.tcl``          slow corner with derates and uncertainty
+``4_1_cts``           ``flow/clock_tree.tcl``      clock trees, ``pclk`` root delay
+``4_2_repaired``      ``flow/cts_repair.tcl``      setup and hold in every mode and corner
+``5_1_grt``           ``flow/global_route.tcl``    global route, repair, antennas
+``5_2_route``         ``flow/detail_route.tcl``    detailed route, repair, fill
+``final``             ``flow/final.tcl``           extraction, reports, DEF, netlist, SPEF
+``final.gds``         ``flow/stream_gds.py``       GDS from the DEF and the kit's layouts
 ====================  ===========================  ==========================================
 
 Each stage reads the database before it and writes its own. Make restarts a
 stage only when the content of one of its inputs has changed. The targets
-are ``synth``, ``floorplan``, ``place``, ``ci-flow`` and ``equiv``.
+are ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``views``,
+``picture``, ``ci-flow``, ``equiv`` and ``signoff``. ``make views`` writes
+the GDS, the abstract LEF, the netlist, a Liberty view and SPEF for each of
+the slow, typical and fast corners (each view in a session that holds only
+its corner's libraries) and the constraints of each mode to the hand-off
+folder. ``make signoff`` starts from an empty build, routes, runs sign-off and
+then the project's own checks.
 
 ``make ci-flow`` reads each mode's constraints on the placed database and
 fails on a name that matches nothing, an unconstrained endpoint, a register
@@ -200,39 +274,41 @@ settings in ``tests/cases/floorplan_top_layer.tcl``.
 Results
 -------
 
-Figures after detailed placement, OFFSETS = 9, at the slow corner with 5%
-derates, uncertainty and ideal clocks:
+Figures of the routed layout, OFFSETS = 9, from the flow's own extraction
+with the capacitance spread of the kit's rules, in the worst of func, shift
+and capture (mbist reads the func constraints):
 
-=============================  ==============  ================
-item                           target          placed
-=============================  ==============  ================
-utilisation                    52%             52.6%
+=============================  ==============  =====================
+item                           target          routed
+=============================  ==============  =====================
+utilisation                    52%             51.6%
 aspect, long side east-west    3:2             1.50
-setup WNS                      0 ns or better  +0.478 ns
+setup WNS, slow corner         0 ns or better  +0.614 ns
 setup TNS                      0 ns            0 ns
-hold WNS                       0 ns or better  -0.620 ns
-chain lengths                  within 8        542 to 543
+hold WNS, slow corner          0 ns or better  +0.166 ns
+hold WNS, fast corner          0 ns or better  +0.048 ns
+hold buffers                   under 8%        1.16% of the cell area
+``test_clk`` spread, slow      0.6 ns          0.38 ns
+chain lengths                  within 8        543 to 544
 lockup latches                 one a change    3
-early sign-off on the DEF      pass            sdc, constrained and exceptions pass
-=============================  ==============  ================
+router violations              0               0
+antenna violations             0               0
+=============================  ==============  =====================
 
-The worst setup paths run inside the correlator, from the window delay line
-to the product registers. Every hold miss (98 endpoints) is on an SRAM
-``A_DIN`` pin, as the review expected. Hold is repaired after the clock tree
-is built.
+The worst setup path runs from the peak fit's control registers into its
+divider. The SRAM read paths keep more than 0.6 ns since their capture
+registers stand at the pins. Sign-off's own figures for the routed layout
+are kept with the runs.
 
 Open points
 -----------
 
-- The cell area grew by 26% from synthesis to legal placement. The scan
-  flip-flops took 14.4%, the global placer's buffers and sizing for slew,
-  load and the fan-out limit of 8 took 7.6%, one tie cell for each flip-flop
-  without a reset took 2.4%, and port buffers and repair took 1.4%.
-  Utilisation is 52.6% before the clock tree and hold repair, against the 52%
-  target. The allowance of 1.20 is too small, and the outline must be derived
-  with the growth measured at RTL freeze.
-- The IR figures above are hand estimates. The grid has not been through
-  sign-off's grid and IR checks, which need the routed layout.
-- Placement timing uses ideal clocks and estimated wires. Hold into the
-  SRAMs, scan shift hold across the lockup latches and the port budgets
-  after the tree are still to be closed.
+- The growth of 1.32 was measured on the RTL of the first route. Later RTL
+  grew the synthesized area more than the layout, and the routed layout now
+  sits at 51.6%, within the utilisation check's one point but 0.4 points
+  under the target. The growth is measured again at RTL freeze.
+- The feed points in the sign-off configuration follow the outline, and are
+  printed again by ``make power-sources`` after every change of it.
+- The router's global view still has a few gcell edges over its adjusted
+  capacity (10 on the last route), each with free tracks, and detailed routing
+  clears them.

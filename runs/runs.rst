@@ -1,0 +1,24 @@
+Layout runs
+===========
+
+Every run is OFFSETS = 9. Timing is the flow's own unless marked as
+sign-off's, at the slow corner for setup and the worse of both corners for
+hold, in the worst of func, mbist, shift and capture. Overflow counts the
+gcell edges over the global router's adjusted capacity; no run had an edge
+short of free tracks. DRC is the router's own count after fill.
+
+=======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
+run                      stage reached   WNS ns      TNS ns   hold ns     overflow  DRC    cell um2      util
+=======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
+placed                   placement       +0.478 *    0        -0.620 *    --        --     549,557       52.6%
+01_pclk_balance          clock tree      +0.706      0        +0.101      --        --     568,090       53.1%
+02_layer_adjustments     global route    +0.721      0        +0.084      138       --     572,997       53.2%
+03_outline (1.20)        GDS             +0.642      0        +0.028      37        0      573,991       53.2%
+03_outline (1.32)        GDS             +0.628      0        +0.035      6         0      569,954       51.9%
+04_signoff_layout        sign-off        +0.667 s    0 s      +0.049 s    6         0      569,954       51.9%
+05_capture (before)      GDS             +0.087      0        +0.031      10        0      569,417       51.7%
+05_capture (after)       GDS             +0.398      0        +0.051      37        0      576,433       51.8%
+06_crossings             GDS             +0.614      0        +0.048      10        0      577,398       51.6%
+=======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
+
+\* ideal clocks and placement wires. s: sign-off's figures.
