@@ -50,7 +50,7 @@ module wfs_apb_regs
 
   // APB side
   logic [9:0]  word;
-  logic        setup;
+  logic        respond;
   logic        writable;
   logic        readable;
   logic        write;
@@ -84,7 +84,7 @@ module wfs_apb_regs
 
   // ADDRESS DECODE
   assign word = paddr[11:2];
-  assign setup = psel & ~penable;
+  assign respond = psel & ~pready;
   assign writable = (word >= ADDR_CTRL) & (word <= ADDR_SMOOTH);
   assign readable = word <= ADDR_ERRORS;
   assign write = psel & penable & pready & pwrite & ~pslverr;
@@ -107,17 +107,19 @@ module wfs_apb_regs
   end
 
   // APB RESPONSE
-  // The response is loaded at the end of the setup phase, so every APB output
+  // The response is loaded in the cycle after psel rises, so every APB output
   // comes straight from a register and the access phase needs no wait state.
+  // A transfer whose setup phase fell inside the reset gets its response one
+  // cycle into the access phase instead of hanging the bus.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
-      pready <= setup;
-      pslverr <= setup & (pwrite ? ~writable : ~readable);
-      if (setup)
+      pready <= respond;
+      pslverr <= respond & (pwrite ? ~writable : ~readable);
+      if (respond)
         prdata <= read_value;
     end
   end
