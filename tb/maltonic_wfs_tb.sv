@@ -516,11 +516,11 @@ module maltonic_wfs_tb;
     endtask
 
     task apb_write(input bit [11:0] address, input bit [31:0] data, input bit aligned = 1'b0);
-      bit [31:0] unused;
+      bit [31:0] response;
       bit error;
       bit completed;
       int resets = apb_resets;
-      apb_access(1'b1, address, data, unused, error, completed, aligned);
+      apb_access(1'b1, address, data, response, error, completed, aligned);
       if (!completed || resets != apb_resets) return;
       if (error !== write_refused(address)) begin
         report_error($sformatf("write to %h gave pslverr %b", address, error));
@@ -668,6 +668,17 @@ module maltonic_wfs_tb;
       check_bist_status(status, 12'd0, 9'd0);
     endtask
 
+    // The instruction load takes about 55 core cycles to Update-IR, so starting 38 cycles
+    // after a slot opened puts the request some 30 cycles into the next slot, with the
+    // updater still writing the slot before it.
+    task wait_slot_phase(int after_open);
+      int waited = 0;
+      while (cycle - models[0].last_open != after_open && waited < 1000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+    endtask
+
     // Two later polls show that neither a reset nor a repeated BIST_START began another run.
     task check_no_bist_run();
       bit [3:0]   captured;
@@ -750,6 +761,7 @@ module maltonic_wfs_tb;
     task run_errors();
       settings_t settings = '{enable: 1'b1, capture: 1'b1, clear: 1'b1, gain: 9'd80, thresh: 12'd60,
                               readvar: 12'd30, smooth: 3'd2};
+      int        break_columns [6] = '{4, 8, 12, 2, 7, 13};
       int capture_frame;
       source.draw_workload();
       start_capture(settings, capture_frame);
@@ -759,6 +771,14 @@ module maltonic_wfs_tb;
       void'(source.queue_workload_frame(1'b1, 43, 40));            // early frame start
       void'(source.queue_workload_frame(1'b0, 3, 0));              // missing frame start
       source.queue_idle(50);
+      queue_workload(1);
+
+      // early frame starts at every position inside a word and after 0 to 2 idle cycles,
+      // so that some break while a packed word still waits for its write phase
+      foreach (break_columns[i]) begin
+        void'(source.queue_workload_frame(1'b1, 8, break_columns[i]));
+        source.queue_idle(i % 3);
+      end
       queue_workload(1);
       end_capture(capture_frame);
       settle();
@@ -847,7 +867,7 @@ module maltonic_wfs_tb;
                    smooth: 3'd2};
       foreach (delays[point]) begin
         settings_t changed = settings;
-        bit [31:0] unused;
+        bit [31:0] response;
         bit        error;
         bit        completed;
         longint    start;
@@ -856,7 +876,7 @@ module maltonic_wfs_tb;
         idle_core(200);
 
         start = cycle;
-        apb_access(1'b1, ADDR_THRESH, {20'd0, changed.thresh}, unused, error, completed, 1'b0, delays[point]);
+        apb_access(1'b1, ADDR_THRESH, {20'd0, changed.thresh}, response, error, completed, 1'b0, delays[point]);
         register_file = SETTINGS_DEFAULT;
         split_models(changed, start, start + 120);
         release_apb_reset();
@@ -950,6 +970,7 @@ module maltonic_wfs_tb;
       wait_position(source.frame_number - 1, 64, 0);
       write_control(1'b0, 1'b0);
       wait_position(source.frame_number, 20, 0);
+      wait_slot_phase(38);
       run_bist();
       settle();
 
