@@ -124,7 +124,7 @@ equiv: $(CHECKED).odb
 # EARLY SIGN-OFF
 # Sign-off's constraint checks run on the placed DEF in every mode and corner.
 early: $(CHECKED).odb
-	signoff run signoff/$(TOP).toml --early $(CHECKED).def
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(CHECKED).def
 
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session that has only that corner's libraries, so that no arc takes another corner's delays.
@@ -154,7 +154,7 @@ signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
 	$(MAKE) route
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 

@@ -196,9 +196,10 @@ so buffers are added at the ``pclk`` root until its mean register arrival is
 within 50 ps of that of ``clk_core`` at the slow corner. Capture paths
 between the two trees then hold in the test modes.
 
-The SRAM clock pins come out of the tree about 0.25 ns before the registers
-that launch into them. That is within the 0.3 ns the plan allows, and it
-covers most of the SRAM input hold.
+At the slow corner the SRAM clock pins arrive from 0.27 ns before to 0.06 ns
+after the mean register arrival (1.548 ns), so no macro leads its launch
+registers by more than the 0.3 ns the plan allows. Hold repair added 1.16% of
+the cell area, most of it on SRAM inputs.
 
 Setup and hold are then repaired with the constraints read again on the
 built tree. Every mode is timed at both corners in one session (func, shift

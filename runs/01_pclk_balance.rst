@@ -40,6 +40,6 @@ mean arrival, slow corner   before            after
 The spread after the fix is that of the ``clk_core`` tree alone (1.071 to
 1.375 ns at the slow corner, 0.530 to 0.709 ns at the fast one). Setup and
 hold were then repaired in func, shift and capture at both corners together.
-Hold repair added 2,359 um2, 0.42% of the cell area, because the SRAM clock
-pins come out of the tree about 0.25 ns before the registers that launch into
-them.
+Hold repair added 2,359 um2, 0.42% of the cell area, because the earliest
+SRAM clock pins (1.02 ns at the slow corner, early derate included) come out
+of the tree ahead of the registers that launch into them.

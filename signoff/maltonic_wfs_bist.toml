@@ -5,4 +5,4 @@ name = "maltonic_wfs-bist"
 # March C- runs all twelve macros at once, so the drop is taken on the testbench's TAP run, which starts BIST three times. The locked limit binds the functional workload only, and this configuration records the drop under BIST.
 [power]
 mode = "mbist"
-workload = "test=tap"
+workload = "+test=tap"
