@@ -245,6 +245,7 @@ module maltonic_wfs_tb;
   // RECORD CHECKS
   bit        output_checks = 1'b0;
   bit        records_suspended = 1'b0;
+  bit        scan_reset_check = 1'b0;
   bit        record_since_reset = 1'b0;
   logic [63:0] last_record = '0;
   longint    release_cycle = 0;
@@ -280,7 +281,7 @@ module maltonic_wfs_tb;
     end
     if (since <= 1) begin
       if (mirror_out !== '0) report_error("mirror_out is not zero right after core reset");
-    end else if (since <= 6) begin
+    end else if (since <= 6 && !scan_reset_check) begin
       if (mirror_out !== '0 && mirror_out !== expected) report_error("mirror_out is neither zero nor mirror_in after core reset");
     end else begin
       if (mirror_out !== expected) report_error($sformatf("mirror_out %h, expected %h", mirror_out, expected));
@@ -513,6 +514,12 @@ module maltonic_wfs_tb;
       read_data = apb_read_data;
       error = apb_error;
       completed = apb_completed;
+
+      // A setup phase in the cycle that presetn rises meets the reset synchroniser, which
+      // may cost up to its two stages.
+      if (completed && apb_waits > (aligned ? 2 : 0)) begin
+        report_error($sformatf("APB transfer to %h took %0d wait states", address, apb_waits));
+      end
     endtask
 
     task apb_write(input bit [11:0] address, input bit [31:0] data, input bit aligned = 1'b0);
@@ -937,6 +944,16 @@ module maltonic_wfs_tb;
       tap_instruction(IR_SCAN_CONFIG, captured);
       tap_data(1, 128'd1, data);
       if (data[0] !== 1'b0) report_error("SCAN_CONFIG captured 1 after trst_n");
+
+      // with scan_mode set the reset pin acts without its synchroniser, so the mirror bus
+      // must follow mirror_in from the second cycle after release
+      scan_reset_check = 1'b1;
+      assert_core_reset();
+      idle_core(4);
+      release_core_reset();
+      idle_core(12);
+      scan_reset_check = 1'b0;
+
       tap_data(1, 128'd0, data);
       if (data[0] !== 1'b1) report_error("SCAN_CONFIG did not hold 1");
       tap_data(1, 128'd1, data);

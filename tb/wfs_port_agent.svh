@@ -33,6 +33,7 @@ int            port_done = 0;
 bit [31:0]     apb_read_data = '0;
 bit            apb_error = 1'b0;
 bit            apb_completed = 1'b0;
+int            apb_waits = 0;
 int            apb_resets = 0;
 bit            tap_bits [$];
 longint        tap_update_cycle = 0;
@@ -59,6 +60,7 @@ task automatic agent_apb(port_command_t command);
         @(negedge pclk);
         waited++;
       end
+      apb_waits = waited;
       if (pready === 1'b1 && presetn) begin
         apb_completed = 1'b1;
         apb_read_data = prdata;
