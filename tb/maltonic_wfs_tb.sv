@@ -786,6 +786,12 @@ module maltonic_wfs_tb;
         void'(source.queue_workload_frame(1'b1, 8, break_columns[i]));
         source.queue_idle(i % 3);
       end
+
+      // last rows of eight pixels: the word that completes a band's first window is still
+      // held when the short line breaks the frame, and the next frame follows at once
+      for (int band = 1; band <= 3; band++) begin
+        void'(source.queue_workload_frame(1'b1, 8 * band + 8, 1, 8 * band + 7, 8));
+      end
       queue_workload(1);
       end_capture(capture_frame);
       settle();
