@@ -97,7 +97,9 @@ module wfs_tap (
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the scan configuration change on the falling edge
+  // in the update states, as IEEE 1149.1 requires.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -165,7 +167,7 @@ module wfs_tap (
   end
 
   // SCAN CONFIGURATION
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       scan_mode <= 1'b0;
     else if (state == TEST_LOGIC_RESET)
