@@ -636,7 +636,7 @@ module maltonic_wfs_tb;
 
     int bist_cycles_worst = -1;
 
-    task run_bist(input bit restart_midway = 1'b0);
+    task run_bist(input bit restart_midway = 1'b0, input bit [11:0] failing = 12'd0);
       bit [3:0]   captured;
       bit [127:0] status;
       bit         done = 1'b0;
@@ -672,7 +672,7 @@ module maltonic_wfs_tb;
       foreach (models[i]) models[i].bist_done();
 
       tap_data(STATUS_BITS, '0, status);
-      check_bist_status(status, 12'd0, 9'd0);
+      check_bist_status(status, failing, 9'd0);
     endtask
 
     // The instruction load takes about 55 core cycles to Update-IR, so starting 38 cycles
@@ -959,6 +959,12 @@ module maltonic_wfs_tb;
       release_core_reset();
       idle_core(12);
       scan_reset_check = 1'b0;
+
+      // With scan_mode set every SRAM read register gives zero, so March C- must fail each
+      // memory at address 0 in its r1 pass. This shows every collar's compare and record path.
+      idle_core(200);
+      run_bist(1'b0, 12'hFFF);
+      tap_instruction(IR_SCAN_CONFIG, captured);
 
       tap_data(1, 128'd0, data);
       if (data[0] !== 1'b1) report_error("SCAN_CONFIG did not hold 1");
