@@ -65,10 +65,6 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $tap_period -from [get_clocks clk_core] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
-# The scan configuration reaches the APB side's reset bypass as a static level, bounded to one APB period.
-set_max_delay -ignore_clock_latency $apb_period -from [get_clocks tck] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks pclk]
-
 # ASYNCHRONOUS RESETS
 # rst_core_n is asserted at any time and released through its synchroniser, so its spread to the first stages and to the scan bypass is bounded to one core period and has no hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]

@@ -136,3 +136,17 @@ proc cell_area {} {
     }
     return $area
 }
+
+# Timing repair can move an input port's loads off its buffer onto the port's own net. Each such input gets a buffer of its own again, because sign-off wants one at every switching port.
+proc buffer_bare_inputs {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set loads [$net getITerms]
+        if {![llength $loads]} continue
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        insert_buffer -net [$net getName] -buffer_cell $::port_buffer_cell -buffer_name port_buffer_$name -net_name port_$name
+        puts "port buffer: [$bterm getName]"
+    }
+}

@@ -18,6 +18,8 @@ set before [cell_area]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_area [expr {[cell_area] - $before}]
 
+buffer_bare_inputs
+
 detailed_placement
 check_placement
 global_connect

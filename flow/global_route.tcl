@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+buffer_bare_inputs
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -97,6 +97,7 @@ set pclk_tolerance 0.05
 set setup_margin 0.0
 set hold_margin 0.1                   ;# hold into the SRAM inputs moves by this much once the routes are in
 set hold_buffer_percent 8
+set port_buffer_cell sg13g2_buf_4
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}

@@ -58,10 +58,10 @@ reason = "registers are word-aligned, so the two lowest address bits are unused,
 # POWER
 # The chip feeds each rail through five TopMetal2 taps in all, three on the north edge and two on the south edge, which land on the TopMetal1 edge bars. The points follow the outline: flow/power_sources.tcl prints them for the routed database.
 [power]
-sources.VDD = [["TopMetal1", 425.2, 1735.22], ["TopMetal1", 1265.2, 1735.22], ["TopMetal1", 2073.2, 1735.22],
-               ["TopMetal1", 624.8, 18.70], ["TopMetal1", 1874.5, 18.70]]
-sources.VSS = [["TopMetal1", 416.6, 1709.22], ["TopMetal1", 1249.7, 1709.22], ["TopMetal1", 2082.7, 1709.22],
-               ["TopMetal1", 624.8, 44.70], ["TopMetal1", 1874.5, 44.70]]
+sources.VDD = [["TopMetal1", 425.2, 1731.44], ["TopMetal1", 1233.2, 1731.44], ["TopMetal1", 2073.2, 1731.44],
+               ["TopMetal1", 623.4, 18.70], ["TopMetal1", 1870.2, 18.70]]
+sources.VSS = [["TopMetal1", 415.7, 1705.44], ["TopMetal1", 1246.8, 1705.44], ["TopMetal1", 2077.9, 1705.44],
+               ["TopMetal1", 623.4, 44.70], ["TopMetal1", 1870.2, 44.70]]
 
 # CROSSINGS
 [[crossing]]
