@@ -19,6 +19,7 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 05_capture (before)      GDS             +0.087      0        +0.031      10        0      569,417       51.7%
 05_capture (after)       GDS             +0.398      0        +0.051      37        0      576,433       51.8%
 06_crossings             GDS             +0.614      0        +0.048      10        0      577,398       51.6%
+07_signoff_full          sign-off        +0.701 s    0 s      +0.038 s    10        0      577,398       51.6%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
 \* ideal clocks and placement wires. s: sign-off's figures.
