@@ -21,13 +21,13 @@ factor that scan, the clock tree and repair added in the first routed layout:
 
    core area = (macro area + 1.32 x synthesized cell area) / 0.52
 
-With OFFSETS = 9 synthesis gives 436,414 um2 of cells, and the twelve macros
-take 1,506,549 um2. The core is then 4,004,000 um2, which at 3:2 is 432 rows
-of 3.78 um and 5,103 sites of 0.48 um, or 2,449.4 x 1,633.0 um. The first
-floorplan allowed 1.20 for the growth, and its routed layout reached 53.2%
-with 573,991 um2 of cells, a growth of 1.315. On the outline above the
-routed layout holds 569,954 um2 of cells and sits at 51.9%. The outline is
-worked out again at every synthesis until RTL freeze, when its figures are
+With OFFSETS = 9 synthesis now gives 439,638 um2 of cells, and the twelve
+macros take 1,506,549 um2. The core is then 4,013,000 um2, which at 3:2 is
+433 rows of 3.78 um and 5,115 sites of 0.48 um, or 2,455.2 x 1,636.7 um. The
+first floorplan allowed 1.20 for the growth, and its routed layout reached
+53.2% with 573,991 um2 of cells, a growth of 1.315. On the present outline
+the routed layout holds 580,162 um2 of cells and sits at 51.9%. The outline
+is worked out again at every synthesis until RTL freeze, when its figures are
 fixed.
 
 The core must also hold the macro columns. A column of four banks with two
@@ -37,7 +37,7 @@ macro row and the column, the core needs at least 1,483 um of height. The
 floorplan stage stops if the derived core is lower.
 
 The die adds margins of 19.2 um east and west and 56.7 um north and south,
-which carry the ring and the supply bars, so it measures 2,487.8 x 1,746.4 um.
+which carry the ring and the supply bars, so it measures 2,493.6 x 1,750.1 um.
 
 Macros
 ------
@@ -196,9 +196,9 @@ so buffers are added at the ``pclk`` root until its mean register arrival is
 within 50 ps of that of ``clk_core`` at the slow corner. Capture paths
 between the two trees then hold in the test modes.
 
-At the slow corner the SRAM clock pins arrive from 0.27 ns before to 0.06 ns
-after the mean register arrival (1.548 ns), so no macro leads its launch
-registers by more than the 0.3 ns the plan allows. Hold repair added 1.16% of
+At the slow corner the SRAM clock pins arrive 0.01 to 0.28 ns before the mean
+register arrival (1.352 ns), so no macro leads its launch registers by more
+than the 0.3 ns the plan allows. Hold repair added about 1.1% of
 the cell area, most of it on SRAM inputs.
 
 Setup and hold are then repaired with the constraints read again on the
@@ -282,34 +282,32 @@ and capture (mbist reads the func constraints):
 =============================  ==============  =====================
 item                           target          routed
 =============================  ==============  =====================
-utilisation                    52%             51.6%
+utilisation                    52%             51.9%
 aspect, long side east-west    3:2             1.50
-setup WNS, slow corner         0 ns or better  +0.614 ns
+setup WNS, slow corner         0 ns or better  +0.778 ns
 setup TNS                      0 ns            0 ns
-hold WNS, slow corner          0 ns or better  +0.166 ns
-hold WNS, fast corner          0 ns or better  +0.048 ns
-hold buffers                   under 8%        1.16% of the cell area
-``test_clk`` spread, slow      0.6 ns          0.38 ns
+hold WNS, slow corner          0 ns or better  +0.208 ns
+hold WNS, fast corner          0 ns or better  +0.033 ns
+hold buffers                   under 8%        1.11% of the cell area
+``test_clk`` spread, slow      0.6 ns          0.41 ns
 chain lengths                  within 8        543 to 544
 lockup latches                 one a change    3
 router violations              0               0
 antenna violations             0               0
 =============================  ==============  =====================
 
-The worst setup path runs from the peak fit's control registers into its
-divider. The SRAM read paths keep more than 0.6 ns since their capture
-registers stand at the pins. Sign-off's own figures for the routed layout
+The SRAM read paths keep more than 0.6 ns since their capture registers
+stand at the pins. Sign-off's own figures, with DRC, LVS and the IR drop,
 are kept with the runs.
 
 Open points
 -----------
 
 - The growth of 1.32 was measured on the RTL of the first route. Later RTL
-  grew the synthesized area more than the layout, and the routed layout now
-  sits at 51.6%, within the utilisation check's one point but 0.4 points
-  under the target. The growth is measured again at RTL freeze.
+  moved the growth between 1.30 and 1.32, and the routed layout has sat
+  between 51.6% and 51.9%. The growth is measured again at RTL freeze.
 - The feed points in the sign-off configuration follow the outline, and are
   printed again by ``make power-sources`` after every change of it.
 - The router's global view still has a few gcell edges over its adjusted
-  capacity (10 on the last route), each with free tracks, and detailed routing
+  capacity (29 on the last route), each with free tracks, and detailed routing
   clears them.
