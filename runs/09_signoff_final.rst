@@ -14,7 +14,8 @@ a whole ``signoff run signoff/maltonic_wfs.toml``.
    PASS  exceptions   3 of 3        PASS  constrained  33 of 33
    PASS  clocks       38 of 38      PASS  sdc          40 of 40
    PASS  lvs          12 of 12      PASS  power        5 of 5
-   PASS  ir           2 of 2
+   PASS  ir           2 of 2        PASS  drc          3 of 3
+   PASS  goals        5 of 5
    FAIL  crossings    11 of 12      reset/rst_core_n, as in 06_crossings
    FAIL  mutants      1 of 2        83.333 % (at least 85), 25 of 30 caught
            survivor 9: rtl/wfs_mbist_collar.sv:27 mismatch stuck at 0
@@ -23,6 +24,8 @@ a whole ``signoff run signoff/maltonic_wfs.toml``.
 =============================  ===============  ==================
 figure                         target           sign-off
 =============================  ===============  ==================
+setup slack, worst mode        0 ns or better   +0.858 ns
+hold slack, worst mode         0 ns or better   +0.043 ns
 hold slack, fast, func         0 ns or better   +0.175 ns
 hold slack, fast, shift        0 ns or better   +0.066 ns
 IR drop, VDD                   1.6%             0.24% (2.89 mV)
@@ -35,4 +38,5 @@ Against 07_signoff_full the port buffer and exception failures are gone,
 and the testbench now passes, so bench, coverage and gatesim pass too. The
 two remaining failures lie outside the layout: the reset crossing needs the
 bypass mux kept as one cell, and the surviving mutants need testbench runs
-that catch them. DRC was still running when this record was written.
+that catch them. The verdict was SIGNOFF FAIL with 27 checks passed and
+only mutants and crossings failed. The run's figures are in runs/signoff.csv.

@@ -20,7 +20,7 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 05_capture (after)       GDS             +0.398      0        +0.051      37        0      576,433       51.8%
 06_crossings             GDS             +0.614      0        +0.048      10        0      577,398       51.6%
 07_signoff_full          sign-off        +0.701 s    0 s      +0.038 s    10        0      577,398       51.6%
-09_signoff_final         sign-off        +0.778      0        +0.066 s    29        0      580,162       51.9%
+09_signoff_final         sign-off        +0.858 s    0 s      +0.043 s    29        0      580,162       51.9%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
 \* ideal clocks and placement wires. s: sign-off's figures.
