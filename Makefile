@@ -35,7 +35,8 @@ place: $(LAYOUT_DIR)/reports/3_4_timing_summary.txt
 cts: $(LAYOUT_DIR)/4_2_repaired.odb
 route: $(FINAL).def $(FINAL).gds
 ci-flow: $(CHECKED).checked
-ci: ci-flow equiv early
+ci:
+	bash checks/ci.sh
 
 # CONTENT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a stage restarts on a changed input and never on a touched one.
