@@ -29,7 +29,7 @@ set func_sdc constraints/func.sdc
 # SYNTHESIS
 # Pad cells are barred so that no input pad stands in for a buffer. The bus holder is no logic cell, and clock gates come only from the RTL.
 set synth_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1}
-set kept_cells {sg13g2_slgcp_1}
+set kept_cells {sg13g2_slgcp_1 sg13g2_mux2_1}
 
 # FLOORPLAN
 set core_utilisation 0.52

@@ -15,7 +15,14 @@ module wfs_reset_sync (
       stages <= {stages[0], 1'b1};
   end
 
-  // Bypass in scan mode so the reset pin controls every flop directly
-  assign rst_out_n = scan_mode ? rst_in_n : stages[1];
+  // Bypass in scan mode so the reset pin controls every flop directly.
+  // The bypass is one kit multiplexer, kept through synthesis, so that with
+  // scan_mode at 0 the raw reset reaches only the synchroniser's own stages.
+  sg13g2_mux2_1 bypass_mux (
+    .A0 (stages[1]),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
