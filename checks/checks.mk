@@ -120,11 +120,14 @@ check-holdbuf:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call layout_check,hold_buffers.tcl,$(CHECKS_DIR)/holdbuf.log)
 
+# The routed design is timed on sign-off's slow-corner extraction once sign-off has run on it.
+CHECK_SPEF ?= $(if $(filter %/final.odb,$(CHECK_DB)),$(wildcard $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef))
+
 check-skew:
 	$(call need,$(CHECK_DB),database)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; for mode in $(CHECK_MODES); do \
-	  $(call layout_check,clock_skew.tcl,$(CHECKS_DIR)/skew_$$mode.log,CHECK_MODE=$$mode) || failed=1; \
+	  $(call layout_check,clock_skew.tcl,$(CHECKS_DIR)/skew_$$mode.log,CHECK_MODE=$$mode CHECK_SPEF=$(CHECK_SPEF)) || failed=1; \
 	done; test $$failed -eq 0
 
 # The macros are removed, a clock tree is built with one flip-flop held back by two delay cells, and hold buffers are added beyond the limit.

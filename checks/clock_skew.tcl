@@ -7,10 +7,14 @@ set skew_limit 0.6
 read_sdc constraints/$mode.sdc
 source $rc_values
 apply_case
+# Sign-off's extraction of the routed design is used where the make file names it.
 set spef [file rootname $source].spef
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set spef $::env(CHECK_SPEF)
+}
 if {[file exists $spef]} {
     read_spef $spef
-    set wires "extracted wires"
+    set wires "wires extracted in $spef"
 } else {
     estimate_parasitics -placement
     set wires "wires estimated from the placement"

@@ -7,9 +7,9 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Fill, the wires below Metal5 and the TopMetal1 straps would hide the floorplan at this size.
+# Fill, signal wires, Metal1 rails and the TopMetal1 straps are hidden, so that macros, cells, the Metal5 grid and the clock trees show.
 set options {}
-foreach control {{Instances/Physical/Fill cell} Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4 Layers/TopMetal1} {
+foreach control {{Instances/Physical/Fill cell} Nets/Signal Layers/Metal1 Layers/TopMetal1} {
     lappend options -display_option [list $control false]
 }
-save_image -width 740 {*}$options $::env(PICTURE_PNG)
+save_image -width 1200 {*}$options $::env(PICTURE_PNG)
