@@ -1,4 +1,7 @@
 THREADS := 4
+
+# Commands that the make files and sign-off call
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck klayout openroad verilator
 comma := ,
 space := $(subst ,, )
 
