@@ -26,8 +26,9 @@ FINAL := $(LAYOUT_DIR)/final
 HANDOFF_DIR := $(BUILD)/handoff
 CORNERS := slow typ fast
 OWN_CHECKS ?= $(CHECKS)
+SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place cts route views picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci signoff clean-layout FORCE
+.PHONY: synth floorplan place cts route views picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
@@ -37,6 +38,11 @@ route: $(FINAL).def $(FINAL).gds
 ci-flow: $(CHECKED).checked
 ci:
 	bash checks/ci.sh
+
+tools-present:
+	@missing=0; for tool in signoff $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; exit $$missing
 
 # CONTENT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a stage restarts on a changed input and never on a touched one.
@@ -155,9 +161,13 @@ signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
 	$(MAKE) route
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
+
+# Power and supply drop under memory BIST, on the routed design that make signoff left.
+signoff-bist:
+	signoff run signoff/$(TOP)_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_bist
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
