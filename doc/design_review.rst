@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. A second reading of the plan
-added cases R2-1 to R2-5. Every finding below was worked through a concrete
-case, and each has the test or run that covers it. Bench runs are named by
-their ``+test=`` plusarg in the testbench (tb/maltonic_wfs_tb.sv).
+The findings DR-1 to DR-15 came from the review of the plan, and cases R2-1
+to R2-5 from a second reading of it. Each was worked through a concrete case,
+and each has the test or run that covers it. Bench runs are named by their
+``+test=`` plusarg in the testbench (tb/maltonic_wfs_tb.sv).
 
 Findings
 --------

@@ -275,39 +275,47 @@ settings in ``tests/cases/floorplan_top_layer.tcl``.
 Results
 -------
 
-Figures of the routed layout, OFFSETS = 9, from the flow's own extraction
-with the capacitance spread of the kit's rules, in the worst of func, shift
-and capture (mbist reads the func constraints):
+Figures of the routed layout of run 10_reset_bypass (commit 6af3c14),
+OFFSETS = 9, from the flow's own extraction with the capacitance spread of
+the kit's rules, in the worst of func, shift and capture (mbist reads the func
+constraints). The ``test_clk`` spread is check-skew's, on sign-off's
+extraction, macro clock pins aside.
 
 =============================  ==============  =====================
 item                           target          routed
 =============================  ==============  =====================
-utilisation                    52%             51.9%
+utilisation                    52%             51.8%
 aspect, long side east-west    3:2             1.50
-setup WNS, slow corner         0 ns or better  +0.778 ns
+setup WNS, slow corner         0 ns or better  +0.662 ns
 setup TNS                      0 ns            0 ns
-hold WNS, slow corner          0 ns or better  +0.208 ns
-hold WNS, fast corner          0 ns or better  +0.033 ns
-hold buffers                   under 8%        1.11% of the cell area
-``test_clk`` spread, slow      0.6 ns          0.41 ns
+hold WNS, slow corner          0 ns or better  +0.230 ns
+hold WNS, fast corner          0 ns or better  +0.040 ns
+hold buffers                   under 8%        0.91% of the cell area
+``test_clk`` spread, slow      0.6 ns          0.25 ns
 chain lengths                  within 8        543 to 544
 lockup latches                 one a change    3
 router violations              0               0
 antenna violations             0               0
 =============================  ==============  =====================
 
-The SRAM read paths keep more than 0.6 ns since their capture registers
-stand at the pins. Sign-off's own figures, with DRC, LVS and the IR drop,
-are kept with the runs.
+The worst setup paths are the correlator's products and sums. The SRAM read
+paths keep more margin since their capture registers stand at the pins.
+Sign-off's own figures, with DRC, LVS and the IR drop, are kept with the runs.
+
+The design is flat, with no hardened partition, so the timing that sign-off
+reports on the routed layout is already the flat timing of the block. No
+timing view of a lower level enters it.
+
+At RTL freeze the standard cells measured 439,051 um2 after synthesis and
+574,956 um2 routed, a growth of 1.31 against the 1.32 that sizes the core.
+With the macros' 1,506,549 um2 this gives a core of 2,455.2 x 1,636.7 um at
+51.8% and a die of 2,493.6 x 1,750.1 um.
 
 Open points
 -----------
 
-- The growth of 1.32 was measured on the RTL of the first route. Later RTL
-  moved the growth between 1.30 and 1.32, and the routed layout has sat
-  between 51.6% and 51.9%. The growth is measured again at RTL freeze.
 - The feed points in the sign-off configuration follow the outline, and are
   printed again by ``make power-sources`` after every change of it.
 - The router's global view still has a few gcell edges over its adjusted
-  capacity (29 on the last route), each with free tracks, and detailed routing
+  capacity (4 on the last route), each with free tracks, and detailed routing
   clears them.

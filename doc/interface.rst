@@ -26,7 +26,7 @@ presetn                in   1               async  APB reset, active low
 psel, penable, pwrite  in   1 each          pclk   APB3 control
 paddr                  in   12              pclk   byte address, bits 1:0 ignored
 pwdata                 in   32              pclk   write data
-prdata                 out  32             pclk   read data
+prdata                 out  32              pclk   read data
 pready                 out  1               pclk   transfer done
 pslverr                out  1               pclk   error response
 tck                    in   1                      TAP clock, 20 MHz

@@ -21,6 +21,8 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 06_crossings             GDS             +0.614      0        +0.048      10        0      577,398       51.6%
 07_signoff_full          sign-off        +0.701 s    0 s      +0.038 s    10        0      577,398       51.6%
 09_signoff_final         sign-off        +0.858 s    0 s      +0.043 s    29        0      580,162       51.9%
+10_reset_bypass placed   placement       +0.249 *    0        -0.618 *    --        --     --            --
+10_reset_bypass          sign-off        +0.738 s    0 s      +0.040 s    4         0      574,956       51.8%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
 \* ideal clocks and placement wires. s: sign-off's figures.
