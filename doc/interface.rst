@@ -80,7 +80,12 @@ bits     field          meaning
 =======  =============  ================================================
 
 Between records ``slope_record`` holds the last record. Both outputs are zero
-during and after ``rst_core_n`` until the first record.
+during and after ``rst_core_n`` until the first record. The frame tag counts
+the record's own frame, so records of the first frame accepted after
+``rst_core_n`` carry tag 1. INVALID is set on every record after
+``rst_core_n`` and after a BIST run, and clears for slots that open once a
+complete template-capture frame and a complete state-clear frame have run
+(specification, section Record).
 
 Mirror bus
 ----------
