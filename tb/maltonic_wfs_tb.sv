@@ -501,7 +501,7 @@ module maltonic_wfs_tb;
     // The setup phase starts on the next falling edge of pclk.
     task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                     output bit [31:0] read_data, output bit error, output bit completed,
-                    input bit aligned = 1'b0, input int reset_after = -1);
+                    input bit aligned = 1'b0, input int reset_after = -1, input int release_lead = 0);
       port_command_t command = '0;
       command.action = APB_ACCESS;
       command.write = write;
@@ -509,6 +509,7 @@ module maltonic_wfs_tb;
       command.data = data;
       command.aligned = aligned;
       command.reset_after = reset_after;
+      command.release_lead = release_lead;
       port_queue(command);
       port_wait();
       read_data = apb_read_data;
@@ -1048,6 +1049,16 @@ module maltonic_wfs_tb;
       apb_write(ADDR_GAIN, 32'd48, 1'b1);
       apb_expect(ADDR_GAIN, 32'd48);
       apb_expect(ADDR_THRESH, 32'd0);
+
+      // presetn alone between transfers. A snapshot reaches the status registers only through
+      // the synchroniser of its request, so a read set up three pclk cycles after the release
+      // still finds them cleared, although the core has counted frames.
+      idle_core(40);
+      assert_apb_reset();
+      repeat (3) @(negedge pclk);
+      apb_access(1'b0, ADDR_FRAMES, 32'd0, value, error, completed, 1'b1, -1, 3);
+      if (!completed || value !== 32'd0) report_error($sformatf("FRAMES reads %h right after presetn", value));
+
       wait_position(frame + 1, 80, 0);
       settings.capture = 1'b0;
       write_settings(settings);

@@ -21,6 +21,7 @@ typedef struct packed {
   bit [31:0]    data;
   bit           aligned;       // APB_ACCESS: release presetn on the edge of the setup phase
   int           reset_after;   // APB_ACCESS: assert presetn this many ns into the transfer
+  int           release_lead;  // APB_ACCESS: with aligned, pclk cycles from the release to the setup phase
   bit           mode;          // TAP_STEP: tms
   bit           data_in;       // TAP_STEP: tdi
   bit           shifting;      // TAP_STEP: expected tdo_en
@@ -46,7 +47,10 @@ task automatic agent_apb(port_command_t command);
   apb_completed = 1'b0;
   apb_read_data = '0;
   apb_error = 1'b0;
-  if (command.aligned) presetn = 1'b1;
+  if (command.aligned) begin
+    presetn = 1'b1;
+    repeat (command.release_lead) @(negedge pclk);
+  end
   psel = 1'b1;
   penable = 1'b0;
   pwrite = command.write;
