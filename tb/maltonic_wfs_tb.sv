@@ -1101,6 +1101,27 @@ module maltonic_wfs_tb;
       release_apb_reset();
       idle_core(400);
       check_core_status();
+
+      // rst_core_n alone during a BIST run: the run ends without DONE, frames are taken again,
+      // BUSY stays until trst_n, and only a new request starts another run
+      tap_instruction(IR_BIST_START, captured);
+      foreach (models[i]) models[i].bist_request(tap_update_cycle + 6);
+      idle_core(1500);
+      assert_core_reset();
+      idle_core(8);
+      release_core_reset();
+      idle_core(300);
+      void'(source.queue_workload_frame(1'b1, 17, 1, 16, 30));
+      wait_records();
+      idle_core(4000);
+      tap_instruction(IR_BIST_STATUS, captured);
+      tap_data(STATUS_BITS, '0, data);
+      if (data[1:0] !== 2'b10 || data[121:2] !== '0) begin
+        report_error($sformatf("BIST_STATUS after a core reset in a run reads %h", data[121:0]));
+      end
+      tap_reset_pulse();
+      check_no_bist_run();
+      run_bist();
     endtask
 
     task finish_run();
