@@ -44,9 +44,8 @@ function void tap_reset_pulse();
   port_queue(command);
 endfunction
 
-task tap_instruction(input bit [3:0] code, output bit [3:0] captured);
-  port_wait();
-  tap_bits.delete();
+// From Run-Test/Idle through Shift-IR and Update-IR back to Run-Test/Idle, ten TCK cycles.
+function void tap_queue_instruction(bit [3:0] code);
   tap_queue(1'b1);
   tap_queue(1'b1);
   tap_queue(1'b0);
@@ -54,9 +53,21 @@ task tap_instruction(input bit [3:0] code, output bit [3:0] captured);
   for (int i = 0; i < 4; i++) tap_queue(i == 3, code[i], 1'b1);
   tap_queue(1'b1, 1'b0, 1'b0, 2'd1);
   tap_queue(1'b0);
-  port_wait();
+endfunction
+
+function bit [3:0] tap_captured_instruction();
+  bit [3:0] captured;
   for (int i = 0; i < 4; i++) captured[i] = tap_bits[4 + i];
   if (captured !== 4'b0001) report_error($sformatf("instruction register captured %b, expected 0001", captured));
+  return captured;
+endfunction
+
+task tap_instruction(input bit [3:0] code, output bit [3:0] captured);
+  port_wait();
+  tap_bits.delete();
+  tap_queue_instruction(code);
+  port_wait();
+  captured = tap_captured_instruction();
 endtask
 
 task tap_data(input int length, input bit [127:0] data_in, output bit [127:0] data_out);
