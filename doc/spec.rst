@@ -299,10 +299,14 @@ bits     field          meaning
 
 ``INVALID`` is set on every record after ``rst_core_n`` and after a BIST run,
 since either can leave the templates and the noise state damaged or at zero.
-It is cleared for slots that open after a complete frame (the slot of
-subaperture 255 finished) has run with ``CTRL.CAPTURE``, and a complete frame
-has run with ``CTRL.CLEAR``. Both may be the same frame. The slots of those
-frames themselves still carry the flag.
+It is cleared for slots that open after a complete frame has run with
+``CTRL.CAPTURE`` and a complete frame has run with ``CTRL.CLEAR``. Both may be
+the same frame. A capture frame is complete when the updater has written the
+last template word of subaperture 255, and a clear frame when the noise stage
+has written the state of subaperture 255. The slots of those frames
+themselves still carry the flag. With the next frame following at full rate,
+its slots of subapertures 0 and 1 open before that last write and carry the
+flag too, and from subaperture 2 on it is clear.
 
 Mirror pass-through
 -------------------
