@@ -25,7 +25,7 @@ export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
 FINAL := $(LAYOUT_DIR)/final
 HANDOFF_DIR := $(BUILD)/handoff
 CORNERS := slow typ fast
-OWN_CHECKS ?= $(CHECKS)
+OWN_CHECKS ?= $(CHECKS) $(BAD_CHECKS)
 SIGNOFF_FLAGS ?=
 
 .PHONY: synth floorplan place cts route views picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist clean-layout FORCE
