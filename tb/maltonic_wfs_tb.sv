@@ -503,6 +503,7 @@ module maltonic_wfs_tb;
                     output bit [31:0] read_data, output bit error, output bit completed,
                     input bit aligned = 1'b0, input int reset_after = -1, input int release_lead = 0);
       port_command_t command = '0;
+      int            expected_waits = (aligned && release_lead < 2) ? 2 - release_lead : 0;
       command.action = APB_ACCESS;
       command.write = write;
       command.address = address;
@@ -516,19 +517,21 @@ module maltonic_wfs_tb;
       error = apb_error;
       completed = apb_completed;
 
-      // A setup phase in the cycle that presetn rises meets the reset synchroniser, which
-      // may cost up to its two stages.
-      if (completed && apb_waits > (aligned ? 2 : 0)) begin
-        report_error($sformatf("APB transfer to %h took %0d wait states", address, apb_waits));
+      // The register side answers from the third rising edge after presetn rises, so a setup
+      // phase in that cycle waits two cycles, one in the next cycle waits one.
+      if (completed && apb_waits != expected_waits) begin
+        report_error($sformatf("APB transfer to %h took %0d wait states, expected %0d", address, apb_waits,
+                               expected_waits));
       end
     endtask
 
-    task apb_write(input bit [11:0] address, input bit [31:0] data, input bit aligned = 1'b0);
+    task apb_write(input bit [11:0] address, input bit [31:0] data, input bit aligned = 1'b0,
+                   input int release_lead = 0);
       bit [31:0] response;
       bit error;
       bit completed;
       int resets = apb_resets;
-      apb_access(1'b1, address, data, response, error, completed, aligned);
+      apb_access(1'b1, address, data, response, error, completed, aligned, -1, release_lead);
       if (!completed || resets != apb_resets) return;
       if (error !== write_refused(address)) begin
         report_error($sformatf("write to %h gave pslverr %b", address, error));
@@ -1103,6 +1106,16 @@ module maltonic_wfs_tb;
       apb_write(ADDR_GAIN, 32'd48, 1'b1);
       apb_expect(ADDR_GAIN, 32'd48);
       apb_expect(ADDR_THRESH, 32'd0);
+
+      // the first transfers after presetn alone: two wait states when set up in the cycle of
+      // the release, one in the cycle after, none later
+      for (int lead = 0; lead < 3; lead++) begin
+        idle_core(40);
+        assert_apb_reset();
+        repeat (3) @(negedge pclk);
+        apb_write(ADDR_GAIN, 32'd48, 1'b1, lead);
+        apb_expect(ADDR_GAIN, 32'd48);
+      end
 
       // presetn alone between transfers. A snapshot reaches the status registers only through
       // the synchroniser of its request, so a read set up three pclk cycles after the release
