@@ -638,7 +638,10 @@ module maltonic_wfs_tb;
       end
     endtask
 
-    int bist_cycles_worst = -1;
+    int      bist_cycles_worst = -1;
+    bit      bist_window_kept = 1'b0;
+    realtime bist_start_time = 0.0;     // first run, for the power window
+    realtime bist_end_time = 0.0;
 
     task run_bist(input bit restart_midway = 1'b0, input bit [11:0] failing = 12'd0, input bit loaded = 1'b0);
       bit [3:0]   captured;
@@ -647,9 +650,11 @@ module maltonic_wfs_tb;
       int         polls = 0;
       int         cycles;
       longint     start;
+      realtime    start_time;
 
       if (!loaded) tap_instruction(IR_BIST_START, captured);
       start = tap_update_cycle;
+      start_time = tap_update_time;
       foreach (models[i]) models[i].bist_request(start + 6);
       tap_instruction(IR_BIST_STATUS, captured);
 
@@ -673,6 +678,11 @@ module maltonic_wfs_tb;
       if (cycles < 5120) report_error($sformatf("DONE after %0d cycles, before March C- could cover 512 addresses", cycles));
       if (cycles >= 6000) report_error($sformatf("BIST took %0d cycles", cycles));
       if (cycles > bist_cycles_worst) bist_cycles_worst = cycles;
+      if (!bist_window_kept) begin
+        bist_window_kept = 1'b1;
+        bist_start_time = start_time;
+        bist_end_time = tap_capture_time;
+      end
       foreach (models[i]) models[i].bist_done();
 
       tap_data(STATUS_BITS, '0, status);
@@ -1206,6 +1216,10 @@ module maltonic_wfs_tb;
       end
       if (band_latency_worst > 0) $display("FIGURE band_latency_cycles %0d", band_latency_worst);
       if (bist_cycles_worst >= 0) $display("FIGURE bist_cycles %0d", bist_cycles_worst);
+      if (test_name == "tap" && bist_window_kept) begin
+        $display("FIGURE bist_start_ns %0d", longint'(bist_start_time / 1ns));
+        $display("FIGURE bist_end_ns %0d", longint'(bist_end_time / 1ns));
+      end
       end_bench();
     endtask
 

@@ -39,6 +39,8 @@ int            apb_resets = 0;
 bit            tap_bits [$];
 longint        tap_update_cycle = 0;
 longint        tap_capture_cycle = 0;
+realtime       tap_update_time = 0.0;
+realtime       tap_capture_time = 0.0;
 longint        core_reset_cycle = 0;
 longint        core_release_cycle = 0;
 
@@ -90,8 +92,14 @@ task automatic agent_tap(port_command_t command);
   tdi = command.data_in;
   @(posedge tck);
   tap_bits.push_back(tdo);
-  if (command.mark == 2'd1) tap_update_cycle = cycle;
-  if (command.mark == 2'd2) tap_capture_cycle = cycle;
+  if (command.mark == 2'd1) begin
+    tap_update_cycle = cycle;
+    tap_update_time = $realtime;
+  end
+  if (command.mark == 2'd2) begin
+    tap_capture_cycle = cycle;
+    tap_capture_time = $realtime;
+  end
   if (tdo_en !== command.shifting) report_error($sformatf("tdo_en is %b, expected %b", tdo_en, command.shifting));
 endtask
 
