@@ -1073,6 +1073,20 @@ module maltonic_wfs_tb;
       run_bist(1'b0, 12'd0, 1'b1);
       settle();
       $display("BIST request against the last slot: %0d records", records_seen - records);
+
+      // A clear frame, then a capture frame and a frame at full rate. The template write of
+      // subaperture 255 is now the later event, and it falls between the openings of the
+      // third frame's slots 1 and 2.
+      write_control(1'b0, 1'b1);
+      idle_core(200);
+      frame = source.queue_workload_frame();
+      void'(source.queue_workload_frame());
+      void'(source.queue_workload_frame(1'b1, 17, 1, 16, 30));
+      wait_position(frame, 64, 0);
+      write_control(1'b1, 1'b0);
+      wait_position(frame + 1, 64, 0);
+      write_control(1'b0, 1'b0);
+      settle();
     endtask
 
     // resets: each reset alone in traffic and an access in the first cycle after it (DR-3)

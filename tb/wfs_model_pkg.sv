@@ -15,7 +15,6 @@ package wfs_model_pkg;
   localparam int READY_LATENCY = 6;       // last pixel of a window to its slot opening
   localparam int OPEN_MARGIN = 24;        // uncertainty of an estimated opening
   localparam int RECORD_MARGIN = 400;     // a record is out by this long after its opening
-  localparam int INVALID_WINDOW = 300;    // slots after a frame that clears INVALID
 
   // CONFIGURATION SET
   // The defaults are the register reset values, kept apart from the design's own constant.
@@ -214,6 +213,7 @@ package wfs_model_pkg;
     bit [3:0] tag;
     longint  window_end;
     longint  open_estimate;
+    longint  gap_before;      // last cycle without a pixel up to window_end
     bit      optional;
     window_t window;
 
@@ -225,6 +225,7 @@ package wfs_model_pkg;
       twin.tag = tag;
       twin.window_end = window_end;
       twin.open_estimate = open_estimate;
+      twin.gap_before = gap_before;
       twin.optional = optional;
       twin.window = window;
       return twin;
@@ -260,7 +261,11 @@ package wfs_model_pkg;
     bit     need_capture = 1'b1;
     bit     need_clear = 1'b1;
     bit     invalid_unsure = 1'b0;
-    longint invalid_change = -100000;
+    longint clear_open = -100000;     // opening of the slot 255 that completed the last needed frame
+    longint clear_band_start = 0;
+    bit     clear_by_template = 1'b0;
+    int     clear_slots = 3;          // slots opened after it, counted up to 3
+    bit     clear_irregular = 1'b0;
 
     // ingest
     bit        in_reset = 1'b1;
@@ -277,6 +282,7 @@ package wfs_model_pkg;
 
     // scheduler and results
     longint         last_open = -100000;
+    longint         last_gap = 0;
     model_slot      pending [$];
     expected_record expected [$];
     string          stimulus_issues [$];
@@ -303,7 +309,11 @@ package wfs_model_pkg;
       copy.need_capture = need_capture;
       copy.need_clear = need_clear;
       copy.invalid_unsure = invalid_unsure;
-      copy.invalid_change = invalid_change;
+      copy.clear_open = clear_open;
+      copy.clear_band_start = clear_band_start;
+      copy.clear_by_template = clear_by_template;
+      copy.clear_slots = clear_slots;
+      copy.clear_irregular = clear_irregular;
       copy.in_reset = in_reset;
       copy.bist_busy = bist_busy;
       copy.in_frame = in_frame;
@@ -316,6 +326,7 @@ package wfs_model_pkg;
       copy.frame_errors = frame_errors;
       copy.band_pixels = band_pixels;
       copy.last_open = last_open;
+      copy.last_gap = last_gap;
       foreach (pending[i]) copy.pending.push_back(pending[i].copy());
       foreach (expected[i]) copy.expected.push_back(expected[i]);
       return copy;
@@ -375,6 +386,7 @@ package wfs_model_pkg;
       need_capture = 1'b1;
       need_clear = 1'b1;
       invalid_unsure = 1'b0;
+      clear_slots = 3;
       applied = SETTINGS_DEFAULT;
       frames = 16'd0;
       tag = 4'd0;
@@ -417,6 +429,7 @@ package wfs_model_pkg;
       need_capture = 1'b1;
       need_clear = 1'b1;
       invalid_unsure = 1'b0;
+      clear_slots = 3;
     endfunction
 
     // SLOT CUTS
@@ -444,6 +457,7 @@ package wfs_model_pkg;
     // INGEST
     function void step(longint now, bit valid, bit frame_start, bit line_start, bit [11:0] data);
       if (valid && !in_reset) take_pixel(now, frame_start, line_start, data);
+      else last_gap = now;
       while (pending.size() > 0) begin
         if (pending[0].open_estimate + OPEN_MARGIN > now) break;
         commit(pending.pop_front());
@@ -500,6 +514,7 @@ package wfs_model_pkg;
       slot.tag = tag;
       slot.window_end = now;
       slot.open_estimate = now + READY_LATENCY;
+      slot.gap_before = last_gap;
       if (previous + SLOT_CYCLES > slot.open_estimate) slot.open_estimate = previous + SLOT_CYCLES;
       slot.optional = 1'b0;
       for (int y = 0; y < 8; y++) begin
@@ -533,9 +548,8 @@ package wfs_model_pkg;
       settings = applied;
 
       invalid = need_capture || need_clear;
-      invalid_known = !invalid_unsure &&
-                      !(slot.open_estimate >= invalid_change &&
-                        slot.open_estimate <= invalid_change + INVALID_WINDOW);
+      invalid_known = !invalid_unsure;
+      if (!invalid && clear_slots < 3) settle_invalid(slot, invalid, invalid_known);
 
       sums = correlate(slot.window, templates[index], offsets);
       fit = peak_fit(sums, offsets);
@@ -571,16 +585,49 @@ package wfs_model_pkg;
       last_open = slot.open_estimate;
 
       if (index == SUBAPERTURES - 1) begin
-        bit clears = (settings.capture && need_capture) || (settings.clear && need_clear);
+        bit captures = settings.capture && need_capture;
+        bit clears = captures || (settings.clear && need_clear);
         if (slot.optional) begin
           if (clears) invalid_unsure = 1'b1;
         end else begin
           if (settings.capture) need_capture = 1'b0;
           if (settings.clear) need_clear = 1'b0;
-          if (clears) invalid_change = slot.open_estimate;
+          if (clears && !need_capture && !need_clear) begin
+            clear_open = slot.open_estimate;
+            clear_band_start = slot.window_end - BAND_ROWS * LINE_PIXELS + 1;
+            clear_by_template = captures;
+            clear_slots = 0;
+            clear_irregular = 1'b0;
+          end
           if (settings.capture && settings.clear) invalid_unsure = 1'b0;
         end
       end
+    endfunction
+
+    // INVALID AFTER THE LAST NEEDED FRAME
+    // The updater writes the last template word of slot 255 after the second slot behind it
+    // has opened at full rate and before the third opens. The noise stage writes the state of
+    // slot 255 once its window has streamed, after the first slot behind it opens and before
+    // the second. Slots open at least 64 cycles apart, so a slot whose order puts it past the
+    // write is clear. Slots before the write are known only when the pixels came at full rate
+    // from the band of slot 255 on. Every other slot near the write is left unchecked.
+    function void settle_invalid(model_slot slot, inout bit invalid, inout bit invalid_known);
+      int     order = clear_slots + 1;
+      int     write_after = clear_by_template ? 2 : 1;
+      longint distance = slot.open_estimate - clear_open;
+      bit     full_rate = !clear_irregular && !slot.optional && slot.gap_before < clear_band_start
+                          && distance <= SLOT_CYCLES * order + OPEN_MARGIN;
+
+      distance -= 2 * OPEN_MARGIN;
+      if (distance < SLOT_CYCLES * order) distance = SLOT_CYCLES * order;
+      if (full_rate && order <= write_after) begin
+        invalid = 1'b1;
+      end else if (distance < SLOT_CYCLES * (write_after + 1)) begin
+        invalid_known = 1'b0;
+      end
+
+      if (slot.optional) clear_irregular = 1'b1;
+      else clear_slots++;
     endfunction
 
     function bit invalid_now();
