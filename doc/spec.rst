@@ -303,7 +303,8 @@ It is cleared for slots that open after a complete frame has run with
 ``CTRL.CAPTURE`` and a complete frame has run with ``CTRL.CLEAR``. Both may be
 the same frame. A capture frame is complete when the updater has written the
 last template word of subaperture 255, and a clear frame when the noise stage
-has written the state of subaperture 255. The slots of those frames
+has sent the weight of subaperture 255, about 40 cycles after it wrote that
+subaperture's state. The slots of those frames
 themselves still carry the flag. With the next frame following at full rate,
 its slots of subapertures 0 and 1 open before that last write and carry the
 flag too, and from subaperture 2 on it is clear.
