@@ -81,7 +81,8 @@ Findings
      - Grid over the template columns sized for about 85 mA per rail; the
        limit binds the functional workload only.
      - second sign-off configuration running ``power`` and ``ir`` on the BIST
-       workload
+       window of the ``tap`` run: 109 mW and 0.33% drop in run
+       11_signoff_pass
    * - DR-9
      - ``test_clk`` drives the large ``clk_core`` tree and the small ``pclk``
        tree, whose insertion delays differ by more than 0.6 ns.

@@ -52,7 +52,8 @@ workload's power, and the block is held to 1.6% at the workload's own power,
 since static drop scales with current. Sign-off measured 0.23% on VDD and
 0.24% on VSS at 40.1 mW (an estimate at the typical corner), so the block
 uses about 0.3% at 1.25 times that power, and the remainder of the 2% is the
-chip grid's share. The drop under BIST is recorded in the run records.
+chip grid's share. During a BIST run the block draws 109 mW (an estimate,
+73.8 mW of it in the macros) and drops 0.33% on VDD.
 
 The GDS holds no metal fill, and the kit's density rules were not run on the
 block. Fill and density are left to chip assembly.
