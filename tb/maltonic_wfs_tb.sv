@@ -1230,6 +1230,7 @@ module maltonic_wfs_tb;
       end
       if (band_latency_worst > 0) $display("FIGURE band_latency_cycles %0d", band_latency_worst);
       if (bist_cycles_worst >= 0) $display("FIGURE bist_cycles %0d", bist_cycles_worst);
+      $display("slots near the clearing event with INVALID unchecked: %0d", models[0].invalid_unchecked);
       if (test_name == "tap" && bist_window_kept) begin
         $display("FIGURE bist_start_ns %0d", longint'(bist_start_time / 1ns));
         $display("FIGURE bist_end_ns %0d", longint'(bist_end_time / 1ns));

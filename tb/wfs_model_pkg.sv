@@ -15,6 +15,18 @@ package wfs_model_pkg;
   localparam int READY_LATENCY = 6;       // last pixel of a window to its slot opening
   localparam int OPEN_MARGIN = 24;        // uncertainty of an estimated opening
   localparam int RECORD_MARGIN = 400;     // a record is out by this long after its opening
+  localparam int OPEN_SPREAD = 8;         // error of the distance between two estimated openings
+
+  // CLEARING EVENTS
+  // Cycles from the opening of slot 255 to the event that completes its frame. The window
+  // streams for a slot time after the opening, and the noise stage then writes the state and
+  // sends the weight about 40 cycles later, taken here as 24 to 56. The updater writes the
+  // last template word after the second slot behind has opened at full rate and before the
+  // third opens.
+  localparam int WEIGHT_EARLIEST = SLOT_CYCLES + 24;
+  localparam int WEIGHT_LATEST = SLOT_CYCLES + 56;
+  localparam int TEMPLATE_EARLIEST = 2 * SLOT_CYCLES;
+  localparam int TEMPLATE_LATEST = 3 * SLOT_CYCLES;
 
   // CONFIGURATION SET
   // The defaults are the register reset values, kept apart from the design's own constant.
@@ -266,6 +278,7 @@ package wfs_model_pkg;
     bit     clear_by_template = 1'b0;
     int     clear_slots = 3;          // slots opened after it, counted up to 3
     bit     clear_irregular = 1'b0;
+    int     invalid_unchecked = 0;    // slots near the event whose INVALID is not compared
 
     // ingest
     bit        in_reset = 1'b1;
@@ -314,6 +327,7 @@ package wfs_model_pkg;
       copy.clear_by_template = clear_by_template;
       copy.clear_slots = clear_slots;
       copy.clear_irregular = clear_irregular;
+      copy.invalid_unchecked = invalid_unchecked;
       copy.in_reset = in_reset;
       copy.bist_busy = bist_busy;
       copy.in_frame = in_frame;
@@ -605,25 +619,33 @@ package wfs_model_pkg;
     endfunction
 
     // INVALID AFTER THE LAST NEEDED FRAME
-    // The updater writes the last template word of slot 255 after the second slot behind it
-    // has opened at full rate and before the third opens. The noise stage writes the state of
-    // slot 255 once its window has streamed, after the first slot behind it opens and before
-    // the second. Slots open at least 64 cycles apart, so a slot whose order puts it past the
-    // write is clear. Slots before the write are known only when the pixels came at full rate
-    // from the band of slot 255 on. Every other slot near the write is left unchecked.
+    // A capture frame is complete with the last template write of slot 255, a clear frame
+    // once the weight of slot 255 has left the noise stage. At full rate the slots before
+    // the event are known by their order. Otherwise a slot is compared when its distance from
+    // slot 255, give or take OPEN_SPREAD, lies wholly before or after the event. A word waits
+    // up to four cycles for its write phase and a slot up to four more to open, so two
+    // estimates are off by different amounts.
+    // Slots open at least 64 cycles apart, which bounds the opening from below whatever the
+    // gaps. A slot in neither case is left unchecked and counted.
     function void settle_invalid(model_slot slot, inout bit invalid, inout bit invalid_known);
       int     order = clear_slots + 1;
       int     write_after = clear_by_template ? 2 : 1;
+      longint event_earliest = clear_by_template ? TEMPLATE_EARLIEST : WEIGHT_EARLIEST;
+      longint event_latest = clear_by_template ? TEMPLATE_LATEST : WEIGHT_LATEST;
       longint distance = slot.open_estimate - clear_open;
-      bit     full_rate = !clear_irregular && !slot.optional && slot.gap_before < clear_band_start
+      bit     regular = !clear_irregular && !slot.optional;
+      bit     full_rate = regular && slot.gap_before < clear_band_start
                           && distance <= SLOT_CYCLES * order + OPEN_MARGIN;
+      longint soonest = distance - (regular ? OPEN_SPREAD : 2 * OPEN_MARGIN);
 
-      distance -= 2 * OPEN_MARGIN;
-      if (distance < SLOT_CYCLES * order) distance = SLOT_CYCLES * order;
+      if (soonest < SLOT_CYCLES * order) soonest = SLOT_CYCLES * order;
       if (full_rate && order <= write_after) begin
         invalid = 1'b1;
-      end else if (distance < SLOT_CYCLES * (write_after + 1)) begin
+      end else if (regular && distance + OPEN_SPREAD <= event_earliest) begin
+        invalid = 1'b1;
+      end else if (soonest < event_latest) begin
         invalid_known = 1'b0;
+        invalid_unchecked++;
       end
 
       if (slot.optional) clear_irregular = 1'b1;
