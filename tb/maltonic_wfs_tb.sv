@@ -262,6 +262,10 @@ module maltonic_wfs_tb;
   int        peaks_checked = 0;
   int        mirror_match [1:3];
   int        mirror_checks = 0;
+  int        invalid_probe_frame = -1;
+  bit        invalid_probe [int];      // INVALID that a slot near the clearing event must carry
+  longint    invalid_probe_base = 0;   // estimated opening of slot 255 before it
+  int        invalid_probe_distance = 0;
 
   // Outputs are read on the falling edge. A value seen there belongs to cycle + 1, the
   // cycle whose inputs the next rising edge samples.
@@ -376,6 +380,25 @@ module maltonic_wfs_tb;
       measure_count++;
     end
     if (peak_check && matched.frame == peak_frame) check_peak(value);
+    if (matched.frame == invalid_probe_frame && invalid_probe.exists(matched.index)) check_invalid_probe(matched, value);
+  endfunction
+
+  // A directed slot near the clearing event must have its INVALID compared, with the value
+  // that its opening time calls for.
+  function automatic void check_invalid_probe(expected_record matched, logic [63:0] value);
+    bit     wanted = invalid_probe[matched.index];
+    longint distance = matched.open_estimate - invalid_probe_base;
+    if (matched.index == 0 && distance != invalid_probe_distance) begin
+      report_error($sformatf("stimulus: slot 0 opens %0d cycles after slot 255, planned %0d", distance,
+                             invalid_probe_distance));
+    end
+    if ((matched.mask & FIELD_INVALID) == '0) begin
+      report_error($sformatf("INVALID of subaperture %0d near the clearing event was not compared", matched.index));
+    end else if (value[58] !== wanted) begin
+      report_error($sformatf("subaperture %0d near the clearing event carries INVALID %b, expected %b", matched.index,
+                             value[58], wanted));
+    end
+    invalid_probe.delete(matched.index);
   endfunction
 
   // A spot moved by one pixel must give its integer peak at that displacement.
@@ -851,7 +874,8 @@ module maltonic_wfs_tb;
       settle();
     endtask
 
-    // config: register map, switch at the next frame's first slot (DR-5), presetn in a transfer (DR-14)
+    // config: register map, switch at the next frame's first slot (DR-5), presetn in a transfer (DR-14),
+    // INVALID of slots that open near the clearing event
     task run_config();
       settings_t settings = '{enable: 1'b1, capture: 1'b1, clear: 1'b1, gain: 9'd64, thresh: 12'd100,
                               readvar: 12'd20, smooth: 3'd2};
@@ -949,6 +973,65 @@ module maltonic_wfs_tb;
         end
       end
       $display("presetn inside a transfer: set taken %0d times, kept %0d times", taken, 12 - taken);
+
+      // A capture frame, a clear frame, and a frame behind whose slot 0 opens after the state
+      // write of subaperture 255 and before its weight leaves
+      assert_core_reset();
+      idle_core(8);
+      release_core_reset();
+      idle_core(300);
+      write_control(1'b1, 1'b0);
+      idle_core(200);
+      first_frame = source.queue_workload_frame();
+      second_frame = source.queue_workload_frame();
+      wait_position(first_frame, 64, 0);
+      write_control(1'b0, 1'b1);
+      wait_position(second_frame, 64, 0);
+      write_control(1'b0, 1'b0);
+      queue_frame_behind(78, '{0: 1'b1, 1: 1'b0});
+      settle();
+
+      // A capture and clear frame, and a frame behind whose slot 0 opens after the weight of
+      // subaperture 255 and before its last template write
+      assert_core_reset();
+      idle_core(8);
+      release_core_reset();
+      idle_core(300);
+      write_control(1'b1, 1'b1);
+      idle_core(200);
+      first_frame = source.queue_workload_frame();
+      wait_position(first_frame, 64, 0);
+      write_control(1'b0, 1'b0);
+      queue_frame_behind(118, '{0: 1'b1, 2: 1'b0});
+      settle();
+    endtask
+
+    // Queues a frame, broken in band 2, whose slot 0 opens a set number of cycles after the
+    // estimated opening of slot 255 of the frame now in the stream. Slot 0 opens six cycles
+    // after its last pixel, pixel 903 of the frame.
+    task queue_frame_behind(int distance, bit expected [int]);
+      longint start;
+      longint now;
+      wait_stream_end();
+      @(negedge clk_core);
+      now = cycle;
+      if (models[0].pending.size() == 0 || models[0].pending[$].index != SUBAPERTURES - 1) begin
+        report_error("stimulus: slot 255 is not the last slot waiting to open");
+        return;
+      end
+      invalid_probe_base = models[0].pending[$].open_estimate;
+      invalid_probe_distance = distance;
+      invalid_probe_frame = models[0].frame_serial + 1;
+      invalid_probe = expected;
+      start = invalid_probe_base + distance - READY_LATENCY - (BAND_ROWS - 1) * LINE_PIXELS - 7;
+
+      // a beat queued after a rising edge is driven on the falling edge and taken on the next rising one
+      @(posedge clk_core);
+      source.queue_idle(int'(start - now - 2));
+      void'(source.queue_workload_frame(1'b1, 17, 1, 16, 30));
+      wait_records();
+      foreach (invalid_probe[index]) report_error($sformatf("no record of subaperture %0d near the clearing event", index));
+      invalid_probe.delete();
     endtask
 
     // tap: instructions from the first edge after trst_n (DR-6), BIST time, INVALID after BIST (DR-15)
