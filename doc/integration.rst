@@ -5,7 +5,7 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,493.6 x 1,750.1 um rectangle with signals on Metal1 to Metal5 and its supply
 grid on Metal5 and TopMetal1. The chip joins it from TopMetal2 only, by five
 taps per rail, and abuts it to its neighbours by the pin edges below. The
-figures here come from run 10_reset_bypass (commit 6af3c14) unless a row
+figures here come from run 12_signoff_final (commit 3b1904b) unless a row
 names another source.
 
 Hand-off files

@@ -24,7 +24,16 @@ empty build folder, and committed the recorded figures (81bb1e3).
            survivor 109 (control): rtl/wfs_record_out.sv:42: u_peak_fit.fit_valid inverted as the condition of 'if (fit_valid) begin', in the logic of u_record.held_tag
    SIGNOFF PASS maltonic_wfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The project's own checks and their bad-input cases ran after it, and all
+A second ``make signoff`` on the commit with the record (81bb1e3), again from
+an empty build folder, rebuilt the same layout and compared its figures with
+the record:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS maltonic_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks and their bad-input cases ran after each run, and all
 passed: every check passed on the routed design and refused its planted
 fault. check-bist measured 5,322 cycles on the gate netlist.
 
