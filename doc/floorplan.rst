@@ -21,14 +21,13 @@ factor that scan, the clock tree and repair added in the first routed layout:
 
    core area = (macro area + 1.32 x synthesized cell area) / 0.52
 
-With OFFSETS = 9 synthesis now gives 439,638 um2 of cells, and the twelve
-macros take 1,506,549 um2. The core is then 4,013,000 um2, which at 3:2 is
-433 rows of 3.78 um and 5,115 sites of 0.48 um, or 2,455.2 x 1,636.7 um. The
-first floorplan allowed 1.20 for the growth, and its routed layout reached
-53.2% with 573,991 um2 of cells, a growth of 1.315. On the present outline
-the routed layout holds 580,162 um2 of cells and sits at 51.9%. The outline
-is worked out again at every synthesis until RTL freeze, when its figures are
-fixed.
+With OFFSETS = 9 synthesis of the frozen RTL gives 439,051 um2 of cells, and
+the twelve macros take 1,506,549 um2. The core is then 4,012,000 um2, which
+at 3:2 is 433 rows of 3.78 um and 5,115 sites of 0.48 um, or 2,455.2 x
+1,636.7 um. The first floorplan allowed 1.20 for the growth, and its routed
+layout reached 53.2% with 573,991 um2 of cells, a growth of 1.315. On the
+present outline the routed layout holds 574,956 um2 of cells and sits at
+51.8%.
 
 The core must also hold the macro columns. A column of four banks with two
 100 um bank channels and the 120 um mirror gap is 1,085.4 um tall. With a
