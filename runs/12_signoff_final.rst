@@ -31,3 +31,9 @@ flow repeats exactly at four threads. The own checks ran after it:
 All seven bad-input cases were refused for their planted faults.
 ``make signoff-bist`` on the same layout gave 109.1 mW and 0.33% drop on VDD
 over the BIST window, as in 11_signoff_pass.
+
+On the same build, ``signoff run signoff/maltonic_wfs.toml --release`` with
+its own output folder also ended in SIGNOFF PASS (30 passed; frozen, rebuilt,
+levels and faults not applicable). At a release of over 10,000 cells its DRC
+leaves out the kit's extra rules, which the ``make signoff`` run had checked
+and passed.
