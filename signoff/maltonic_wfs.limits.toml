@@ -111,3 +111,10 @@ max = 2
 [[goal]]
 figure = "bench_bist_cycles"        # March C- on all twelve macros at the core clock
 max = 5999
+
+# OUTLINE
+# At RTL freeze the routed standard cells measured 574,956 um2 and the twelve macros 1,506,549 um2. At 52% utilisation
+# the core is 4,002,900 um2, and a 3:2 die around it with the ring margins is about 2,556 x 1,704 um.
+[[goal]]
+figure = "die_area_um2"             # a 3:2 die, long side east-west, at 52% core utilisation
+max = 4400000
