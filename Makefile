@@ -114,14 +114,19 @@ check-floorplan: $(CHECKED).odb
 	CHECK_STAGE=$(notdir $(CHECKED)) $(call run_layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
 	@tail -3 $(LAYOUT_DIR)/check_floorplan.log
 
-# The checker must refuse the settings in tests/cases, which raise the top routing layer.
+# The checker must refuse each case in tests/cases: settings that raise the top routing layer, and a die that is not 3:2.
+FLOORPLAN_BAD_CASES := floorplan_top_layer:routing.layers floorplan_die_margins:outline:.die
+
 check-floorplan-bad: $(CHECKED).odb
-	@if CHECK_STAGE=$(notdir $(CHECKED)) CHECK_SETTINGS=tests/cases/floorplan_top_layer.tcl \
-	    $(call layout_command,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_bad.log); then \
-	  echo "check-floorplan-bad: the checker passed a bad floorplan"; exit 1; \
-	else \
-	  grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: refused as it should be"; \
-	fi
+	@for entry in $(FLOORPLAN_BAD_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; log=$(LAYOUT_DIR)/check_$$case.log; \
+	  if CHECK_STAGE=$(notdir $(CHECKED)) CHECK_CASE=tests/cases/$$case.tcl \
+	      $(call layout_command,flow/check_floorplan.tcl,$$log); then \
+	    echo "check-floorplan-bad: the checker passed $$case"; exit 1; \
+	  fi; \
+	  grep -e "FAIL.*$$expected" $$log || { echo "check-floorplan-bad: $$case failed, but not on the planted fault"; tail -5 $$log; exit 1; }; \
+	  echo "check-floorplan-bad: $$case refused as it should be"; \
+	done
 
 # EQUIVALENCE
 # The last netlist of the CI flow is proved equal to the RTL with scan_en held low.

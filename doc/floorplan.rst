@@ -21,22 +21,39 @@ factor that scan, the clock tree and repair added in the first routed layout:
 
    core area = (macro area + 1.32 x synthesized cell area) / 0.52
 
+The block that chip assembly receives is the die, so the die is the 3:2
+rectangle. Its margins are fixed by the ring: 19.2 um (40 sites) east and west
+and 56.7 um (15 rows) north and south, where the ring's wide Metal5 sides and
+the TopMetal1 bars for the chip's taps stand. With a core of height h and
+width w, the die is 3:2 when
+
+.. code-block:: text
+
+   w + 2 x 19.2 = 1.5 (h + 2 x 56.7),   so   (1.5 h + 131.7) h = core area
+
 With OFFSETS = 9 synthesis of the frozen RTL gives 439,051 um2 of cells, and
-the twelve macros take 1,506,549 um2. The core is then 4,012,000 um2, which
-at 3:2 is 433 rows of 3.78 um and 5,115 sites of 0.48 um, or 2,455.2 x
-1,636.7 um. The first floorplan allowed 1.20 for the growth, and its routed
-layout reached 53.2% with 573,991 um2 of cells, a growth of 1.315. On the
-present outline the routed layout holds 574,956 um2 of cells and sits at
-51.8%.
+the twelve macros take 1,506,549 um2. The core is then 4,012,000 um2, and h
+solves to 1,592.1 um. Rounded to 421 rows of 3.78 um, the core is 1,591.4 um
+high, the die 1,704.8 um high, and 1.5 times that less the margins gives
+5,247 sites of 0.48 um. The core measures 2,518.6 x 1,591.4 um (4,008,000 um2)
+and the die 2,557.0 x 1,704.8 um (4,359,000 um2, aspect 1.4999, within one
+site of 3:2). The core itself is no longer 3:2 but 1.58, because the north
+and south margins are three times the east and west ones.
+
+The first outline made the core 3:2 (2,455.2 x 1,636.7 um), which left the
+die at 2,493.6 x 1,750.1 um, an aspect of 1.425. The floorplan check now
+holds the die to 3:2 within one site of width and refuses the die of
+``tests/cases/floorplan_die_margins.tcl``.
+
+The first floorplan allowed 1.20 for the growth, and its routed layout
+reached 53.2% with 573,991 um2 of cells, a growth of 1.315, so the
+allowance is 1.32.
 
 The core must also hold the macro columns. A column of four banks with two
 100 um bank channels and the 120 um mirror gap is 1,085.4 um tall. With a
 macro row and two halos above and below it, and 40 um of rows between each
 macro row and the column, the core needs at least 1,483 um of height. The
 floorplan stage stops if the derived core is lower.
-
-The die adds margins of 19.2 um east and west and 56.7 um north and south,
-which carry the ring and the supply bars, so it measures 2,493.6 x 1,750.1 um.
 
 Macros
 ------

@@ -1,8 +1,10 @@
 source flow/common.tcl
-if {[info exists ::env(CHECK_SETTINGS)]} {
-    source $::env(CHECK_SETTINGS)
-}
 open_stage $::env(CHECK_STAGE)
+
+# A bad case from tests/cases may change settings or the loaded database before the checks read them.
+if {[info exists ::env(CHECK_CASE)]} {
+    source $::env(CHECK_CASE)
+}
 
 set block [ord::get_db_block]
 set failures 0
@@ -17,7 +19,7 @@ proc box_microns {box} {
 # SETTINGS
 if {$core_utilisation != 0.52} { fail "settings: utilisation $core_utilisation, not 0.52" }
 if {$layout_growth < 1.30 || $layout_growth > 1.35} { fail "settings: growth $layout_growth outside 1.30 to 1.35" }
-if {$core_aspect != 1.5} { fail "settings: aspect $core_aspect, not 3:2" }
+if {$die_aspect != 1.5} { fail "settings: die aspect $die_aspect, not 3:2" }
 if {$macro_halo < 20} { fail "settings: macro halo $macro_halo um under 20" }
 if {$bank_channel < 80 || $bank_channel > 120} { fail "settings: bank channel $bank_channel um outside 80 to 120" }
 if {$mirror_gap < 120} { fail "settings: mirror gap $mirror_gap um under 120" }
@@ -27,11 +29,17 @@ if {$chain_spread > 8} { fail "settings: chain spread $chain_spread over 8" }
 if {$lockup_cell ne "sg13g2_dllrq_1"} { fail "settings: lockup cell $lockup_cell" }
 
 # OUTLINE AND UTILISATION
-# The core is held to 3:2 with the long side east-west, and to 52% once the synthesized cells have grown by the allowance for scan, tree and repair. Cells placed so far must not exceed it.
+# The die is held to 3:2 with the long side east-west, to within one site on its width, since its sides lie on the site and row grid. The core is held to 52% once the synthesized cells have grown by the allowance for scan, tree and repair, and cells placed so far must not exceed it.
+lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+if {abs($die_width - 1.5 * $die_height) > $site_width} {
+    fail [format "outline: die %.2f x %.2f um, aspect %.4f, not 3:2 with the long side east-west" $die_width $die_height [expr {$die_width / $die_height}]]
+}
+
 lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
-if {abs($aspect - 1.5) > 0.02} { fail [format "outline: aspect %.3f, not 1.5 with the long side east-west" $aspect] }
 
 set macro_area 0.0
 set cell_area 0.0
@@ -53,8 +61,8 @@ set planned [expr {($macro_area + $layout_growth * $synth_area) / $core_area}]
 set placed [expr {($macro_area + $cell_area) / $core_area}]
 if {abs($planned - 0.52) > 0.01} { fail [format "utilisation: planned %.3f, not 0.52" $planned] }
 if {$placed > 0.53} { fail [format "utilisation: %.3f placed, over 0.52" $placed] }
-puts [format "check floorplan: core %.1f x %.1f um, utilisation planned %.3f, placed %.3f" \
-    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $planned $placed]
+puts [format "check floorplan: die %.1f x %.1f um (%.4f), core %.1f x %.1f um, utilisation planned %.3f, placed %.3f" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $planned $placed]
 
 # MACROS
 # Each macro is fixed inside the core on the manufacturing grid, overlaps no other, and has its pin edge toward the core. A template bank faces its partner across an 80 to 120 um channel.
@@ -147,7 +155,6 @@ if {$soft < 4} { fail "keep-out: $soft soft blockages, not one at each of the fo
 
 # PINS
 # Every port has a pin on its own edge, on a layer no higher than Metal5.
-lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
 set sides {
     north {pix_* clk_core rst_core_n}
     south {slope_*}

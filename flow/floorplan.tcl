@@ -25,14 +25,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # OUTLINE
 # The core is sized for the cell area after scan, the clock tree and repair, so that utilisation lands on its target at the end of the flow.
+# The die is the 3:2 outline, so the core takes the shape that is left once the margins are added: its height solves (1.5 (h + 2 my) - 2 mx) h = core area.
 set row_height 3.78
 set site_width 0.48
 set core_area [expr {($macro_area + $layout_growth * $cell_area) / $core_utilisation}]
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
-set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set linear [expr {$die_aspect * 2 * $margin_y - 2 * $margin_x}]
+set height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+set rows [expr {int(round($height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set sites [expr {int(round(($die_aspect * $die_height - 2 * $margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 # The macro columns, the band buffers and the noise state macro must fit with their halos and a band of rows on each side.
 set bank_height [microns [[[ord::get_db] findMaster $template_bank] getHeight]]
@@ -44,8 +49,6 @@ if {$core_height < $least_height} {
     error "floorplan: core height $core_height um is below the $least_height um that the macros need"
 }
 
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -34,7 +34,7 @@ set kept_cells {sg13g2_slgcp_1 sg13g2_mux2_1}
 # FLOORPLAN
 set core_utilisation 0.52
 set layout_growth 1.32                ;# scan, clock tree and repair on top of the synthesized area, as measured at the first route
-set core_aspect 1.5                   ;# width over height
+set die_aspect 1.5                    ;# width over height, of the die
 set site CoreSite
 set margin_x 19.2                     ;# 40 sites
 set margin_y 56.7                     ;# 15 rows, room for the ring and its bars

@@ -58,10 +58,10 @@ reason = "registers are word-aligned, so the two lowest address bits are unused,
 # POWER
 # The chip feeds each rail through five TopMetal2 taps in all, three on the north edge and two on the south edge, which land on the TopMetal1 edge bars. The points follow the outline: flow/power_sources.tcl prints them for the routed database.
 [power]
-sources.VDD = [["TopMetal1", 425.2, 1731.44], ["TopMetal1", 1233.2, 1731.44], ["TopMetal1", 2073.2, 1731.44],
-               ["TopMetal1", 623.4, 18.70], ["TopMetal1", 1870.2, 18.70]]
-sources.VSS = [["TopMetal1", 415.7, 1705.44], ["TopMetal1", 1246.8, 1705.44], ["TopMetal1", 2077.9, 1705.44],
-               ["TopMetal1", 623.4, 44.70], ["TopMetal1", 1870.2, 44.70]]
+sources.VDD = [["TopMetal1", 426.2, 1686.08], ["TopMetal1", 1278.5, 1686.08], ["TopMetal1", 2130.7, 1686.08],
+               ["TopMetal1", 633.2, 18.70], ["TopMetal1", 1917.7, 18.70]]
+sources.VSS = [["TopMetal1", 426.2, 1660.08], ["TopMetal1", 1278.5, 1660.08], ["TopMetal1", 2130.7, 1660.08],
+               ["TopMetal1", 639.2, 44.70], ["TopMetal1", 1925.2, 44.70]]
 
 # CROSSINGS
 [[crossing]]
