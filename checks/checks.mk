@@ -104,7 +104,7 @@ check-bist-bad:
 # DATABASE FIGURES
 CHECKS += check-util check-skew check-holdbuf
 BAD_CHECKS += check-util-bad check-skew-bad check-holdbuf-bad
-CHECK_MODES := func shift capture
+CHECK_MODES := func mbist shift capture
 
 # layout_check SCRIPT LOG [ENVIRONMENT]: one measuring script on the database under check
 layout_check = $(3) CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/$(1),$(2)); status=$$?; \

@@ -6,6 +6,21 @@ set target 52.0
 set tolerance 1.0
 
 # AREAS
+# Cells are also counted by class, for the size figures in the specification. Names decide the class: the tree builder's buffers start with clkbuf or clkload.
+set classes {
+    flip-flops       {sg13g2_sdfrbp* sg13g2_dfrbp* sg13g2_dfrbpq* sg13g2_sdfrbpq* sg13g2_sdfbbp* sg13g2_dfsbp*}
+    latches          {sg13g2_dll* sg13g2_dlh*}
+    clock-gates      {sg13g2_slgcp* sg13g2_lgcp*}
+    delay-cells      {sg13g2_dlygate*}
+    buffers          {sg13g2_buf_* sg13g2_inv_*}
+    antenna-diodes   {sg13g2_antenna*}
+    ties             {sg13g2_tiehi sg13g2_tielo}
+}
+set class_names [concat [dict keys $classes] clock-buffers logic]
+foreach class $class_names {
+    set class_count($class) 0
+    set class_area($class) 0.0
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,6 +30,15 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        set class logic
+        dict for {name patterns} $classes {
+            foreach pattern $patterns {
+                if {[string match $pattern [$master getName]]} { set class $name }
+            }
+        }
+        if {$class eq "buffers" && [regexp {^clk(buf|load)} [$inst getName]]} { set class clock-buffers }
+        incr class_count($class)
+        set class_area($class) [expr {$class_area($class) + $area}]
     }
 }
 set core [$block getCoreArea]
@@ -26,6 +50,12 @@ puts [format "  standard cells  %10.0f um2" $cell_area]
 puts [format "  macros          %10.0f um2" $macro_area]
 puts [format "  core            %10.0f um2" $core_area]
 puts [format "  utilisation     %10.2f %%  (target %.0f %% within %.0f)" $utilisation $target $tolerance]
+set total 0
+foreach class $class_names {
+    puts [format "  %-15s %10d cells %10.0f um2" $class $class_count($class) $class_area($class)]
+    incr total $class_count($class)
+}
+puts [format "  %-15s %10d cells" all $total]
 if {abs($utilisation - $target) > $tolerance} {
     puts "utilisation: FAIL"
     exit 1
