@@ -112,6 +112,7 @@ module maltonic_wfs
   // TEST ACCESS AND MEMORY BIST
   logic         bist_req;
   logic         bist_done;
+  logic         bist_refused;
   logic [11:0]  bist_fail;
   logic [107:0] bist_fail_addr;
   logic         bist_hold;
@@ -136,6 +137,7 @@ module maltonic_wfs
     .bist_req       (bist_req),
     .scan_mode      (scan_mode),
     .bist_done      (bist_done),
+    .bist_refused   (bist_refused),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr)
   );
@@ -159,7 +161,8 @@ module maltonic_wfs
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),
-    .bist_busy      (bist_busy)
+    .bist_busy      (bist_busy),
+    .bist_refused   (bist_refused)
   );
 
   // INGEST

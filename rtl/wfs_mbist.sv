@@ -18,7 +18,8 @@ module wfs_mbist (
   output logic         bist_done,
   output logic [11:0]  bist_fail,
   output logic [107:0] bist_fail_addr,
-  output logic         bist_busy
+  output logic         bist_busy,
+  output logic         bist_refused
 );
 
   typedef enum logic [2:0] {
@@ -87,6 +88,16 @@ module wfs_mbist (
       armed <= 1'b0;
     else if (request_valid && !request)
       armed <= 1'b1;
+  end
+
+  // A request that is still high after a core reset is refused until it
+  // falls. The level outlasts a reset pulse of any length, so the TAP can end
+  // the request even when it never sees the reset itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_refused <= 1'b0;
+    else
+      bist_refused <= request_valid & request & ~armed;
   end
 
   // CONTROL

@@ -9,12 +9,13 @@ module wfs_tap (
   output logic         bist_req,
   output logic         scan_mode,
   input  logic         bist_done,
+  input  logic         bist_refused,
   input  logic [11:0]  bist_fail,
   input  logic [107:0] bist_fail_addr
 );
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1574_6001;
-  localparam int STATUS_BITS = 122;
+  localparam int STATUS_BITS = 123;
 
   // Instructions
   localparam logic [3:0] IDCODE      = 4'b0001;
@@ -55,6 +56,8 @@ module wfs_tap (
   logic                     select_single;
   logic                     done_seen;
   logic                     done_flag;
+  logic                     refused_seen;
+  logic                     aborted;
   logic                     start_bist;
 
   // CONTROLLER
@@ -121,15 +124,34 @@ module wfs_tap (
     .q     (done_seen)
   );
 
+  wfs_sync refused_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (bist_refused),
+    .q     (refused_seen)
+  );
+
   assign start_bist = (state == UPDATE_IR) & (instruction_shift == BIST_START);
 
+  // Test-Logic-Reset clears the request like trst_n, because trst_n may be
+  // tied high on the board. A refusal outranks done, since the core reset
+  // that caused it has also cleared the results.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_req <= 1'b0;
       done_flag <= 1'b0;
+      aborted <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      bist_req <= 1'b0;
+      done_flag <= 1'b0;
+      aborted <= 1'b0;
     end else if (start_bist) begin
       bist_req <= 1'b1;
       done_flag <= 1'b0;
+      aborted <= 1'b0;
+    end else if (refused_seen) begin
+      bist_req <= 1'b0;
+      aborted <= aborted | bist_req;
     end else if (done_seen) begin
       bist_req <= 1'b0;
       done_flag <= done_flag | bist_req;
@@ -139,7 +161,7 @@ module wfs_tap (
   // DATA REGISTERS
   // The results are read only while the done flag is set, because only then
   // are they known to be stable in the core domain.
-  assign status = done_flag ? {bist_fail_addr, bist_fail, bist_req, 1'b1} : {120'd0, bist_req, 1'b0};
+  assign status = done_flag ? {aborted, bist_fail_addr, bist_fail, bist_req, 1'b1} : {aborted, 120'd0, bist_req, 1'b0};
 
   always_comb begin
     data_capture = status;

@@ -66,8 +66,8 @@ sources.VSS = [["TopMetal1", 426.2, 1660.08], ["TopMetal1", 1278.5, 1660.08], ["
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cfg_request", "u_apb.apb_running", "u_apb.status_ack", "u_apb.cfg_ack", "u_apb.cfg_asking", "u_apb.status_request", "u_mbist.bist_done", "u_tap.bist_req"]
-reason = "four-phase handshakes between pclk and clk_core, the BIST request from tck and BIST done to tck, each through a two-flop synchroniser"
+from = ["u_apb.cfg_request", "u_apb.apb_running", "u_apb.status_ack", "u_apb.cfg_ack", "u_apb.cfg_asking", "u_apb.status_request", "u_mbist.bist_done", "u_mbist.bist_refused", "u_tap.bist_req"]
+reason = "four-phase handshakes between pclk and clk_core, the BIST request from tck, and BIST done and the core's refusal of a request held across its reset to tck, each a level from a register through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"

@@ -687,8 +687,8 @@ module maltonic_wfs_tb;
         if (restart_midway && polls == 40) begin
           bit [31:0] value;
           tap_data(STATUS_BITS, '0, status);
-          if (status[1:0] !== 2'b10 || status[121:2] !== '0) begin
-            report_error($sformatf("BIST_STATUS during a run reads %h", status[121:0]));
+          if (status[1:0] !== 2'b10 || status[122:2] !== '0) begin
+            report_error($sformatf("BIST_STATUS during a run reads %h", status[122:0]));
           end
           apb_read(ADDR_STATUS, value);
           if (value[3:1] !== 3'b101) report_error($sformatf("STATUS reads %h during BIST", value));
@@ -1277,7 +1277,7 @@ module maltonic_wfs_tb;
       check_core_status();
 
       // rst_core_n alone during a BIST run: the run ends without DONE, frames are taken again,
-      // BUSY stays until trst_n, and only a new request starts another run
+      // the TAP shows ABORTED with BUSY clear, and only a new request starts another run
       tap_instruction(IR_BIST_START, captured);
       foreach (models[i]) models[i].bist_request(tap_update_cycle + 6);
       idle_core(1500);
@@ -1290,8 +1290,8 @@ module maltonic_wfs_tb;
       idle_core(4000);
       tap_instruction(IR_BIST_STATUS, captured);
       tap_data(STATUS_BITS, '0, data);
-      if (data[1:0] !== 2'b10 || data[121:2] !== '0) begin
-        report_error($sformatf("BIST_STATUS after a core reset in a run reads %h", data[121:0]));
+      if (data[122:0] !== {1'b1, 122'd0}) begin
+        report_error($sformatf("BIST_STATUS after a core reset in a run reads %h", data[122:0]));
       end
       tap_reset_pulse();
       check_no_bist_run();
