@@ -1,8 +1,9 @@
 Design review
 =============
 
-The findings DR-1 to DR-15 came from the review of the plan, and cases R2-1
-to R2-5 from a second reading of it. Each was worked through a concrete case,
+The findings DR-1 to DR-15 came from the review of the plan, cases R2-1 to
+R2-5 from a second reading of it, and R3-1 from the review of the frozen
+RTL. Each was worked through a concrete case,
 and each has the test or run that covers it. Bench runs are named by their
 ``+test=`` plusarg in the testbench (tb/maltonic_wfs_tb.sv).
 
@@ -169,3 +170,13 @@ Findings
        finish, both units resynchronise at band 0, and the pointer advances
        only if a slot of the band had started.
      - bench ``errors``
+   * - R3-1
+     - With ``trst_n`` tied high, ``rst_core_n`` in a BIST run ends the run
+       without done. BUSY and the request stay set, Test-Logic-Reset does not
+       clear them, and BIST_START sets a level already set, so no memory can
+       be tested until power is cycled.
+     - high
+     - Test-Logic-Reset clears the request and status as ``trst_n`` does. The
+       core holds a refusal of a request still high after its reset, and the
+       TAP then clears BUSY and sets ABORTED (status bit 122).
+     - bench ``resets``: ABORTED with BUSY clear after a core reset in a run

@@ -156,6 +156,9 @@ APB read against a status update               order free: old or new snapshot, 
 ``rst_core_n`` while APB is in reset           core runs on defaults and accepts frames
 BIST request against traffic                   no new slot; frame dropped; started slots finish first
 BIST_START during a run                        no effect
+``rst_core_n`` while BUSY is set               run ended, results cleared; ABORTED set and BUSY cleared
+BIST_START while ``rst_core_n`` is low         BUSY until the core leaves reset, then ABORTED
+Test-Logic-Reset while BUSY is set             request and status cleared; a started run finishes unreported
 BIST against APB and mirror traffic            unaffected
 =============================================  =========================================================
 
@@ -171,17 +174,17 @@ code  instruction  DR    function
 ====  ===========  ====  ========================================================
 0001  IDCODE       32    ``0x1574_6001``: version 1, part 0x5746, manufacturer 0
 0100  BIST_START   1     bypass bit; Update-IR sets the BIST request
-0101  BIST_STATUS  122   captures the results, see below
+0101  BIST_STATUS  123   captures the results, see below
 0110  SCAN_CONFIG  1     bit 0 is ``scan_mode``; captured and updated as usual
 1111  BYPASS       1     bypass
 ====  ===========  ====  ========================================================
 
 The manufacturer field is zero and is set at integration.
 
-The BIST request stays set until the core reports the run done, and is
-cleared by ``trst_n``. A core reset during a run ends the run without done,
-so BUSY then stays set until ``trst_n``, and no new run starts until the
-request has been cleared and set again. BIST_STATUS, shifted out LSB first:
+Update-IR of BIST_START sets the BIST request, which BUSY shows. The request
+is a level that the core synchronises, and the core starts a run only on a
+request that it has seen low since its own reset. BIST_STATUS, shifted out
+LSB first:
 
 =========  =====================================================================
 bits       meaning
@@ -190,7 +193,44 @@ bits       meaning
 1          BUSY: a run is requested and not yet done
 13:2       FAIL: one bit per memory
 121:14     first failing address of memory ``m`` at bits ``14+9m`` up (9 bits)
+122        ABORTED: the request was ended by a core reset, without a result
 =========  =====================================================================
+
+At most one of DONE, BUSY and ABORTED is set. Each flag changes on a rising
+edge of ``tck`` as follows.
+
+=======  ==========================================  ==================================================
+flag     set                                         cleared
+=======  ==========================================  ==================================================
+BUSY     Update-IR of BIST_START                     when DONE or ABORTED sets, in Test-Logic-Reset,
+                                                     by ``trst_n``
+DONE     the core reports the run done while BUSY    Update-IR of BIST_START, in Test-Logic-Reset,
+                                                     by ``trst_n``
+ABORTED  the core refuses the request while BUSY     Update-IR of BIST_START, in Test-Logic-Reset,
+                                                     by ``trst_n``
+=======  ==========================================  ==================================================
+
+Test-Logic-Reset acts on the BIST request and status on every rising edge of
+``tck`` spent in that state, exactly as ``trst_n`` does, so the TAP must not
+pass through Test-Logic-Reset between BIST_START and reading DONE. A run that
+the core has already started still completes and returns the memories to
+the datapath, but its result is not reported. A BIST_START loaded before that
+run ends is answered by it, and the result is that of a complete run.
+
+The core refuses a request that is still high when it leaves reset. This
+covers ``rst_core_n`` asserted at any point of a run, for any length, and
+also before the core has taken the request. The core holds the refusal until
+the request falls, so even a pulse much shorter than a ``tck`` period is
+seen. The refusal rises on the fifth or sixth rising edge of ``clk_core``
+after ``rst_core_n`` is released, and ABORTED is set, with BUSY cleared, on
+the third or fourth rising edge of ``tck`` after that, at most 253 ns after
+the release at the nominal clocks. While ``rst_core_n`` is held low, BUSY
+stays set. Once BUSY has cleared the core sees the request low, and the next
+BIST_START starts a fresh, complete run.
+
+The results are held in the core and are cleared by ``rst_core_n``. A core
+reset after DONE does not clear DONE, so BIST_STATUS must be read before
+``rst_core_n`` is asserted again.
 
 FAIL and the addresses read zero unless DONE is set. Memories 0 to 2 are the
 band buffers, 3 to 10 the template banks 0 to 7, and 11 the noise state.
@@ -203,6 +243,13 @@ Test procedures
 
 - Memory test: load BIST_START, wait 6,000 core cycles (or poll BIST_STATUS
   until DONE), read BIST_STATUS.
+- Recovery without ``trst_n``: if BIST_STATUS shows ABORTED, load BIST_START
+  again. If BUSY is still set 6,000 core cycles after BIST_START, hold TMS
+  high for five ``tck`` cycles to reach Test-Logic-Reset, then load
+  BIST_START. This sequence works from any state once ``rst_core_n`` is high
+  and ``clk_core`` runs.
+- Recovery with ``trst_n``: pulse ``trst_n`` low, then load BIST_START. It
+  has the same effect on the BIST status as Test-Logic-Reset.
 - Scan: load SCAN_CONFIG with 1, then shift and capture with ``test_clk`` on
   ``clk_core`` and ``pclk`` together and ``scan_en`` as usual. The chain
   description lists the order and the lockup latches.

@@ -338,7 +338,8 @@ Resets
 reset alone      effect
 ===============  =====================================================================
 ``rst_core_n``   pipeline, slots and records in flight dropped, mirror registers cleared,
-                 staged and applied sets to defaults, ``INVALID`` set, BIST run ended.
+                 staged and applied sets to defaults, ``INVALID`` set, BIST run ended
+                 and shown as ABORTED at the TAP.
                  After release ingest waits for a frame start and for a configuration set.
 ``presetn``      register file to defaults; the core keeps its applied set. A transfer cut
                  by the reset is either taken whole by the core or not at all.
@@ -377,8 +378,15 @@ it has seen the request low since its own reset, so that a reset of either
 side alone never starts a run. The scheduler then opens no new slot, ingest
 drops the current frame, the pipeline drains, and the memories are taken
 with no functional access in the cycle before and after ``A_BIST_EN``
-changes. Results stay stable from done until the next run. A run destroys
-the templates and the noise state, so ``INVALID`` is set.
+changes. Results stay stable from done until the next run or core reset. A
+run destroys the templates and the noise state, so ``INVALID`` is set.
+
+A core reset ends a run and clears the results. A request that is still high
+when the core leaves reset is refused, and the core holds the refusal until
+the request falls. The TAP then clears the request and reports ABORTED, so
+the next ``BIST_START`` starts a complete run without ``trst_n``.
+Test-Logic-Reset clears the request and the status as ``trst_n`` does. The
+status bits and their timing are given in the interface description, section TAP.
 
 Scan
 ----
@@ -417,6 +425,8 @@ The three functional clocks are mutually asynchronous. Crossings:
 - TAP to core: the BIST request level, synchronised.
 - Core to TAP: BIST done, synchronised; the results are read only once done
   is seen, and are stable by then.
+- Core to TAP: the refusal of a request held across a core reset,
+  synchronised.
 
 Every crossing and asynchronous input is bounded by ``set_max_delay
 -ignore_clock_latency`` of one destination period, with ``set_false_path
