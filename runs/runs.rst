@@ -25,6 +25,7 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 10_reset_bypass          sign-off        +0.738 s    0 s      +0.040 s    4         0      574,956       51.8%
 11_signoff_pass          sign-off        +0.738 s    0 s      +0.040 s    4         0      574,956       51.8%
 12_signoff_final         sign-off        +0.738 s    0 s      +0.040 s    4         0      574,956       51.8%
+13_die_outline           sign-off        +0.852 s    0 s      +0.050 s    4         0      574,397       51.9%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
 \* ideal clocks and placement wires. s: sign-off's figures.
