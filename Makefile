@@ -139,14 +139,21 @@ early: $(CHECKED).odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(CHECKED).def
 
 # HAND-OFF VIEWS
-# Each corner's Liberty view is written in a session that has only that corner's libraries, so that no arc takes another corner's delays.
-views: $(FINAL).gds $(FINAL).v
+# The abstract and the constraints come first, since each corner's timing view is written from the func constraints in a session that has only that corner's libraries. The chain description and the IR result are written by their own checks.
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v scan_chains.txt ir_drop.txt \
+  $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+
+views: $(FINAL).gds $(FINAL).v scan-chains check-ir-handoff
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FINAL).v $(HANDOFF_DIR)/$(TOP).v
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff.tcl,$(LAYOUT_DIR)/handoff.log)
 	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/views_$$corner.log); \
+	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log); \
 	done
+	@missing=0; for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "views: no $$file in $(HANDOFF_DIR)"; missing=1; }; \
+	done; test $$missing -eq 0
 	@ls $(HANDOFF_DIR)
 
 # SUPPLY FEED POINTS

@@ -154,6 +154,29 @@ check-ir-handoff:
 check-ir-handoff-bad:
 	$(call refuse,tclsh checks/ir_handoff.tcl tests/cases/ir_missing_figure.json $(CHECKS_DIR)/ir_drop_bad.txt signoff/$(TOP).limits.toml > $(CHECKS_DIR)/ir_bad.log 2>&1,$(CHECKS_DIR)/ir_bad.log,has no ir_drop)
 
+# HAND-OFF VIEWS
+# The hand-off folder is written again and read back in a fresh session, the GDS by KLayout and the rest by the layout tool, against the routed DEF and the floorplan's settings.
+CHECKS += check-views
+BAD_CHECKS += check-views-bad
+views_inputs = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DEF=$(FINAL).def CHECK_GDS_FACTS=$(CHECKS_DIR)/views_gds.txt CHECK_SCRATCH=$(CHECKS_DIR)
+
+define read_gds_facts
+	$(call need,$(HANDOFF_DIR)/$(TOP).gds,hand-off GDS)
+	$(call need,$(FINAL).def,routed DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) checks/views_gds.py $(HANDOFF_DIR)/$(TOP).gds $(CHECKS_DIR)/views_gds.txt
+endef
+
+check-views: views
+	$(read_gds_facts)
+	$(views_inputs) $(call run_layout,checks/views.tcl,$(CHECKS_DIR)/views.log)
+	@grep -v -e '^read ' -e '^\[' -e '^generated-by' $(CHECKS_DIR)/views.log
+
+# pix_valid is moved to the south edge in a copy of the abstract.
+check-views-bad: views
+	$(read_gds_facts)
+	$(call refuse,CHECK_CASE=tests/cases/views_pin_moved.tcl $(views_inputs) $(call layout_command,checks/views.tcl,$(CHECKS_DIR)/views_bad.log),$(CHECKS_DIR)/views_bad.log,pin pix_valid touches)
+
 # ALL CHECKS
 .PHONY: checks checks-bad scan-chains $(CHECKS) $(BAD_CHECKS)
 checks: $(CHECKS)

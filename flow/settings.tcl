@@ -107,3 +107,6 @@ set antenna_margin 10
 # DETAILED ROUTE
 set routed_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# HAND-OFF VIEWS
+set handoff_modes {func mbist shift capture}
