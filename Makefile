@@ -28,7 +28,7 @@ CORNERS := slow typ fast
 OWN_CHECKS ?= $(CHECKS) $(BAD_CHECKS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place cts route views picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist clean-layout FORCE
+.PHONY: synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
@@ -155,6 +155,19 @@ views: $(FINAL).gds $(FINAL).v scan-chains check-ir-handoff
 	  test -s $(HANDOFF_DIR)/$$file || { echo "views: no $$file in $(HANDOFF_DIR)"; missing=1; }; \
 	done; test $$missing -eq 0
 	@ls $(HANDOFF_DIR)
+
+# TIMING VIEWS AGAINST THE FLAT BLOCK
+# At each corner the routed block and a wrapper around its timing view are timed under the same func constraints, and every port's setup, hold and clock to output must agree within the tolerance.
+VIEW_TOLERANCE := 0.05
+
+views-compare: views
+	for corner in $(CORNERS); do \
+	  for side in flat model; do \
+	    COMPARE_SIDE=$$side VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views_compare.tcl,$(LAYOUT_DIR)/views_compare_$${side}_$$corner.log); \
+	  done; \
+	done
+	@tclsh flow/views_table.tcl $(LAYOUT_DIR) $(VIEW_TOLERANCE) $(CORNERS) > $(LAYOUT_DIR)/views_compare.txt; \
+	status=$$?; cat $(LAYOUT_DIR)/views_compare.txt; exit $$status
 
 # SUPPLY FEED POINTS
 # Prints sign-off's power sources for the routed outline.
