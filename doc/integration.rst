@@ -108,6 +108,122 @@ TAP (``tms``, ``tdi``,      tck                  40% of the period, in and out
 ``tdo`` changes on the falling edge of ``tck``. The minimum outside delay is
 zero on every port.
 
+Timing views
+------------
+
+The Liberty views model the flat block as one cell, with setup and hold
+arcs from the clock pins to every timed input, clock to output arcs, and the
+insertion delay of each clock tree. Each corner's view is written by
+``make views`` from the routed database and that corner's SPEF, in a session
+that holds only that corner's libraries, under the hand-off func constraints
+with their ``set_driving_cell`` lines taken out. The chip's own driver then
+enters each arc once, at the top. The views describe the func mode, which
+mbist shares. The test modes have no view.
+
+A port budget in the constraints is stated against the clock arrival at one
+reference register near the tree's mean. A top that times the view must give
+each budget as the figure in the port table plus that register's arrival for
+an input, and less it for an output. We take the late arrival for the latest
+input, the early one for the earliest input, and the reverse for outputs.
+The arrivals, late and early, are these:
+
+=======  ============  ============  ============
+corner   clk_core ns   pclk ns       tck ns
+=======  ============  ============  ============
+slow     1.652, 1.495  1.837, 1.662  1.151, 1.041
+typical  1.029, 0.931  1.135, 1.027  0.720, 0.652
+fast     0.674, 0.609  0.755, 0.683  0.479, 0.433
+=======  ============  ============  ============
+
+The views must be timed with the constraints' derates (0.95 early and 1.05
+late) acting on the block's arcs, as in the comparison below.
+
+Comparison with the flat block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` times the routed block (its database, the corner's
+SPEF and the hand-off func constraints) and a wrapper that instantiates the
+view and the abstract, under the same constraints, at every corner. The
+wrapper's constraints differ only where the block's inside is named. The
+case analysis on the TAP's scan configuration register is dropped, and each
+budget against a reference register is moved by that register's arrival as
+above. For each port we compare these figures:
+
+- setup, the time before the capturing clock edge at the block's clock pin
+  by which an input must arrive,
+- hold, the time after that edge for which it must stay,
+- clock to output, latest and earliest, from the launching edge at the clock
+  pin.
+
+We hold every port to 50 ps, a fifth of the 0.25 ns setup uncertainty on
+each clock, so that the view cannot hide a miss that the uncertainty would
+have covered. The table gives the worst figure of each interface in the flat
+block and the largest difference at any of its ports (view less flat). Every
+port is within 19 ps.
+
+===========  ================  =======  ======  =======  ======  =======  ======
+ports        figure            slow ns  diff    typ ns   diff    fast ns  diff
+===========  ================  =======  ======  =======  ======  =======  ======
+pixel        setup             -0.056   -0.004  0.051    -0.003  0.118    -0.003
+pixel        hold              -0.679   -0.004  -0.452   -0.004  -0.306   -0.003
+mirror_in    setup             0.448    -0.004  0.301    -0.003  0.229    -0.003
+mirror_in    hold              -0.219   -0.004  -0.216   -0.004  -0.207   -0.003
+APB in       setup             2.145    +0.005  1.358    +0.005  0.889    +0.004
+APB in       hold              -0.405   0.000   -0.319   0.000   -0.279   0.000
+TAP in       setup             24.887   +0.019  25.001   +0.015  25.072   +0.014
+TAP in       hold              0.526    +0.017  0.288    +0.014  0.155    +0.012
+scan in      setup             2.008    -0.004  1.342    -0.003  0.945    -0.003
+scan in      hold              -0.432   -0.004  -0.340   -0.004  -0.279   -0.003
+slope        clock to out max  2.831    +0.007  1.740    +0.005  1.118    +0.004
+slope        clock to out min  2.203    +0.004  1.365    +0.003  0.894    +0.002
+mirror_out   clock to out max  4.512    +0.005  2.684    +0.004  1.644    +0.004
+mirror_out   clock to out min  2.760    +0.004  1.672    +0.003  1.072    +0.003
+APB out      clock to out max  3.077    +0.001  1.866    0.000   1.200    0.000
+APB out      clock to out min  2.261    0.000   1.394    0.000   0.918    0.000
+TAP out      clock to out max  26.582   +0.003  26.000   +0.001  25.668   +0.001
+TAP out      clock to out min  26.424   +0.001  25.900   +0.001  25.601   0.000
+scan out     clock to out max  3.837    +0.005  2.315    +0.004  1.450    +0.004
+scan out     clock to out min  2.493    +0.004  1.521    +0.003  0.986    +0.003
+===========  ================  =======  ======  =======  ======  =======  ======
+
+TAP figures count from the rising edge of ``tck``, and the TAP's
+falling-edge registers put them near half of its 50 ns period. Slack at the outputs is up to 0.145 ns smaller in
+the wrapper (APB outputs, slow corner), because the flat block removes the
+clock path that the launching register shares with the reference register
+and the wrapper cannot. The view is pessimistic there, and at the inputs the
+slacks agree within 4 ps.
+
+Arcs that the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_in[5]`` to ``scan_in[7]`` start chains in the ``pclk`` tree, so in
+  func their paths cross from ``clk_core`` to ``pclk`` and are bound by a
+  maximum delay that ignores clock latency. The view folds the ``pclk``
+  insertion delay into its setup arcs, and the setup of these three ports
+  comes out 1.65 ns (slow), 1.03 ns (typical) and 0.68 ns (fast) short of
+  the flat figure. The ports are idle in func, and these arcs must not be
+  used to time them. They are shown by ``make views-compare`` and not held
+  to the tolerance.
+- ``rst_core_n`` and ``presetn`` have only a setup arc to ``clk_core`` and
+  ``pclk``. The constraints bound them by a maximum delay of one core period
+  that ignores clock latency, with no hold or removal check, and the view
+  cannot state that bound. They are left out of the comparison.
+- The writer drops exceptions with ``-through`` or ``-to``, which in the
+  func constraints are the clock crossings. Paths between registers never
+  enter a view, and the only port paths that these exceptions bound are the
+  three scan inputs above.
+- ``paddr[1:0]`` and ``pwdata[31:12]`` have no arc in the view and no timed
+  path in the block, since nothing in the block reads them.
+- The shift and capture modes (``test_clk`` on ``clk_core`` and ``pclk``)
+  have no view. The top times them flat, or with the hand-off constraints of
+  those modes on the netlist and SPEF.
+
+The views were written and compared on the routed layout of the present
+branch. ``make views`` takes about 30 seconds once the layout is up to date,
+of which the three view sessions take 2 to 5 seconds each. ``make
+views-compare`` adds six sessions of about 3 seconds, and
+``make check-views`` takes 3 seconds.
+
 Test
 ----
 
