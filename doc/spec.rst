@@ -120,10 +120,17 @@ opens when both hold:
 - the previous slot opened at least 64 cycles earlier.
 
 A slot therefore never reads a word that is still to be written, whatever
-the gaps in ``pix_valid``. At full rate slot 0 of a band opens about 908
-cycles after the band's first pixel, slots then follow every 64 cycles, and
-the last record of the band leaves about 990 cycles after its last pixel,
-against the limit of 1,100.
+the gaps in ``pix_valid``.
+
+Slots open only on every fourth rising edge of ``clk_core``, counted from the
+first edge that samples ``rst_core_n`` high (edge 0). A slot opens on the first
+such edge that is at least 7 edges after the edge that takes the last pixel
+of its window and at least 64 edges after the previous opening. No slot opens
+while a band break is passed on or while a BIST request holds the scheduler.
+
+At full rate slot 0 of a band opens about 908 cycles after the band's first
+pixel, slots then follow every 64 cycles, and the last record of the band
+leaves about 990 cycles after its last pixel, against the limit of 1,100.
 
 The slot context holds the subaperture index, the band buffer, the frame tag
 (four bits, counted per accepted frame), the invalid flag and the
@@ -299,15 +306,23 @@ bits     field          meaning
 
 ``INVALID`` is set on every record after ``rst_core_n`` and after a BIST run,
 since either can leave the templates and the noise state damaged or at zero.
-It is cleared for slots that open after a complete frame has run with
-``CTRL.CAPTURE`` and a complete frame has run with ``CTRL.CLEAR``. Both may be
-the same frame. A capture frame is complete when the updater has written the
-last template word of subaperture 255, and a clear frame when the noise stage
-has sent the weight of subaperture 255, about 40 cycles after it wrote that
-subaperture's state. The slots of those frames
-themselves still carry the flag. With the next frame following at full rate,
-its slots of subapertures 0 and 1 open before that last write and carry the
-flag too, and from subaperture 2 on it is clear.
+It stays set until both of these events have happened:
+
+- the updater writes the last template word of subaperture 255 in a frame
+  with ``CTRL.CAPTURE``, 164 cycles after that slot opened, and
+- the noise stage sends the weight of subaperture 255 in a frame with
+  ``CTRL.CLEAR``, 95 cycles after that slot opened, or 112 cycles where the
+  weight needs the divider (``v > 0`` and ``f*f < 65536*v``).
+
+Both may happen in the same frame. A slot carries no ``INVALID`` when it opens
+at least two cycles after the later event, and the flag of a slot is fixed
+when it opens. With the grid of openings, the first slot without the flag
+therefore opens at least 168 cycles after slot 255 of the capture frame and
+at least 100 or 116 cycles after slot 255 of the clear frame. The slots of
+those frames themselves carry the flag. If the next frame follows at full
+rate, its slots open 64, 128 and 192 cycles after slot 255, so slots 0 and 1
+still carry the flag when the template write is the later event, and slot 0
+alone when the weight is.
 
 Mirror pass-through
 -------------------

@@ -264,7 +264,7 @@ module maltonic_wfs_tb;
   int        mirror_checks = 0;
   int        invalid_probe_frame = -1;
   bit        invalid_probe [int];      // INVALID that a slot near the clearing event must carry
-  longint    invalid_probe_base = 0;   // estimated opening of slot 255 before it
+  longint    invalid_probe_base = 0;   // opening of slot 255 before it
   int        invalid_probe_distance = 0;
 
   // Outputs are read on the falling edge. A value seen there belongs to cycle + 1, the
@@ -453,7 +453,7 @@ module maltonic_wfs_tb;
   function automatic void on_core_release();
     release_cycle = cycle;
     foreach (models[i]) begin
-      models[i].core_release();
+      models[i].core_release(cycle);
       models[i].stage(cycle + 4, cycle + 120, presetn ? register_file : SETTINGS_DEFAULT, 1'b1);
     end
   endfunction
@@ -875,7 +875,7 @@ module maltonic_wfs_tb;
     endtask
 
     // config: register map, switch at the next frame's first slot (DR-5), presetn in a transfer (DR-14),
-    // INVALID of slots that open near the clearing event
+    // INVALID of slots that open on either side of the clearing event
     task run_config();
       settings_t settings = '{enable: 1'b1, capture: 1'b1, clear: 1'b1, gain: 9'd64, thresh: 12'd100,
                               readvar: 12'd20, smooth: 3'd2};
@@ -974,41 +974,14 @@ module maltonic_wfs_tb;
       end
       $display("presetn inside a transfer: set taken %0d times, kept %0d times", taken, 12 - taken);
 
-      // A capture frame, a clear frame, and a frame behind whose slot 0 opens after the state
-      // write of subaperture 255 and before its weight leaves
-      assert_core_reset();
-      idle_core(8);
-      release_core_reset();
-      idle_core(300);
-      write_control(1'b1, 1'b0);
-      idle_core(200);
-      first_frame = source.queue_workload_frame();
-      second_frame = source.queue_workload_frame();
-      wait_position(first_frame, 64, 0);
-      write_control(1'b0, 1'b1);
-      wait_position(second_frame, 64, 0);
-      write_control(1'b0, 1'b0);
-      queue_frame_behind(78, '{0: 1'b1, 1: 1'b0});
-      settle();
-
-      // A capture and clear frame, and a frame behind whose slot 0 opens after the weight of
-      // subaperture 255 and before its last template write
-      assert_core_reset();
-      idle_core(8);
-      release_core_reset();
-      idle_core(300);
-      write_control(1'b1, 1'b1);
-      idle_core(200);
-      first_frame = source.queue_workload_frame();
-      wait_position(first_frame, 64, 0);
-      write_control(1'b0, 1'b0);
-      queue_frame_behind(118, '{0: 1'b1, 2: 1'b0});
-      settle();
+      run_invalid_edges();
     endtask
 
+    `include "wfs_invalid_cases.svh"
+
     // Queues a frame, broken in band 2, whose slot 0 opens a set number of cycles after the
-    // estimated opening of slot 255 of the frame now in the stream. Slot 0 opens six cycles
-    // after its last pixel, pixel 903 of the frame.
+    // opening of slot 255 of the frame now in the stream. Slot 0 opens seven cycles after its
+    // last pixel, pixel 903 of the frame, when that falls on the grid of openings.
     task queue_frame_behind(int distance, bit expected [int]);
       longint start;
       longint now;
@@ -1313,7 +1286,9 @@ module maltonic_wfs_tb;
       end
       if (band_latency_worst > 0) $display("FIGURE band_latency_cycles %0d", band_latency_worst);
       if (bist_cycles_worst >= 0) $display("FIGURE bist_cycles %0d", bist_cycles_worst);
-      $display("slots near the clearing event with INVALID unchecked: %0d", models[0].invalid_unchecked);
+      if (models[0].invalid_unchecked > 0) begin
+        report_error($sformatf("%0d slots near the clearing event left INVALID unchecked", models[0].invalid_unchecked));
+      end
       if (test_name == "tap" && bist_window_kept) begin
         $display("FIGURE bist_start_ns %0d", longint'(bist_start_time / 1ns));
         $display("FIGURE bist_end_ns %0d", longint'(bist_end_time / 1ns));

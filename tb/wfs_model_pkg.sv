@@ -9,24 +9,25 @@ package wfs_model_pkg;
   localparam int WINDOW_PIXELS = 64;
   localparam int SLOT_CYCLES = 64;
 
-  // SLOT TIMING ESTIMATES
-  // The model does not know the exact pipeline depth, so every slot opening is an
-  // estimate with a margin. Events that fall inside the margin make a record optional.
-  localparam int READY_LATENCY = 6;       // last pixel of a window to its slot opening
-  localparam int OPEN_MARGIN = 24;        // uncertainty of an estimated opening
+  // SLOT TIMING
+  // Slots open on every fourth cycle counted from the release of rst_core_n, at least
+  // READY_LATENCY cycles after the last pixel of the window and SLOT_CYCLES after the
+  // previous slot. Cycles count the rising edges of clk_core, and a pixel belongs to the edge
+  // that takes it. The margin covers configuration changes and cut slots.
+  localparam int READY_LATENCY = 7;       // last pixel of a window to its slot opening
+  localparam int GRID_AFTER_RELEASE = 1;  // first edge that samples rst_core_n high
+  localparam int OPEN_MARGIN = 24;
   localparam int RECORD_MARGIN = 400;     // a record is out by this long after its opening
-  localparam int OPEN_SPREAD = 8;         // error of the distance between two estimated openings
 
   // CLEARING EVENTS
-  // Cycles from the opening of slot 255 to the event that completes its frame. The window
-  // streams for a slot time after the opening, and the noise stage then writes the state and
-  // sends the weight about 40 cycles later, taken here as 24 to 56. The updater writes the
-  // last template word after the second slot behind has opened at full rate and before the
-  // third opens.
-  localparam int WEIGHT_EARLIEST = SLOT_CYCLES + 24;
-  localparam int WEIGHT_LATEST = SLOT_CYCLES + 56;
-  localparam int TEMPLATE_EARLIEST = 2 * SLOT_CYCLES;
-  localparam int TEMPLATE_LATEST = 3 * SLOT_CYCLES;
+  // Cycles from the opening of slot 255 to the updater's last template write and to the
+  // weight leaving the noise stage. The weight is later by the divider's run unless the
+  // variance is zero or the weight saturates. A slot that opens TRUST_DELAY cycles after
+  // the event or later no longer carries INVALID.
+  localparam int TEMPLATE_WRITTEN = 164;
+  localparam int WEIGHT_SENT = 95;
+  localparam int WEIGHT_DIVIDED = 112;
+  localparam int TRUST_DELAY = 2;
 
   // CONFIGURATION SET
   // The defaults are the register reset values, kept apart from the design's own constant.
@@ -195,6 +196,12 @@ package wfs_model_pkg;
     return 16'((flux * flux) / variance);
   endfunction
 
+  function automatic bit weight_divided(bit [31:0] flux_state, bit [31:0] var_state);
+    longint flux = longint'(flux_state >> 8);
+    longint variance = longint'(var_state >> 8);
+    return variance != 0 && flux * flux < 65536 * variance;
+  endfunction
+
   // RECORD
   function automatic bit [63:0] pack_record(fit_t fit, bit [15:0] weight, int index, bit invalid,
                                             bit capture, bit [3:0] tag);
@@ -225,7 +232,6 @@ package wfs_model_pkg;
     bit [3:0] tag;
     longint  window_end;
     longint  open_estimate;
-    longint  gap_before;      // last cycle without a pixel up to window_end
     bit      optional;
     window_t window;
 
@@ -237,7 +243,6 @@ package wfs_model_pkg;
       twin.tag = tag;
       twin.window_end = window_end;
       twin.open_estimate = open_estimate;
-      twin.gap_before = gap_before;
       twin.optional = optional;
       twin.window = window;
       return twin;
@@ -273,15 +278,13 @@ package wfs_model_pkg;
     bit     need_capture = 1'b1;
     bit     need_clear = 1'b1;
     bit     invalid_unsure = 1'b0;
-    longint clear_open = -100000;     // opening of the slot 255 that completed the last needed frame
-    longint clear_band_start = 0;
-    bit     clear_by_template = 1'b0;
-    int     clear_slots = 3;          // slots opened after it, counted up to 3
-    bit     clear_irregular = 1'b0;
-    int     invalid_unchecked = 0;    // slots near the event whose INVALID is not compared
+    longint templates_from = 0;       // first opening with trusted templates
+    longint state_from = 0;           // first opening with trusted noise state
+    int     invalid_unchecked = 0;    // optional slots near an event, INVALID not compared
 
     // ingest
     bit        in_reset = 1'b1;
+    longint    phase_origin = 0;
     bit        bist_busy = 1'b0;
     bit        in_frame = 1'b0;
     int        row = 0;
@@ -295,7 +298,6 @@ package wfs_model_pkg;
 
     // scheduler and results
     longint         last_open = -100000;
-    longint         last_gap = 0;
     model_slot      pending [$];
     expected_record expected [$];
     string          stimulus_issues [$];
@@ -322,13 +324,11 @@ package wfs_model_pkg;
       copy.need_capture = need_capture;
       copy.need_clear = need_clear;
       copy.invalid_unsure = invalid_unsure;
-      copy.clear_open = clear_open;
-      copy.clear_band_start = clear_band_start;
-      copy.clear_by_template = clear_by_template;
-      copy.clear_slots = clear_slots;
-      copy.clear_irregular = clear_irregular;
+      copy.templates_from = templates_from;
+      copy.state_from = state_from;
       copy.invalid_unchecked = invalid_unchecked;
       copy.in_reset = in_reset;
+      copy.phase_origin = phase_origin;
       copy.bist_busy = bist_busy;
       copy.in_frame = in_frame;
       copy.row = row;
@@ -340,7 +340,6 @@ package wfs_model_pkg;
       copy.frame_errors = frame_errors;
       copy.band_pixels = band_pixels;
       copy.last_open = last_open;
-      copy.last_gap = last_gap;
       foreach (pending[i]) copy.pending.push_back(pending[i].copy());
       foreach (expected[i]) copy.expected.push_back(expected[i]);
       return copy;
@@ -400,7 +399,6 @@ package wfs_model_pkg;
       need_capture = 1'b1;
       need_clear = 1'b1;
       invalid_unsure = 1'b0;
-      clear_slots = 3;
       applied = SETTINGS_DEFAULT;
       frames = 16'd0;
       tag = 4'd0;
@@ -410,8 +408,16 @@ package wfs_model_pkg;
       stage(now, now, SETTINGS_DEFAULT, 1'b0);
     endfunction
 
-    function void core_release();
+    function void core_release(longint now);
       in_reset = 1'b0;
+      phase_origin = now + GRID_AFTER_RELEASE;
+    endfunction
+
+    // first cycle from earliest on that lies on the four-cycle grid of slot openings
+    function longint slot_grid(longint earliest);
+      longint offset = (earliest - phase_origin) % 4;
+      if (offset < 0) offset += 4;
+      return (offset == 0) ? earliest : earliest + 4 - offset;
     endfunction
 
     // Records of slots that opened long before the reset must already be out.
@@ -443,7 +449,6 @@ package wfs_model_pkg;
       need_capture = 1'b1;
       need_clear = 1'b1;
       invalid_unsure = 1'b0;
-      clear_slots = 3;
     endfunction
 
     // SLOT CUTS
@@ -471,7 +476,6 @@ package wfs_model_pkg;
     // INGEST
     function void step(longint now, bit valid, bit frame_start, bit line_start, bit [11:0] data);
       if (valid && !in_reset) take_pixel(now, frame_start, line_start, data);
-      else last_gap = now;
       while (pending.size() > 0) begin
         if (pending[0].open_estimate + OPEN_MARGIN > now) break;
         commit(pending.pop_front());
@@ -527,8 +531,7 @@ package wfs_model_pkg;
       slot.frame = frame_serial;
       slot.tag = tag;
       slot.window_end = now;
-      slot.open_estimate = now + READY_LATENCY;
-      slot.gap_before = last_gap;
+      slot.open_estimate = slot_grid(now + READY_LATENCY);
       if (previous + SLOT_CYCLES > slot.open_estimate) slot.open_estimate = previous + SLOT_CYCLES;
       slot.optional = 1'b0;
       for (int y = 0; y < 8; y++) begin
@@ -563,7 +566,14 @@ package wfs_model_pkg;
 
       invalid = need_capture || need_clear;
       invalid_known = !invalid_unsure;
-      if (!invalid && clear_slots < 3) settle_invalid(slot, invalid, invalid_known);
+      if (!invalid && (slot.open_estimate < templates_from || slot.open_estimate < state_from)) invalid = 1'b1;
+
+      // A cut slot may open late or not at all, so near an event its flag is left open and counted.
+      if (slot.optional && !invalid
+          && slot.open_estimate < OPEN_MARGIN + (templates_from > state_from ? templates_from : state_from)) begin
+        invalid_known = 1'b0;
+        invalid_unchecked++;
+      end
 
       sums = correlate(slot.window, templates[index], offsets);
       fit = peak_fit(sums, offsets);
@@ -604,52 +614,18 @@ package wfs_model_pkg;
         if (slot.optional) begin
           if (clears) invalid_unsure = 1'b1;
         end else begin
-          if (settings.capture) need_capture = 1'b0;
-          if (settings.clear) need_clear = 1'b0;
-          if (clears && !need_capture && !need_clear) begin
-            clear_open = slot.open_estimate;
-            clear_band_start = slot.window_end - BAND_ROWS * LINE_PIXELS + 1;
-            clear_by_template = captures;
-            clear_slots = 0;
-            clear_irregular = 1'b0;
+          if (settings.capture && need_capture) begin
+            need_capture = 1'b0;
+            templates_from = slot.open_estimate + TEMPLATE_WRITTEN + TRUST_DELAY;
+          end
+          if (settings.clear && need_clear) begin
+            need_clear = 1'b0;
+            state_from = slot.open_estimate + TRUST_DELAY
+                         + (weight_divided(flux_state[index], var_state[index]) ? WEIGHT_DIVIDED : WEIGHT_SENT);
           end
           if (settings.capture && settings.clear) invalid_unsure = 1'b0;
         end
       end
-    endfunction
-
-    // INVALID AFTER THE LAST NEEDED FRAME
-    // A capture frame is complete with the last template write of slot 255, a clear frame
-    // once the weight of slot 255 has left the noise stage. At full rate the slots before
-    // the event are known by their order. Otherwise a slot is compared when its distance from
-    // slot 255, give or take OPEN_SPREAD, lies wholly before or after the event. A word waits
-    // up to four cycles for its write phase and a slot up to four more to open, so two
-    // estimates are off by different amounts.
-    // Slots open at least 64 cycles apart, which bounds the opening from below whatever the
-    // gaps. A slot in neither case is left unchecked and counted.
-    function void settle_invalid(model_slot slot, inout bit invalid, inout bit invalid_known);
-      int     order = clear_slots + 1;
-      int     write_after = clear_by_template ? 2 : 1;
-      longint event_earliest = clear_by_template ? TEMPLATE_EARLIEST : WEIGHT_EARLIEST;
-      longint event_latest = clear_by_template ? TEMPLATE_LATEST : WEIGHT_LATEST;
-      longint distance = slot.open_estimate - clear_open;
-      bit     regular = !clear_irregular && !slot.optional;
-      bit     full_rate = regular && slot.gap_before < clear_band_start
-                          && distance <= SLOT_CYCLES * order + OPEN_MARGIN;
-      longint soonest = distance - (regular ? OPEN_SPREAD : 2 * OPEN_MARGIN);
-
-      if (soonest < SLOT_CYCLES * order) soonest = SLOT_CYCLES * order;
-      if (full_rate && order <= write_after) begin
-        invalid = 1'b1;
-      end else if (regular && distance + OPEN_SPREAD <= event_earliest) begin
-        invalid = 1'b1;
-      end else if (soonest < event_latest) begin
-        invalid_known = 1'b0;
-        invalid_unchecked++;
-      end
-
-      if (slot.optional) clear_irregular = 1'b1;
-      else clear_slots++;
     endfunction
 
     function bit invalid_now();
