@@ -666,7 +666,8 @@ module maltonic_wfs_tb;
     realtime bist_start_time = 0.0;     // first run, for the power window
     realtime bist_end_time = 0.0;
 
-    task run_bist(input bit restart_midway = 1'b0, input bit [11:0] failing = 12'd0, input bit loaded = 1'b0);
+    task run_bist(input bit restart_midway = 1'b0, input bit [11:0] failing = 12'd0, input bit loaded = 1'b0,
+                  input bit hold_known = 1'b0);
       bit [3:0]   captured;
       bit [127:0] status;
       bit         done = 1'b0;
@@ -678,7 +679,7 @@ module maltonic_wfs_tb;
       if (!loaded) tap_instruction(IR_BIST_START, captured);
       start = tap_update_cycle;
       start_time = tap_update_time;
-      foreach (models[i]) models[i].bist_request(start + 6);
+      if (!hold_known) foreach (models[i]) models[i].bist_request(start + 6);
       tap_instruction(IR_BIST_STATUS, captured);
 
       while (!done && polls < 400) begin
@@ -723,36 +724,6 @@ module maltonic_wfs_tb;
       end
     endtask
 
-    // Loads BIST_START and sends the pixel held back so that the core sees the request a set
-    // number of cycles after taking that pixel. Update-IR follows the edge into Exit1-IR by one
-    // tck period and the request leaves on the next rising edge, after which the core's
-    // synchroniser and state register take three clk_core edges.
-    task load_bist_start_after(beat_t held, int lead);
-      realtime request_time;
-      realtime next_edge;
-      int      edges = 3;
-
-      port_wait();
-      tap_bits.delete();
-      tap_queue_instruction(IR_BIST_START);
-
-      // edges up to the hold, counted from the edge into Exit1-IR
-      while (port_done < port_issued - 3) @(negedge clk_core);
-      @(posedge tck);
-      request_time = $realtime + 100.0;
-      next_edge = ($floor($realtime / period_ns - 0.5) + 1.5) * period_ns;
-      while (next_edge <= request_time) begin
-        edges++;
-        next_edge += period_ns;
-      end
-
-      // a beat queued after a rising edge is driven on the falling edge and taken on the next rising one
-      repeat (edges - lead - 1) @(posedge clk_core);
-      source.beats.push_back(held);
-      port_wait();
-      void'(tap_captured_instruction());
-    endtask
-
     // Two later polls show that neither a reset nor a repeated BIST_START began another run.
     task check_no_bist_run();
       bit [3:0]   captured;
@@ -761,6 +732,8 @@ module maltonic_wfs_tb;
       tap_data(STATUS_BITS, '0, status);
       if (status[1] !== 1'b0) report_error("a BIST run is busy that nobody started");
     endtask
+
+    `include "wfs_bist_collision.svh"
 
     // TESTS
     // Every test starts from a capture and clear frame of the current image, whose control
@@ -1017,8 +990,6 @@ module maltonic_wfs_tb;
       settings_t  settings = '{enable: 1'b1, capture: 1'b1, clear: 1'b0, gain: 9'd48, thresh: 12'd70,
                                readvar: 12'd25, smooth: 3'd2};
       int         frame;
-      int         records;
-      beat_t      held = '0;
 
       // IDCODE is the instruction after trst_n
       tap_reset_pulse();
@@ -1109,26 +1080,7 @@ module maltonic_wfs_tb;
       void'(source.queue_workload_frame(1'b1, 17, 1, 16, 30));
       settle();
 
-      // BIST request as the last slot of a frame opens, with nothing else in flight. The slot
-      // has started, so its record must still come out whole before the memories are taken.
-      write_control(1'b1, 1'b1);
-      idle_core(200);
-      frame = source.queue_workload_frame();
-      wait_position(frame, 64, 0);
-      write_control(1'b0, 1'b0);
-      frame = source.queue_workload_frame(1'b1, FRAME_LINES - 1, LINE_PIXELS - 1);
-      held.valid = 1'b1;
-      held.data = source.image[FRAME_LINES - 1][LINE_PIXELS - 1];
-      held.position = frame * 16384 + FRAME_LINES * LINE_PIXELS - 1;
-      wait_records();
-      records = records_seen;
-
-      // Ten cycles from the held pixel to the request put the slot's opening in the first
-      // cycle of the core's hold, whatever the phase of the band-buffer count.
-      load_bist_start_after(held, 10);
-      run_bist(1'b0, 12'd0, 1'b1);
-      settle();
-      $display("BIST request against the last slot: %0d records", records_seen - records);
+      run_bist_collisions();
 
       // A clear frame, then a capture frame and a frame at full rate. The template write of
       // subaperture 255 is now the later event, and it falls between the openings of the

@@ -436,6 +436,17 @@ package wfs_model_pkg;
       bist_busy = 1'b1;
     endfunction
 
+    // A hold that starts in a known cycle lets every slot that opens by then run.
+    function void bist_hold_from(longint hold);
+      model_slot kept [$];
+      foreach (pending[i]) begin
+        if (pending[i].open_estimate <= hold) kept.push_back(pending[i]);
+      end
+      pending = kept;
+      in_frame = 1'b0;
+      bist_busy = 1'b1;
+    endfunction
+
     // March C- ends with a pass of w0 and r0, so every memory holds zeros afterwards.
     function void bist_done();
       bist_busy = 1'b0;
