@@ -653,6 +653,7 @@ module maltonic_wfs_tb;
         report_error($sformatf("BIST_STATUS shows DONE %b BUSY %b", status[0], status[1]));
       end
       if (status[13:2] !== failing) report_error($sformatf("BIST_STATUS FAIL %b, expected %b", status[13:2], failing));
+      if (status[122] !== 1'b0) report_error("BIST_STATUS shows ABORTED after a complete run");
       for (int m = 0; m < 12; m++) begin
         bit [8:0] expected = failing[m] ? address : 9'd0;
         if (status[14 + 9 * m +: 9] !== expected) begin
@@ -734,6 +735,7 @@ module maltonic_wfs_tb;
     endtask
 
     `include "wfs_bist_collision.svh"
+    `include "wfs_bist_recovery.svh"
 
     // TESTS
     // Every test starts from a capture and clear frame of the current image, whose control
@@ -1221,6 +1223,9 @@ module maltonic_wfs_tb;
       tap_reset_pulse();
       check_no_bist_run();
       run_bist();
+
+      recover_aborted_bist(1'b0);
+      recover_aborted_bist(1'b1);
     endtask
 
     task finish_run();
