@@ -396,6 +396,11 @@ with no functional access in the cycle before and after ``A_BIST_EN``
 changes. Results stay stable from done until the next run or core reset. A
 run destroys the templates and the noise state, so ``INVALID`` is set.
 
+The hold on the scheduler starts on the third rising edge of ``clk_core``
+after the rising edge of ``tck`` that leaves Update-IR with ``BIST_START``. A
+slot that opens on that edge or earlier runs and gives its record, and a
+slot due on a later edge does not open.
+
 A core reset ends a run and clears the results. A request that is still high
 when the core leaves reset is refused, and the core holds the refusal until
 the request falls. The TAP then clears the request and reports ABORTED, so
