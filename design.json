@@ -50,7 +50,8 @@
       "+test=errors +seed=4",
       "+test=config +seed=5",
       "+test=tap +seed=6",
-      "+test=resets +seed=7"
+      "+test=resets +seed=7",
+      "+test=scan +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

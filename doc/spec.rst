@@ -423,6 +423,22 @@ registers after each SRAM capture a known value, so that capture is free of
 X. In the ``shift`` and ``capture`` constraints ``scan_mode`` is held at 1, and
 ``scan_en`` at 1 and 0.
 
+With ``scan_mode`` set and ``scan_en`` low the core keeps running on its
+functional paths, with two differences:
+
+- every clock gate passes every edge, so the product and sum registers of the
+  correlator load in every cycle, not only for interior pixels
+- every SRAM read register gives zero
+
+A slot whose window is read wholly in scan mode therefore has zero sums, and
+its record carries both no-fit flags, zero slopes and weight zero. A slot
+that is streaming when ``scan_mode`` rises also adds the products of the edge
+pixels then in the delay line, which functional operation leaves out.
+``scan_mode`` falls with ``SCAN_CONFIG`` written to 0, in Test-Logic-Reset and
+with ``trst_n``, and the clock gates then follow their enables again. The
+templates and noise state written in scan mode are not defined, so records
+match the reference model again after one capture and clear frame.
+
 Clocks and modes
 ----------------
 

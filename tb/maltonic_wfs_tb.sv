@@ -462,6 +462,7 @@ module maltonic_wfs_tb;
   // Kept in a class, whose methods are compiled once rather than at every call.
   class bench_sequences;
     `include "wfs_tap_tasks.svh"
+    `include "wfs_scan_mode_checks.svh"
 
     task wait_position(int frame, int row, int col);
       int target = frame * 16384 + row * LINE_PIXELS + col;
@@ -1290,6 +1291,7 @@ module maltonic_wfs_tb;
       "config":   sequences.run_config();
       "tap":      sequences.run_tap();
       "resets":   sequences.run_resets();
+      "scan":     sequences.run_scan_mode();
       default:    report_error($sformatf("no test named %s", test_name));
     endcase
     sequences.finish_run();
