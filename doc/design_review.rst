@@ -1,10 +1,11 @@
 Design review
 =============
 
-The findings DR-1 to DR-15 came from the review of the plan, cases R2-1 to
-R2-5 from a second reading of it, and R3-1 from the review of the frozen
-RTL. Each was worked through a concrete case,
-and each has the test or run that covers it. Bench runs are named by their
+The findings DR-1 to DR-15 came from the review of the plan, and cases R2-1
+to R2-5 from a second reading of it. RV-1 to RV-5 came from a reading of the
+signed-off layout, its runs, documents, constraints and scripts, with no flow
+run. Each was worked through a concrete case, and each has the test or run
+that covers it. Bench runs are named by their
 ``+test=`` plusarg in the testbench (tb/maltonic_wfs_tb.sv).
 
 Findings
@@ -170,13 +171,82 @@ Findings
        finish, both units resynchronise at band 0, and the pointer advances
        only if a slot of the band had started.
      - bench ``errors``
-   * - R3-1
+
+Review of the signed-off design
+-------------------------------
+
+The RTL changes that these findings called for were made after the RTL
+freeze, for the findings' reasons, and each run record says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - The core was 3:2 (2,455.2 x 1,636.7 um), but the ring margins are
+       56.7 um north and south and 19.2 um east and west, so the die that
+       chip assembly receives was 2,493.6 x 1,750.1 um, an aspect of 1.425.
+       The floorplan check tested the core only.
+     - high
+     - The die is derived at 3:2 on the site and row grid, and the core takes
+       the shape left inside the margins at 52% utilisation (die 2,557.0 x
+       1,704.8 um). The feed points moved with the outline.
+     - floorplan check in CI, which holds the die to 3:2 within one site and
+       refuses ``tests/cases/floorplan_die_margins.tcl``; sign-off goal
+       ``die_area_um2``; run 13_die_outline
+   * - RV-2
      - With ``trst_n`` tied high, ``rst_core_n`` in a BIST run ends the run
        without done. BUSY and the request stay set, Test-Logic-Reset does not
        clear them, and BIST_START sets a level already set, so no memory can
        be tested until power is cycled.
-     - high
+     - medium
      - Test-Logic-Reset clears the request and status as ``trst_n`` does. The
-       core holds a refusal of a request still high after its reset, and the
-       TAP then clears BUSY and sets ABORTED (status bit 122).
-     - bench ``resets``: ABORTED with BUSY clear after a core reset in a run
+       core holds a refusal of a request that is still high after its reset,
+       and the TAP then clears BUSY and sets ABORTED (status bit 122).
+     - bench ``resets``: a core reset in a run, ABORTED with BUSY clear, then
+       recovery through TMS alone and through ``trst_n``, each followed by a
+       complete passing run
+   * - RV-3
+     - Two mutants survive: a clock gate's test enable stuck at 0, which no
+       RTL run shows because none sets ``scan_mode``, and the record's held
+       tag loaded in the wrong cycles, which no run reached.
+     - medium
+     - A bench run sets SCAN_CONFIG through the TAP in mid-frame and checks
+       at the record port that the slot streaming at that moment takes the
+       products of cycles without enable, and that after Test-Logic-Reset
+       and a capture and clear frame every record matches the model again.
+       The specification states what the block does with ``scan_mode`` set
+       and ``scan_en`` low. The held tag's mutant is unreachable by the
+       slot timing (the next slot's context arrives at least 20 cycles after
+       a record leaves), but no proof of that has finished, so it remains a
+       survivor.
+     - bench ``scan`` (catches the clock-gate mutant); the held-tag mutant
+       is open
+   * - RV-4
+     - The BIST request against a frame's last slot was aimed at a cycle found
+       by trial and could miss without failing. INVALID was not checked for a
+       slot opening within a few cycles of its clearing event.
+     - low
+     - The bench predicts the cycle in which the core's hold begins and aims
+       the request so that slot 255 opens exactly then, or one cycle later,
+       and fails if either outcome differs. The specification gives the
+       exact slot opening times and the first slot without INVALID, and the
+       model predicts every opening.
+     - bench ``tap``: both aimed cases; bench ``config``: six cases on either
+       side of each clearing event, with INVALID compared on every slot of
+       every run
+   * - RV-5
+     - The README gave skew for ``test_clk`` only, the size estimate of about
+       31,000 cells without the measured count, and the IR limit not as the
+       requirement states it.
+     - low
+     - check-skew reports every clock in func, mbist, shift and capture; the
+       utilisation check counts the routed cells by class; the README and
+       the specification give both, and the IR row states 2% at 1.25 times
+       the peak power, held as 1.6% at the peak power.
+     - check-skew and check-util in ``make signoff``; the README's table

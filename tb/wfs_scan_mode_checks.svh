@@ -1,8 +1,7 @@
 // SCAN MODE IN TRAFFIC
 
-localparam int SCAN_ENTRY_AFTER_OPEN = 30;    // model's slot opening to the start of the SCAN_CONFIG scan
-localparam int SCAN_ENTRY_EARLIEST = 50;      // Update-DR after the opening, for a slot streaming rows 2 to 4
-localparam int SCAN_ENTRY_LATEST = 70;
+localparam int SCAN_ENTRY_TARGET = 36;        // Update-DR after the opening, while the slot streams rows 2 to 4
+localparam int SCAN_ENTRY_SPREAD = 3;         // idle tck cycles move the update by 5.75 core cycles
 
 logic [63:0] scan_records [$];
 bit          scan_watch = 1'b0;
@@ -29,10 +28,12 @@ task watch_scan_records();
   end
 endtask
 
-// A one-bit SCAN_CONFIG scan whose Update-DR edge is kept as the update time.
-task load_scan_config(bit value);
+// A one-bit SCAN_CONFIG scan whose Update-DR edge is kept as the update time. Idle tck
+// cycles ahead of it put that edge a planned number of core cycles after a slot opening.
+task load_scan_config(bit value, int idle_steps = 0);
   port_wait();
   tap_bits.delete();
+  repeat (idle_steps) tap_queue(1'b0);
   tap_queue(1'b1);
   tap_queue(1'b0);
   tap_queue(1'b0);
@@ -40,6 +41,33 @@ task load_scan_config(bit value);
   tap_queue(1'b1, 1'b0, 1'b0, 2'd1);
   tap_queue(1'b0);
   port_wait();
+endtask
+
+// Slots open every 64 cycles at full rate. The core clock is measured, because the
+// simulator rounds its half period, and the scan is queued just after a falling tck edge,
+// so that its first step starts on the next one and Update-DR comes 4.5 tck periods later.
+task aim_scan_config(output int idle_steps, output longint planned);
+  realtime scan_period;
+  realtime scan_edge_time;
+  longint  scan_edge_cycle;
+  realtime update_time;
+  longint  update_cycle;
+  port_wait();
+  @(posedge clk_core);
+  scan_edge_time = $realtime;
+  @(posedge clk_core);
+  scan_period = $realtime - scan_edge_time;
+  scan_edge_time = $realtime;
+  @(negedge clk_core);
+  scan_edge_cycle = cycle;
+  @(negedge tck);
+  for (idle_steps = 0; idle_steps < 12; idle_steps++) begin
+    update_time = $realtime + 50.0 * (idle_steps + 5.5);
+    update_cycle = scan_edge_cycle + longint'($floor((update_time - scan_edge_time) / scan_period));
+    planned = (update_cycle - models[0].last_open) % 64;
+    if (planned >= SCAN_ENTRY_TARGET - SCAN_ENTRY_SPREAD && planned <= SCAN_ENTRY_TARGET + SCAN_ENTRY_SPREAD) return;
+  end
+  report_error("stimulus: no idle count puts Update-DR in the slot's rows 2 to 4");
 endtask
 
 function bit has_sums(logic [63:0] value);
@@ -76,6 +104,8 @@ task run_scan_mode();
   bit [3:0]   captured;
   bit [127:0] data;
   int         frame;
+  int         idle_steps;
+  longint     planned;
   longint     entry;
 
   // capture and clear frame, then one frame checked by the model
@@ -89,20 +119,19 @@ task run_scan_mode();
   // scan mode from the middle of the third frame on
   tap_instruction(IR_SCAN_CONFIG, captured);
   wait_position(frame, 64, 0);
-  wait_slot_phase(SCAN_ENTRY_AFTER_OPEN);
   records_suspended = 1'b1;
   scan_records.delete();
   scan_watch = 1'b1;
   fork
     watch_scan_records();
   join_none
-  load_scan_config(1'b1);
+  aim_scan_config(idle_steps, planned);
+  load_scan_config(1'b1, idle_steps);
   entry = tap_update_cycle - models[0].last_open;
-  if (entry < SCAN_ENTRY_EARLIEST || entry > SCAN_ENTRY_LATEST) begin
-    report_error($sformatf("stimulus: Update-DR %0d cycles after the slot opened, planned %0d to %0d", entry,
-                           SCAN_ENTRY_EARLIEST, SCAN_ENTRY_LATEST));
+  if (entry != planned) begin
+    report_error($sformatf("stimulus: Update-DR %0d cycles after the slot opened, planned %0d", entry, planned));
   end
-  $display("scan mode: Update-DR %0d cycles after the slot opened", entry);
+  $display("scan mode: Update-DR %0d cycles after the slot opened, after %0d idle tck cycles", entry, idle_steps);
   wait_stream_end();
   idle_core(1200);
 
