@@ -154,6 +154,17 @@ check-ir-handoff:
 check-ir-handoff-bad:
 	$(call refuse,tclsh checks/ir_handoff.tcl tests/cases/ir_missing_figure.json $(CHECKS_DIR)/ir_drop_bad.txt signoff/$(TOP).limits.toml > $(CHECKS_DIR)/ir_bad.log 2>&1,$(CHECKS_DIR)/ir_bad.log,has no ir_drop)
 
+# RECORD TAG
+# The proof reads the RTL alone. The bad input hands the weight to the record stage 32 cycles late, so a record leaves after the next slot's sums.
+CHECKS += check-record-tag
+BAD_CHECKS += check-record-tag-bad
+
+check-record-tag:
+	timeout $(CHECK_TIMEOUT) checks/record_tag_proof.sh prove $(CHECKS_DIR)/record_tag
+
+check-record-tag-bad:
+	$(call refuse,timeout $(CHECK_TIMEOUT) checks/record_tag_proof.sh late $(CHECKS_DIR)/record_tag_late,$(CHECKS_DIR)/record_tag_late/proof.log,Assert failed in record_tag_proof: tag_as_sent)
+
 # HAND-OFF VIEWS
 # The hand-off folder is written again and read back in a fresh session, the GDS by KLayout and the rest by the layout tool, against the routed DEF and the floorplan's settings.
 CHECKS += check-views
