@@ -221,12 +221,13 @@ freeze, for the findings' reasons, and each run record says so.
        products of cycles without enable, and that after Test-Logic-Reset
        and a capture and clear frame every record matches the model again.
        The specification states what the block does with ``scan_mode`` set
-       and ``scan_en`` low. The held tag's mutant is unreachable by the
-       slot timing (the next slot's context arrives at least 20 cycles after
-       a record leaves), but no proof of that has finished, so it remains a
-       survivor.
-     - bench ``scan`` (catches the clock-gate mutant); the held-tag mutant
-       is open
+       and ``scan_en`` low. The held tag's mutant is unreachable: a
+       k-induction proof over the scheduler, correlator, peak fit, noise
+       estimator and record stage shows that every record carries the same
+       tag with and without it, because the next slot's context arrives at
+       least 21 cycles after a record leaves.
+     - bench ``scan`` (catches the clock-gate mutant); check-record-tag
+       (finished proof, refusing a variant with the weight 32 cycles late)
    * - RV-4
      - The BIST request against a frame's last slot was aimed at a cycle found
        by trial and could miss without failing. INVALID was not checked for a
