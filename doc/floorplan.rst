@@ -31,9 +31,10 @@ width w, the die is 3:2 when
 
    w + 2 x 19.2 = 1.5 (h + 2 x 56.7),   so   (1.5 h + 131.7) h = core area
 
-With OFFSETS = 9 synthesis of the frozen RTL gives 439,051 um2 of cells, and
-the twelve macros take 1,506,549 um2. The core is then 4,012,000 um2, and h
-solves to 1,592.1 um. Rounded to 421 rows of 3.78 um, the core is 1,591.4 um
+With OFFSETS = 9 synthesis of the present RTL gives 438,185 um2 of cells
+(the floorplan counts 438,328 um2 with the kept cells), and the twelve
+macros take 1,506,549 um2. The core is then 4,010,000 um2, and h solves to
+1,591.7 um. Rounded to 421 rows of 3.78 um, the core is 1,591.4 um
 high, the die 1,704.8 um high, and 1.5 times that less the margins gives
 5,247 sites of 0.48 um. The core measures 2,518.6 x 1,591.4 um (4,008,000 um2)
 and the die 2,557.0 x 1,704.8 um (4,359,000 um2, aspect 1.4999, within one
@@ -286,46 +287,43 @@ floorplan and scan rules with ``flow/check_floorplan.tcl``: utilisation,
 outline, macro legality, orientation and facing pairs, mirror gap, halos and
 channel mouths, pin edges, routing layers, supplies, and the chains traced
 from port to port. ``make check-floorplan-bad`` shows the check refusing the
-settings in ``tests/cases/floorplan_top_layer.tcl``.
+raised routing layer of ``tests/cases/floorplan_top_layer.tcl`` and the die
+of ``tests/cases/floorplan_die_margins.tcl``, which is not 3:2.
 
 Results
 -------
 
-Figures of the routed layout of run 10_reset_bypass (commit 6af3c14),
-OFFSETS = 9, from the flow's own extraction with the capacitance spread of
-the kit's rules, in the worst of func, shift and capture (mbist reads the func
-constraints). The ``test_clk`` spread is check-skew's, on sign-off's
-extraction, macro clock pins aside.
+Figures of the routed layout of run 14_closure (commit 83a6852), OFFSETS =
+9, from the flow's own extraction with the capacitance spread of the kit's
+rules, in the worst of func, shift and capture (mbist reads the func
+constraints). Skew is check-skew's, on sign-off's extraction, macro clock
+pins aside.
 
 =============================  ==============  =====================
 item                           target          routed
 =============================  ==============  =====================
-utilisation                    52%             51.8%
-aspect, long side east-west    3:2             1.50
-setup WNS, slow corner         0 ns or better  +0.662 ns
+utilisation                    52%             51.75%
+die aspect, long side E-W      3:2             1.4999
+setup WNS, slow corner         0 ns or better  +0.610 ns
 setup TNS                      0 ns            0 ns
-hold WNS, slow corner          0 ns or better  +0.230 ns
-hold WNS, fast corner          0 ns or better  +0.040 ns
-hold buffers                   under 8%        0.91% of the cell area
-``test_clk`` spread, slow      0.6 ns          0.25 ns
+hold WNS, fast corner          0 ns or better  +0.035 ns
+hold buffers                   under 8%        0.86% of the cell area
+skew within a clock            0.6 ns          0.163 ns (``test_clk``)
 chain lengths                  within 8        543 to 544
 lockup latches                 one a change    3
+global route overflow          0 short edges   5 edges over adjusted
 router violations              0               0
 antenna violations             0               0
 =============================  ==============  =====================
 
-The worst setup paths are the correlator's products and sums. The SRAM read
-paths keep more margin since their capture registers stand at the pins.
-Sign-off's own figures, with DRC, LVS and the IR drop, are kept with the runs.
+The worst setup path is the template updater's product, followed by the
+correlator's products and sums. The SRAM read paths keep more margin since
+their capture registers stand at the pins. Sign-off's own figures, with DRC,
+LVS and the IR drop, are kept with the runs.
 
 The design is flat, with no hardened partition, so the timing that sign-off
 reports on the routed layout is already the flat timing of the block. No
 timing view of a lower level enters it.
-
-At RTL freeze the standard cells measured 439,051 um2 after synthesis and
-574,956 um2 routed, a growth of 1.31 against the 1.32 that sizes the core.
-With the macros' 1,506,549 um2 this gives a core of 2,455.2 x 1,636.7 um at
-51.8% and a die of 2,493.6 x 1,750.1 um.
 
 Open points
 -----------
@@ -333,5 +331,5 @@ Open points
 - The feed points in the sign-off configuration follow the outline, and are
   printed again by ``make power-sources`` after every change of it.
 - The router's global view still has a few gcell edges over its adjusted
-  capacity (4 on the last route), each with free tracks, and detailed routing
+  capacity (5 on the last route), each with free tracks, and detailed routing
   clears them.

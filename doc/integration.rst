@@ -2,87 +2,150 @@ Integration notes
 =================
 
 Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
-2,493.6 x 1,750.1 um rectangle with signals on Metal1 to Metal5 and its supply
-grid on Metal5 and TopMetal1. The chip joins it from TopMetal2 only, by five
-taps per rail, and abuts it to its neighbours by the pin edges below. The
-figures here come from run 12_signoff_final (commit 3b1904b) unless a row
-names another source.
+2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
+Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
+it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
+by the pin edges below. The figures here come from run 15_release of
+release 1.0 unless a row names another source.
 
 Hand-off files
 --------------
 
-``make signoff`` rebuilds the layout from the RTL, and ``make views`` then
-writes the views into ``build/handoff/``. Each corner's timing view is
-written in a session that loads only that corner's libraries.
+``make signoff`` rebuilds the layout from the RTL in an empty build folder,
+runs sign-off and the project's own checks, and writes the views into
+``build/handoff/`` with ``make views``. The views are taken from the final
+routed database. Each corner's Liberty view is written in a session that
+loads only that corner's libraries, and the chain description and the IR
+result come from the own checks that read the same database.
 
-============================  ==================================================
-file                          content
-============================  ==================================================
-maltonic_wfs.gds              the routed layout with the kit's cells and macros
-maltonic_wfs.lef              abstract: outline, pins and obstructions
-maltonic_wfs.v                final netlist, with scan chains and BIST
-maltonic_wfs_{slow,typ,fast}  Liberty timing views and SPEF of the three corners
-maltonic_wfs_{mode}.sdc       constraints of func, mbist, shift and capture
-scan_chains.txt               chain description: order, clocks, lockup latches
-ir_drop.txt                   static IR drop at the peak workload
-============================  ==================================================
+===================================  ==================================================
+file                                 content
+===================================  ==================================================
+maltonic_wfs.gds                     the routed layout with the kit's cells and macros
+maltonic_wfs.lef                     abstract: outline, pins, obstructions on Metal1 to
+                                     Metal5, supply pins on TopMetal1
+maltonic_wfs.v                       final netlist, with scan chains and BIST
+maltonic_wfs_{slow,typ,fast}.lib     Liberty timing views of the three corners
+maltonic_wfs_{slow,typ,fast}.spef    parasitics of the three corners
+maltonic_wfs_{mode}.sdc              constraints of func, mbist, shift and capture
+scan_chains.txt                      chain description: order, clocks, lockup latches
+ir_drop.txt                          static IR drop at the peak workload
+===================================  ==================================================
 
-The chain description and the IR result are written by the project's own
-checks during ``make signoff``.
+``make check-views`` reads every view back in a fresh session. It checks that
+the LEF's outline equals the die of the GDS and the DEF, that every port lies
+on the edge that the floorplan gives it, that the obstructions cover Metal1
+to Metal5 and the supply pins are on TopMetal1, that each mode's constraints
+read on the final netlist with no name that matches nothing and no file
+outside the folder, that the netlist and the GDS have the same top cell and
+macro count, and that each SPEF annotates every net. In run 15_release it
+found:
+
+.. code-block:: text
+
+   abstract maltonic_wfs, 2556.960 x 1704.780 um
+     DEF  outline 0.000 0.000 2556.960 1704.780
+     GDS  outline 0.000 0.000 2556.960 1704.780
+     460 signal pins checked against the edge lists
+     Metal1    obstruction covers 100.00 % of the outline
+     Metal5    obstruction covers 100.00 % of the outline
+     RM_IHPSG13_1P_512x64_c2_bm_bist    netlist  8  GDS  8
+     func constraints: 0 unmatched names, 0 outside references
+     maltonic_wfs_slow.spef: 37106 nets, 0 of 37106 netlist nets missing
+   views: PASS
 
 Supplies
 --------
 
 The block has one supply pair, VDD and VSS at 1.2 V nominal, on TopMetal1
 bars over its north and south edges. The chip's TopMetal2 taps land on those
-bars at the points below, three on the north edge and two on the south. The
-sign-off IR check feeds the grid at exactly these points.
+bars at the points below, three on the north edge (at a sixth, a half and
+five sixths of the die's width) and two on the south edge (a quarter and
+three quarters). The sign-off IR check feeds the grid at exactly these
+points.
 
 ====  ==============================================================
 rail  tap centres, um from the die's lower-left corner
 ====  ==============================================================
-VDD   (425.2, 1731.4), (1233.2, 1731.4), (2073.2, 1731.4),
-      (623.4, 18.7), (1870.2, 18.7)
-VSS   (415.7, 1705.4), (1246.8, 1705.4), (2077.9, 1705.4),
-      (623.4, 44.7), (1870.2, 44.7)
+VDD   (426.2, 1686.1), (1278.5, 1686.1), (2130.7, 1686.1),
+      (633.2, 18.7), (1917.7, 18.7)
+VSS   (426.2, 1660.1), (1278.5, 1660.1), (2130.7, 1660.1),
+      (639.2, 44.7), (1925.2, 44.7)
 ====  ==============================================================
 
-The requirement allows 2% static drop per rail at 1.25 times the peak
-workload's power, and the block is held to 1.6% at the workload's own power,
-since static drop scales with current. Sign-off measured 0.23% on VDD and
-0.24% on VSS at 40.1 mW (an estimate at the typical corner), so the block
-uses about 0.3% at 1.25 times that power, and the remainder of the 2% is the
-chip grid's share. During a BIST run the block draws 109 mW (an estimate,
-73.8 mW of it in the macros) and drops 0.33% on VDD.
+The requirement allows 2% static drop per rail at 1.25 times the power of
+the peak workload. Static drop scales with current, so the block is held to
+1.6% at the workload's own power. Sign-off measured 0.23% on VDD and
+0.22% on VSS at 39.6 mW (an estimate at the typical corner), so the
+block uses about 0.29% at 1.25 times that power, and the rest of the 2% is
+the chip grid's share. During a BIST run (``make signoff-bist``, the window
+of the TAP run in which all twelve macros are tested) the block draws
+108.5 mW (an estimate) and drops 0.34% on VDD and 0.30% on
+VSS.
 
 The GDS holds no metal fill, and the kit's density rules were not run on the
 block. Fill and density are left to chip assembly.
 
-Clocks and resets
------------------
+Clocks
+------
 
 The three functional clocks are mutually asynchronous and enter on their own
-pins. In ``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk``
-from one 25 MHz source (``test_clk``), and the two trees are balanced to one
-insertion delay for that purpose. Insertion delay from the clock pin to the
-registers, sign-off's mean at each corner:
+pins on the north edge (``clk_core``) and the east edge (``pclk``, ``tck``).
+Insertion delay from the clock pin to the registers, sign-off's mean over
+the port registers at each corner:
 
-==========  =========  =========  =========
-clock       slow ns    typical    fast ns
-==========  =========  =========  =========
-clk_core    1.63       1.05       0.71
-pclk        1.76       1.10       0.74
-tck         1.14       0.74       0.51
-test_clk    1.64       1.05       0.71
-==========  =========  =========  =========
+==========  =========  ==========  =========
+clock       slow ns    typical ns  fast ns
+==========  =========  ==========  =========
+``clk_core``  1.45       0.94        0.65
+``pclk``    1.38       0.87        0.60
+``tck``     0.92       0.61        0.43
+``test_clk``  1.45       0.94        0.65
+==========  =========  ==========  =========
+
+In ``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk`` from
+one 25 MHz source (``test_clk``). For that, the ``pclk`` tree is delayed at
+its root until its mean register arrival is within 50 ps of that of
+``clk_core`` at the slow corner, and the two trees act as one. Skew within
+each clock, from check-skew on sign-off's slow extraction:
+
+==========  ===============  =========
+clock       modes            skew ns
+==========  ===============  =========
+``clk_core``  func, mbist      0.142
+``pclk``    func, mbist      0.025
+``tck``     every mode       0.031
+``test_clk``  shift, capture   0.163
+==========  ===============  =========
+
+Resets
+------
 
 Each reset (``rst_core_n``, ``presetn``, ``trst_n``) may be asserted
-asynchronously and alone. The block synchronises the release of
-``rst_core_n`` and ``presetn`` to their own clocks, so the chip needs no
-synchroniser for them. ``trst_n`` acts on the TAP directly, and its release
-must be timed against ``tck`` as IEEE 1149.1 requires (``tck`` held or
-``tms`` high around it). What each reset does alone is given in the
-specification, section Resets.
+asynchronously and alone, in any order, and no order of release is
+required. The block synchronises the release of ``rst_core_n`` and
+``presetn`` to their own clocks, so the chip needs no synchroniser for them.
+``trst_n`` acts on the TAP directly, and its release must be timed against
+``tck`` as IEEE 1149.1 requires (``tck`` held or ``tms`` high around it).
+
+===============  =====================================================================
+reset alone      what the chip sees
+===============  =====================================================================
+``rst_core_n``   records in flight are lost, the mirror registers clear, later records
+                 carry INVALID until a capture and clear frame, and a BIST run ends and
+                 shows ABORTED at the TAP. After release the core fetches the register
+                 set again and waits for a frame start.
+``presetn``      the registers return to their defaults, and the core keeps running on
+                 the set it last applied. A transfer set up in the cycle in which ``presetn``
+                 rises takes two wait states, one set up in the next cycle one, and
+                 later transfers none.
+``trst_n``       the TAP, the BIST request and status, and ``scan_mode`` clear. A BIST
+                 run already started finishes unreported.
+===============  =====================================================================
+
+At power-up all three resets should be asserted together with the clocks
+running, and released in any order. The interface description gives each
+case in full.
 
 Port timing
 -----------
@@ -218,8 +281,8 @@ Arcs that the views leave out
   have no view. The top times them flat, or with the hand-off constraints of
   those modes on the netlist and SPEF.
 
-The views were written and compared on the routed layout of the present
-branch. ``make views`` takes about 30 seconds once the layout is up to date,
+The views were written and compared on the routed layout of run 15_release.
+``make views`` takes about 30 seconds once the layout is up to date,
 of which the three view sessions take 2 to 5 seconds each. ``make
 views-compare`` adds six sessions of about 3 seconds, and
 ``make check-views`` takes 3 seconds.
@@ -227,15 +290,63 @@ views-compare`` adds six sessions of about 3 seconds, and
 Test
 ----
 
-- The TAP's IDCODE reads ``0x1574_6001``. Its manufacturer field is zero and
-  is set at chip level.
-- Memory BIST runs from the TAP instruction BIST_START and reports through
-  BIST_STATUS, as the interface note gives.
-- Scan needs SCAN_CONFIG loaded with 1 through the TAP before shifting. There
-  are eight chains of 543 or 544 flip-flops, each from ``scan_in[n]`` to
-  ``scan_out[n]``, non-inverting. Chains 5 to 7 pass from the ``clk_core``
-  tree to the ``pclk`` tree through one lockup latch each. No ATPG patterns
-  come with the block.
+Test access is through the TAP (IEEE 1149.1, 4-bit instructions, TCK at 20
+MHz). The IDCODE reads ``0x1574_6001``, and its manufacturer field is zero
+and is set at chip level.
+
+====  ===========  ====  ==============================================
+code  instruction  DR    use
+====  ===========  ====  ==============================================
+0001  IDCODE       32    identification, selected after reset
+0100  BIST_START   1     Update-IR starts a memory BIST run
+0101  BIST_STATUS  123   DONE, BUSY, a fail bit and first failing
+                         address per memory, ABORTED
+0110  SCAN_CONFIG  1     ``scan_mode``
+1111  BYPASS       1     bypass, also for every unlisted code
+====  ===========  ====  ==============================================
+
+Memory BIST runs March C- on all twelve macros at once, at the core clock.
+The sequence is: load BIST_START, wait at least 6,000 ``clk_core`` cycles (or
+poll BIST_STATUS until DONE), then read BIST_STATUS. A run took 5,325
+cycles from the request to done in the testbench (5,322 on the final
+netlist in check-bist). A run erases the templates and the noise state, so
+the first frame afterwards must have CTRL.CAPTURE and CTRL.CLEAR set. If a
+core reset ends a run, BIST_STATUS shows ABORTED, and BIST_START can be
+loaded again at once. If BUSY is still set 6,000 core cycles after
+BIST_START, five TCK cycles with TMS high (or ``trst_n``) clear the request,
+and BIST_START then starts a fresh run. The TAP must not pass through
+Test-Logic-Reset between BIST_START and reading the status.
+
+Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``, non-inverting,
+with ``scan_en`` shared. The protocol is:
+
+- load SCAN_CONFIG with 1 through the TAP, which sets ``scan_mode``: the
+  clock gates open, the resets bypass their synchronisers and follow
+  ``rst_core_n`` and ``presetn`` directly, and the SRAM read registers
+  capture zero,
+- drive ``clk_core`` and ``pclk`` together from the 25 MHz ``test_clk`` and
+  hold ``rst_core_n`` and ``presetn`` high,
+- shift with ``scan_en`` high and capture with it low,
+- leave with SCAN_CONFIG loaded with 0, Test-Logic-Reset or ``trst_n``.
+
+=======  ============  ============  =================================
+chain    flip-flops    lockup        clock trees
+=======  ============  ============  =================================
+0        543           0             clk_core
+1        544           0             clk_core
+2        544           0             clk_core
+3        544           0             clk_core
+4        543           0             clk_core
+5        544           1             clk_core, then pclk
+6        544           1             clk_core, then pclk
+7        544           1             clk_core, then pclk
+=======  ============  ============  =================================
+
+The lockup latches (``sg13g2_dllrq_1``) sit where chains 5 to 7 pass from
+the ``clk_core`` tree to the ``pclk`` tree. ``scan_chains.txt`` gives the
+order of every chain. The TAP's own flip-flops are not in the chains. Check
+scan shifts a pattern through every chain on the final netlist. No ATPG
+patterns come with the block.
 
 Abutment
 --------
@@ -245,3 +356,17 @@ band buffers 1 and 2, the slope records leave on the south edge, the mirror
 bus crosses from the west edge to the east edge through the gaps in the
 template columns, and the APB, TAP and scan ports are on the east edge below
 the east column. The exact pin positions are in the LEF.
+
+Known limitations
+-----------------
+
+- No metal fill, and the kit's density rules were not run on the block.
+- No ATPG patterns. Scan is shown by shifting through every chain.
+- Power figures are estimates at the typical corner, from a simulation
+  without cell delays.
+- The Liberty views describe func (and mbist), not the test modes, and leave
+  out the arcs listed under Timing views.
+- The BIST results are cleared by ``rst_core_n`` but DONE is not, so
+  BIST_STATUS must be read before the next core reset.
+- Only ``OFFSETS`` = 9 is built. Other values are parameters of the RTL that
+  no layout has used.

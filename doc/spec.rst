@@ -472,3 +472,34 @@ Modes: ``func``, ``mbist``, ``shift`` and ``capture``, in that order. In
 ``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk`` from one
 25 MHz source, so ``test_clk`` is one clock on both ports and the ``pclk`` tree
 is built to the ``clk_core`` tree's insertion delay.
+
+Size
+----
+
+The plan estimated about 31,000 standard cells. With ``OFFSETS`` at its
+largest value of 9, the block needs fewer logic cells than that, and the
+routed layout holds more cells in all, because scan, the clock trees, port
+buffers and repair add buffers and tie cells. We keep the function as
+specified and neither pad nor cut it to meet the estimate. Synthesis gives
+26,612 cells without its buffers (28,037 with them), which sign-off counts as
+26,610 logic cells. The routed layout of run 14_closure, counted by the
+utilisation check, holds these cells:
+
+===============  ======  ==========
+class            cells   area um2
+===============  ======  ==========
+flip-flops        4,495     283,752
+latches               3          87
+clock gates           3          93
+logic gates      18,907     186,687
+buffers and      10,310      69,945
+inverters
+clock buffers       766      13,040
+delay cells         231       3,594
+tie cells         1,456      10,567
+antenna diodes        3          16
+all              36,174     567,782
+===============  ======  ==========
+
+The flip-flops are mostly scan flip-flops (4,350 in the chains). The twelve
+macros add 1,506,549 um2.
