@@ -193,9 +193,9 @@ The arrivals, late and early, are these:
 =======  ============  ============  ============
 corner   clk_core ns   pclk ns       tck ns
 =======  ============  ============  ============
-slow     1.652, 1.495  1.837, 1.662  1.151, 1.041
-typical  1.029, 0.931  1.135, 1.027  0.720, 0.652
-fast     0.674, 0.609  0.755, 0.683  0.479, 0.433
+slow     1.465, 1.326  1.425, 1.290  0.920, 0.832
+typical  0.914, 0.827  0.888, 0.803  0.583, 0.528
+fast     0.608, 0.550  0.601, 0.544  0.399, 0.361
 =======  ============  ============  ============
 
 The views must be timed with the constraints' derates (0.95 early and 1.05
@@ -222,39 +222,39 @@ We hold every port to 50 ps, a fifth of the 0.25 ns setup uncertainty on
 each clock, so that the view cannot hide a miss that the uncertainty would
 have covered. The table gives the worst figure of each interface in the flat
 block and the largest difference at any of its ports (view less flat). Every
-port is within 19 ps.
+port is within 22 ps.
 
 ===========  ================  =======  ======  =======  ======  =======  ======
 ports        figure            slow ns  diff    typ ns   diff    fast ns  diff
 ===========  ================  =======  ======  =======  ======  =======  ======
-pixel        setup             -0.056   -0.004  0.051    -0.003  0.118    -0.003
-pixel        hold              -0.679   -0.004  -0.452   -0.004  -0.306   -0.003
-mirror_in    setup             0.448    -0.004  0.301    -0.003  0.229    -0.003
-mirror_in    hold              -0.219   -0.004  -0.216   -0.004  -0.207   -0.003
-APB in       setup             2.145    +0.005  1.358    +0.005  0.889    +0.004
-APB in       hold              -0.405   0.000   -0.319   0.000   -0.279   0.000
-TAP in       setup             24.887   +0.019  25.001   +0.015  25.072   +0.014
-TAP in       hold              0.526    +0.017  0.288    +0.014  0.155    +0.012
-scan in      setup             2.008    -0.004  1.342    -0.003  0.945    -0.003
-scan in      hold              -0.432   -0.004  -0.340   -0.004  -0.279   -0.003
-slope        clock to out max  2.831    +0.007  1.740    +0.005  1.118    +0.004
-slope        clock to out min  2.203    +0.004  1.365    +0.003  0.894    +0.002
-mirror_out   clock to out max  4.512    +0.005  2.684    +0.004  1.644    +0.004
-mirror_out   clock to out min  2.760    +0.004  1.672    +0.003  1.072    +0.003
-APB out      clock to out max  3.077    +0.001  1.866    0.000   1.200    0.000
-APB out      clock to out min  2.261    0.000   1.394    0.000   0.918    0.000
-TAP out      clock to out max  26.582   +0.003  26.000   +0.001  25.668   +0.001
-TAP out      clock to out min  26.424   +0.001  25.900   +0.001  25.601   0.000
-scan out     clock to out max  3.837    +0.005  2.315    +0.004  1.450    +0.004
-scan out     clock to out min  2.493    +0.004  1.521    +0.003  0.986    +0.003
+pixel        setup             0.080    0.000   0.087    0.000   0.089    0.000
+pixel        hold              -0.500   0.000   -0.381   0.000   -0.319   0.000
+mirror_in    setup             0.979    +0.001  0.648    0.000   0.460    0.000
+mirror_in    hold              0.319    0.000   0.131    0.000   0.020    0.000
+APB in       setup             2.893    +0.005  1.772    +0.004  1.149    +0.005
+APB in       hold              0.212    0.000   0.068    0.000   -0.034   0.000
+TAP in       setup             24.833   +0.022  24.967   +0.018  25.052   +0.015
+TAP in       hold              0.868    +0.020  0.473    +0.016  0.261    +0.014
+scan in      setup             2.404    0.000   1.583    0.000   1.083    0.000
+scan in      hold              -0.046   0.000   -0.100   0.000   -0.137   0.000
+slope        clock to out max  2.792    +0.002  1.698    +0.002  1.084    0.000
+slope        clock to out min  1.994    0.000   1.232    0.000   0.813    0.000
+mirror_out   clock to out max  4.200    +0.001  2.500    0.000   1.542    +0.001
+mirror_out   clock to out min  2.787    0.000   1.674    0.000   1.078    0.000
+APB out      clock to out max  3.021    +0.003  1.854    +0.001  1.219    +0.001
+APB out      clock to out min  2.275    -0.001  1.403    0.000   0.926    0.000
+TAP out      clock to out max  26.380   +0.001  25.877   +0.001  25.590   0.000
+TAP out      clock to out min  26.194   0.000   25.758   0.000   25.514   0.000
+scan out     clock to out max  3.510    +0.001  2.112    0.000   1.326    +0.001
+scan out     clock to out min  2.131    0.000   1.306    0.000   0.853    0.000
 ===========  ================  =======  ======  =======  ======  =======  ======
 
 TAP figures count from the rising edge of ``tck``, and the TAP's
-falling-edge registers put them near half of its 50 ns period. Slack at the outputs is up to 0.145 ns smaller in
-the wrapper (APB outputs, slow corner), because the flat block removes the
-clock path that the launching register shares with the reference register
-and the wrapper cannot. The view is pessimistic there, and at the inputs the
-slacks agree within 4 ps.
+falling-edge registers put them near half of its 50 ns period. Slack at the
+outputs is up to 0.109 ns smaller in the wrapper (APB outputs, slow corner),
+because the flat block removes the clock path that the launching register
+shares with the reference register and the wrapper cannot. The view is
+pessimistic there, and at the inputs the slacks agree within 14 ps.
 
 Arcs that the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +263,7 @@ Arcs that the views leave out
   func their paths cross from ``clk_core`` to ``pclk`` and are bound by a
   maximum delay that ignores clock latency. The view folds the ``pclk``
   insertion delay into its setup arcs, and the setup of these three ports
-  comes out 1.65 ns (slow), 1.03 ns (typical) and 0.68 ns (fast) short of
+  comes out 1.28 ns (slow), 0.80 ns (typical) and 0.54 ns (fast) short of
   the flat figure. The ports are idle in func, and these arcs must not be
   used to time them. They are shown by ``make views-compare`` and not held
   to the tolerance.

@@ -27,6 +27,7 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 12_signoff_final         sign-off        +0.738 s    0 s      +0.040 s    4         0      574,956       51.8%
 13_die_outline           sign-off        +0.852 s    0 s      +0.050 s    4         0      574,397       51.9%
 14_closure               sign-off        +0.610 s    0 s      +0.035 s    5         0      567,782       51.8%
+15_release               sign-off        +0.610 s    0 s      +0.035 s    5         0      567,782       51.8%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
 \* ideal clocks and placement wires. s: sign-off's figures.
