@@ -199,3 +199,4 @@ clean-layout:
 
 FORCE:
 -include checks/checks.mk
+include eco/eco.mk

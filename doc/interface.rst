@@ -156,7 +156,9 @@ APB read against a status update               order free: old or new snapshot, 
 ``rst_core_n`` while APB is in reset           core runs on defaults and accepts frames
 BIST request against traffic                   no new slot; frame dropped; started slots finish first
 BIST_START during a run                        no effect
-``rst_core_n`` while BUSY is set               run ended, results cleared; ABORTED set and BUSY cleared
+``rst_core_n`` while BUSY is set               run ended; ABORTED set and BUSY cleared
+``rst_core_n`` while DONE is set               DONE and the results are kept
+SCAN_CONFIG set to 1 while DONE is set         DONE cleared; the results read zero
 BIST_START while ``rst_core_n`` is low         BUSY until the core leaves reset, then ABORTED
 Test-Logic-Reset while BUSY is set             request and status cleared; a started run finishes unreported
 BIST against APB and mirror traffic            unaffected
@@ -205,7 +207,7 @@ flag     set                                         cleared
 BUSY     Update-IR of BIST_START                     when DONE or ABORTED sets, in Test-Logic-Reset,
                                                      by ``trst_n``
 DONE     the core reports the run done while BUSY    Update-IR of BIST_START, in Test-Logic-Reset,
-                                                     by ``trst_n``
+         and ``scan_mode`` is 0                      by ``trst_n``, while ``scan_mode`` is 1
 ABORTED  the core refuses the request while BUSY     Update-IR of BIST_START, in Test-Logic-Reset,
                                                      by ``trst_n``
 =======  ==========================================  ==================================================
@@ -228,9 +230,21 @@ the release at the nominal clocks. While ``rst_core_n`` is held low, BUSY
 stays set. Once BUSY has cleared the core sees the request low, and the next
 BIST_START starts a fresh, complete run.
 
-The results are held in the core and are cleared by ``rst_core_n``. A core
-reset after DONE does not clear DONE, so BIST_STATUS must be read before
-``rst_core_n`` is asserted again.
+The core takes its first sample of the request on the third or fourth rising
+edge of ``clk_core`` after ``rst_core_n`` is released. A request that rises
+before that sample counts as held across the reset and is refused as above.
+One that rises later starts a complete run. A BIST_START in the first ``tck``
+cycle after the release can therefore end either way, and BIST_STATUS then
+shows either DONE with the new run's results or ABORTED.
+
+The results are held in the core from done until the next run starts.
+``rst_core_n`` does not clear them, so after DONE a core reset of any length
+leaves BIST_STATUS as the run left it. Each run clears the results before
+its first compare. The scan chains pass through the result registers, so
+setting ``scan_mode`` clears DONE on the next rising edge of ``tck``, and
+DONE stays clear until the next complete run. Release 1.0 cleared the
+results with ``rst_core_n`` and left DONE set, so a failing run read as a
+pass after a core reset.
 
 FAIL and the addresses read zero unless DONE is set. Memories 0 to 2 are the
 band buffers, 3 to 10 the template banks 0 to 7, and 11 the noise state.
@@ -242,7 +256,8 @@ Test procedures
 ---------------
 
 - Memory test: load BIST_START, wait 6,000 core cycles (or poll BIST_STATUS
-  until DONE), read BIST_STATUS.
+  until DONE), read BIST_STATUS. A core reset may come between done and the
+  read. Read the status before loading SCAN_CONFIG with 1.
 - Recovery without ``trst_n``: if BIST_STATUS shows ABORTED, load BIST_START
   again. If BUSY is still set 6,000 core cycles after BIST_START, hold TMS
   high for five ``tck`` cycles to reach Test-Logic-Reset, then load
