@@ -9,8 +9,10 @@ EQUIV_DIR := $(BUILD)/equiv
 CHECKED := $(LAYOUT_DIR)/3_3_placed
 MODES := func mbist shift capture
 
-PACKAGES := rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
-RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+PACKAGES := $(RTL_DIR)/wfs_pkg.sv $(filter-out $(RTL_DIR)/wfs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
+RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -70,6 +72,8 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 	$$(call run_layout,flow/$(2).tcl,$(LAYOUT_DIR)/$(1).log)
 endef
 
+# A tree that the ECO stage made (ECO_TREE set) has its routed database already, and no earlier stage.
+ifndef ECO_TREE
 $(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST) $(SDC_FILES)))
 $(eval $(call stage,2_2_macros,macros,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb))
@@ -83,6 +87,7 @@ $(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_3_placed.odb $(SDC_FILES)
 $(eval $(call stage,4_2_repaired,cts_repair,$(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILES)))
 $(eval $(call stage,5_1_grt,global_route,$(LAYOUT_DIR)/4_2_repaired.odb $(SDC_FILES)))
 $(eval $(call stage,5_2_route,detail_route,$(LAYOUT_DIR)/5_1_grt.odb $(SDC_FILES)))
+endif
 $(eval $(call stage,final,final,$(LAYOUT_DIR)/5_2_route.odb $(SDC_FILES)))
 
 # The final stage writes its DEF, netlist and parasitics beside its database.
@@ -181,18 +186,21 @@ picture: $(FINAL).def flow/picture.tcl
 	cp $(LAYOUT_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
-# A clean build from synthesis to GDS, then the sign-off command, then the project's own checks. Every part runs, and the target fails if any of them failed.
+# A clean build of release 1.0 from synthesis to GDS and of the release 1.1 ECO on its routed database, then the sign-off command and the project's own checks on each. Every part runs, and the target fails if any of them failed.
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 	$(MAKE) route
+	$(MAKE) eco
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Power and supply drop under memory BIST, on the routed design that make signoff left.
+# Power and supply drop under memory BIST, on the routed designs that make signoff left.
 signoff-bist:
 	signoff run signoff/$(TOP)_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_bist
+	signoff run signoff/$(TOP)-eco-bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP)_bist
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -18,7 +18,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(foreach macro,256x48 512x64 256x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
   $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BENCH_FILES := $(PACKAGES) tb/wfs_model_pkg.sv tb/maltonic_wfs_tb.sv
+BENCH_FILES := $(PACKAGES) $(TB_DIR)/wfs_model_pkg.sv $(TB_DIR)/maltonic_wfs_tb.sv
 
 # SHARED STEPS
 # need FILE WHAT: a missing input fails the check
@@ -88,7 +88,7 @@ BIST_CYCLE_LIMIT := 6000
 check-bist:
 	$(call need,$(CHECK_NETLIST),netlist)
 	@mkdir -p $(CHECKS_DIR)
-	$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist.log,tb); \
+	$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist.log,$(TB_DIR)); \
 	$(call simulated,BENCH,$(CHECKS_DIR)/bist.log)
 	@cycles=$$(awk '$$1 == "FIGURE" && $$2 == "bist_cycles" {print $$3}' $(CHECKS_DIR)/bist.log); \
 	test -n "$$cycles" -a "$$cycles" -lt $(BIST_CYCLE_LIMIT) || { echo "$@: bist_cycles '$$cycles', limit $(BIST_CYCLE_LIMIT)"; exit 1; }; \
@@ -99,7 +99,7 @@ check-bist-bad:
 	$(call need,$(CHECK_NETLIST),netlist)
 	@mkdir -p $(CHECKS_DIR)
 	$(call edited,bist_stuck_data,$(CHECKS_DIR)/bist_bad.v)
-	$(call refuse,$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECKS_DIR)/bist_bad.v $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist_bad_run.log,tb),$(CHECKS_DIR)/bist_bad_run.log,BIST_STATUS FAIL)
+	$(call refuse,$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECKS_DIR)/bist_bad.v $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist_bad_run.log,$(TB_DIR)),$(CHECKS_DIR)/bist_bad_run.log,BIST_STATUS FAIL)
 
 # DATABASE FIGURES
 CHECKS += check-util check-skew check-holdbuf

@@ -8,7 +8,12 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_PACKAGES := $(subst rtl/,$(ECO_SOURCES)/rtl/,$(PACKAGES))
 ECO_RTL_FILES := $(subst rtl/,$(ECO_SOURCES)/rtl/,$(RTL_FILES))
 
-.PHONY: eco-sources eco-synth eco
+# The ECO's own tree under build/eco takes every target that reads a routed database (views, own checks) with its own sources.
+eco_tree = $(MAKE) BUILD=$(ECO_DIR) ECO_TREE=1 RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR=$(ECO_SOURCES)/tb RTL_FILES="$(ECO_RTL_FILES)"
+
+ifndef ECO_TREE
+
+.PHONY: eco-sources eco-synth eco eco-signoff
 
 # PATCHED SOURCES
 # The copy is made again from the committed sources every time, and a file is replaced only when its content changes, so that the synthesis stamp sees real changes alone.
@@ -23,4 +28,48 @@ eco-sources:
 	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCES)"
 
 eco-synth: eco-sources
-	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	$(eco_tree) synth
+
+# EDIT LIST
+$(ECO_DIR)/edits.sha: flow/eco_diff.py $(NETLIST) eco-synth FORCE
+	$(call stamp,$(filter-out FORCE eco-synth,$^) $(ECO_SYNTH_DIR)/$(TOP).v)
+
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sha
+	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(ECO_SYNTH_DIR)/$(TOP).v $@
+
+
+# ECO STAGE
+# The stage starts from a copy of release 1.0's routed database and writes the routed result under the name that the final stage reads.
+$(ECO_LAYOUT_DIR)/eco_start.odb: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_LAYOUT_DIR)/5_2_route.sha: flow/eco.tcl $(FLOW_COMMON) $(ECO_DIR)/edits.tcl $(ECO_LAYOUT_DIR)/eco_start.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/5_2_route.odb: $(ECO_LAYOUT_DIR)/5_2_route.sha
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_EDITS=$(ECO_DIR)/edits.tcl \
+	  $(call run_layout,flow/eco.tcl,$(ECO_LAYOUT_DIR)/eco.log)
+	@cat $(ECO_LAYOUT_DIR)/reports/eco_summary.txt
+
+$(ECO_LAYOUT_DIR)/final.sha: flow/final.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/5_2_route.odb $(SDC_FILES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/final.sha
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) $(call run_layout,flow/final.tcl,$(ECO_LAYOUT_DIR)/final.log)
+
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb ;
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/stream_gds.py
+	$(call run_stream,flow/stream_gds.py,$<,$@,$(ECO_LAYOUT_DIR)/final_gds.log)
+
+eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
+
+# ECO SIGN-OFF
+# Sign-off on the ECO's configuration, then the project's own checks on the ECO's netlist and database in its own tree.
+eco-signoff:
+	status=0; \
+	signoff run signoff/$(TOP)-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS) || status=1;) \
+	exit $$status
+endif
