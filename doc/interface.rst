@@ -156,9 +156,8 @@ APB read against a status update               order free: old or new snapshot, 
 ``rst_core_n`` while APB is in reset           core runs on defaults and accepts frames
 BIST request against traffic                   no new slot; frame dropped; started slots finish first
 BIST_START during a run                        no effect
-``rst_core_n`` while BUSY is set               run ended; ABORTED set and BUSY cleared
+``rst_core_n`` while BUSY is set               ABORTED and BUSY cleared, or DONE if the run had finished
 ``rst_core_n`` while DONE is set               DONE and the results are kept
-SCAN_CONFIG set to 1 while DONE is set         DONE cleared; the results read zero
 BIST_START while ``rst_core_n`` is low         BUSY until the core leaves reset, then ABORTED
 Test-Logic-Reset while BUSY is set             request and status cleared; a started run finishes unreported
 BIST against APB and mirror traffic            unaffected
@@ -207,7 +206,7 @@ flag     set                                         cleared
 BUSY     Update-IR of BIST_START                     when DONE or ABORTED sets, in Test-Logic-Reset,
                                                      by ``trst_n``
 DONE     the core reports the run done while BUSY    Update-IR of BIST_START, in Test-Logic-Reset,
-         and ``scan_mode`` is 0                      by ``trst_n``, while ``scan_mode`` is 1
+                                                     by ``trst_n``
 ABORTED  the core refuses the request while BUSY     Update-IR of BIST_START, in Test-Logic-Reset,
                                                      by ``trst_n``
 =======  ==========================================  ==================================================
@@ -237,14 +236,18 @@ One that rises later starts a complete run. A BIST_START in the first ``tck``
 cycle after the release can therefore end either way, and BIST_STATUS then
 shows either DONE with the new run's results or ABORTED.
 
+The core reports done as a level, and DONE sets on the third or fourth
+rising edge of ``tck`` after it rises. A core reset that comes after done
+has risen ends the level, but a run that had finished is reported DONE when
+the TAP has already taken the level, and ABORTED otherwise.
+
 The results are held in the core from done until the next run starts.
 ``rst_core_n`` does not clear them, so after DONE a core reset of any length
 leaves BIST_STATUS as the run left it. Each run clears the results before
-its first compare. The scan chains pass through the result registers, so
-setting ``scan_mode`` clears DONE on the next rising edge of ``tck``, and
-DONE stays clear until the next complete run. Release 1.0 cleared the
-results with ``rst_core_n`` and left DONE set, so a failing run read as a
-pass after a core reset.
+its first compare. Release 1.0 cleared the results with ``rst_core_n`` and
+left DONE set, so a failing run read as a pass after a core reset. Scan
+shifting passes through the result registers while DONE stays set, so
+BIST_STATUS must be read before the scan test.
 
 FAIL and the addresses read zero unless DONE is set. Memories 0 to 2 are the
 band buffers, 3 to 10 the template banks 0 to 7, and 11 the noise state.
@@ -257,7 +260,7 @@ Test procedures
 
 - Memory test: load BIST_START, wait 6,000 core cycles (or poll BIST_STATUS
   until DONE), read BIST_STATUS. A core reset may come between done and the
-  read. Read the status before loading SCAN_CONFIG with 1.
+  read.
 - Recovery without ``trst_n``: if BIST_STATUS shows ABORTED, load BIST_START
   again. If BUSY is still set 6,000 core cycles after BIST_START, hold TMS
   high for five ``tck`` cycles to reach Test-Logic-Reset, then load

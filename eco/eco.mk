@@ -13,7 +13,7 @@ eco_tree = $(MAKE) BUILD=$(ECO_DIR) ECO_TREE=1 RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR
 
 ifndef ECO_TREE
 
-.PHONY: eco-sources eco-synth eco eco-signoff
+.PHONY: eco-sources eco-synth eco eco-signoff check-eco-diff check-eco-diff-bad
 
 # PATCHED SOURCES
 # The copy is made again from the committed sources every time, and a file is replaced only when its content changes, so that the synthesis stamp sees real changes alone.
@@ -65,11 +65,26 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/stream_gds.py
 
 eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
 
+# REGISTER FINDER
+# The finder must report no change between a netlist and itself, and must report the register behind a NAND that the bad case turns into a NOR.
+check-eco-diff: $(NETLIST)
+	@mkdir -p $(ECO_DIR)/checks
+	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(NETLIST) $(ECO_DIR)/checks/edits_same.tcl > $(ECO_DIR)/checks/eco_diff.log
+	@cat $(ECO_DIR)/checks/eco_diff.log; grep -q '^eco diff: 0 register inputs changed' $(ECO_DIR)/checks/eco_diff.log
+
+check-eco-diff-bad: $(NETLIST)
+	@mkdir -p $(ECO_DIR)/checks
+	python3 tests/cases/eco_swapped_gate.py $(NETLIST) $(ECO_DIR)/checks/swapped.v
+	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(ECO_DIR)/checks/swapped.v $(ECO_DIR)/checks/edits_swapped.tcl > $(ECO_DIR)/checks/eco_diff_bad.log
+	@cat $(ECO_DIR)/checks/eco_diff_bad.log; grep -q '^eco diff: [1-9]' $(ECO_DIR)/checks/eco_diff_bad.log \
+	  || { echo "$@: the swapped gate was not found"; exit 1; }; echo "$@: refused as it should be"
+
 # ECO SIGN-OFF
 # Sign-off on the ECO's configuration, then the project's own checks on the ECO's netlist and database in its own tree.
 eco-signoff:
 	status=0; \
 	signoff run signoff/$(TOP)-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) check-eco-diff check-eco-diff-bad || status=1; \
 	exit $$status
 endif

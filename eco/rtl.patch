@@ -1,4 +1,4 @@
-Release 1.1: the BIST results are kept across a core reset, and scan mode clears DONE.
+Release 1.1: the BIST results are kept across a core reset.
 
 diff -ru a/rtl/wfs_mbist.sv b/rtl/wfs_mbist.sv
 --- a/rtl/wfs_mbist.sv
@@ -54,27 +54,3 @@ diff -ru a/rtl/wfs_mbist_collar.sv b/rtl/wfs_mbist_collar.sv
        fail <= 1'b0;
        fail_addr <= '0;
      end else if (mismatch && !fail) begin
-diff -ru a/rtl/wfs_tap.sv b/rtl/wfs_tap.sv
---- a/rtl/wfs_tap.sv
-+++ b/rtl/wfs_tap.sv
-@@ -135,7 +135,8 @@
- 
-   // Test-Logic-Reset clears the request like trst_n, because trst_n may be
-   // tied high on the board. A refusal outranks done, since the core reset
--  // that caused it has also cleared the results.
-+  // that caused it has also stopped the run. Scan shifts through the
-+  // results, so scan_mode clears done.
-   always_ff @(posedge tck or negedge trst_n) begin
-     if (!trst_n) begin
-       bist_req <= 1'b0;
-@@ -154,7 +155,9 @@
-       aborted <= aborted | bist_req;
-     end else if (done_seen) begin
-       bist_req <= 1'b0;
--      done_flag <= done_flag | bist_req;
-+      done_flag <= (done_flag | bist_req) & ~scan_mode;
-+    end else if (scan_mode) begin
-+      done_flag <= 1'b0;
-     end
-   end
- 
