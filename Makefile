@@ -144,17 +144,28 @@ early: $(CHECKED).odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(CHECKED).def
 
 # HAND-OFF VIEWS
-# The abstract and the constraints come first, since each corner's timing view is written from the func constraints in a session that has only that corner's libraries. The chain description and the IR result are written by their own checks.
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v scan_chains.txt ir_drop.txt \
-  $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+# The abstract and the constraints come first, since each timing view is written from a mode's constraints in a session that has only one corner's libraries. The func view serves mbist as well, and shift and capture get views of their own. The chain description and the IR result are written by their own checks.
+VIEW_MODES := func shift capture
+VIEW_FILES := $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v scan_chains.txt ir_drop.txt $(VIEW_FILES) \
+  $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
 
-views: $(FINAL).gds $(FINAL).v scan-chains check-ir-handoff
+# The flow's own layout is brought up to date first. A database in another folder, such as an ECO's, is taken as it stands, because no stage here built it, and it must hold its DEF, GDS, netlist and parasitics beside it.
+VIEW_SOURCES := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
+view_session = VIEW_DATABASE=$(FINAL) HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,$(1),$(2))
+
+views: CHECK_NETLIST = $(FINAL).v
+views: $(if $(filter $(BUILD)/layout,$(LAYOUT_DIR)),$(FINAL).gds $(FINAL).v) scan-chains check-ir-handoff
+	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FINAL).v $(HANDOFF_DIR)/$(TOP).v
-	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff.tcl,$(LAYOUT_DIR)/handoff.log)
+	$(call view_session,flow/handoff.tcl,$(LAYOUT_DIR)/handoff.log)
 	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log); \
+	  cp $(FINAL)_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_$${mode}_$$corner.log); \
+	  done; \
 	done
 	@missing=0; for file in $(HANDOFF_FILES); do \
 	  test -s $(HANDOFF_DIR)/$$file || { echo "views: no $$file in $(HANDOFF_DIR)"; missing=1; }; \

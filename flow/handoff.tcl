@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-set build $::env(LAYOUT_DIR)
+set final $::env(VIEW_DATABASE)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
@@ -8,7 +8,7 @@ file mkdir $handoff
 foreach lib [concat $corner_libs(slow) $corner_libs(fast)] {
     read_liberty $lib
 }
-read_db [file join $build final.odb]
+read_db $final.odb
 source $rc_values
 set ::clock_tree_built 1
 
@@ -19,7 +19,7 @@ write_abstract_lef -bloat_occupied_layers [file join $handoff $top.lef]
 # CONSTRAINTS
 # Each mode is timed at the slow and the fast corner, as sign-off times it, so that each port budget takes the register nearest the mean clock arrival at both. The written files hold plain commands on ports and leaf pins and source nothing.
 foreach corner {slow fast} {
-    read_spef -name $corner [file join $build final_$corner.spef]
+    read_spef -name $corner ${final}_$corner.spef
 }
 foreach mode $handoff_modes {
     set_mode $mode
