@@ -173,16 +173,19 @@ views: $(if $(filter $(BUILD)/layout,$(LAYOUT_DIR)),$(FINAL).gds $(FINAL).v) sca
 	@ls $(HANDOFF_DIR)
 
 # TIMING VIEWS AGAINST THE FLAT BLOCK
-# At each corner the routed block and a wrapper around its timing view are timed under the same func constraints, and every port's setup, hold and clock to output must agree within the tolerance.
+# At each corner and in each mode that has a view, the routed block and a wrapper around the view are timed under the same constraints, and every port's setup, hold and clock to output must agree within the tolerance.
 VIEW_TOLERANCE := 0.05
 
 views-compare: views
 	for corner in $(CORNERS); do \
-	  for side in flat model; do \
-	    COMPARE_SIDE=$$side VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views_compare.tcl,$(LAYOUT_DIR)/views_compare_$${side}_$$corner.log); \
+	  for mode in $(VIEW_MODES); do \
+	    for side in flat model; do \
+	      COMPARE_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	        $(call view_session,flow/views_compare.tcl,$(LAYOUT_DIR)/views_compare_$${side}_$${mode}_$$corner.log); \
+	    done; \
 	  done; \
 	done
-	@tclsh flow/views_table.tcl $(LAYOUT_DIR) $(VIEW_TOLERANCE) $(CORNERS) > $(LAYOUT_DIR)/views_compare.txt; \
+	@tclsh flow/views_table.tcl $(LAYOUT_DIR) $(VIEW_TOLERANCE) "$(VIEW_MODES)" "$(CORNERS)" > $(LAYOUT_DIR)/views_compare.txt; \
 	status=$$?; cat $(LAYOUT_DIR)/views_compare.txt; exit $$status
 
 # SUPPLY FEED POINTS

@@ -1,13 +1,19 @@
 source flow/settings.tcl
 
 set build $::env(LAYOUT_DIR)
+set final $::env(VIEW_DATABASE)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set side $::env(COMPARE_SIDE)
-set figures [file join $build views_compare_${side}_$corner.txt]
-set func_sdc [file join $handoff ${top}_func.sdc]
+set view [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+set figures [file join $build views_compare_${side}_${mode}_$corner.txt]
+set mode_sdc [file join $handoff ${top}_$mode.sdc]
 
+# INTERFACES
+# Each interface is listed with its clock in func, where the resets are bounded only by a delay that ignores clock latency and are not compared. In shift and capture the tester drives every port but the TAP's on test_clk, and the resets reach the registers directly, so they are compared there.
 set interfaces {
+    resets       -        {rst_core_n presetn}
     pixel        clk_core {pix_*}
     mirror_in    clk_core {mirror_in*}
     apb_in       pclk     {psel penable pwrite paddr* pwdata*}
@@ -34,14 +40,14 @@ set output [open $figures w]
 
 if {$side eq "flat"} {
     # FLAT BLOCK
-    read_db [file join $build final.odb]
+    read_db $final.odb
     source $rc_values
     set ::clock_tree_built 1
-    read_sdc $func_sdc
-    read_spef [file join $build final_$corner.spef]
+    read_sdc $mode_sdc
+    read_spef ${final}_$corner.spef
 
     # The model has no register to refer a port budget to, so the wrapper takes the reference register's clock arrival from here.
-    foreach name [lsort -unique [regexp -all -inline {(?:-reference_pin \[get_pins \{)[^\}]+} [read_text $func_sdc]]] {
+    foreach name [lsort -unique [regexp -all -inline {(?:-reference_pin \[get_pins \{)[^\}]+} [read_text $mode_sdc]]] {
         set name [string range $name [string length "-reference_pin \[get_pins \{"] end]
         set pin [get_pins $name]
         puts $output "reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
@@ -50,7 +56,7 @@ if {$side eq "flat"} {
     # WRAPPER AROUND THE TIMING VIEW
     read_lef $tech_lef
     read_lef [file join $handoff $top.lef]
-    read_liberty [file join $handoff ${top}_$corner.lib]
+    read_liberty [file join $handoff $view.lib]
 
     set ports [dict create]
     foreach mterm [[[ord::get_db] findMaster $top] getMTerms] {
@@ -74,13 +80,13 @@ if {$side eq "flat"} {
     read_verilog $wrapper
     link_design ${top}_wrapper
 
-    # The func constraints are taken as they are, except for what names the block's inside. Case analysis on the TAP register has no pin to hold, and each budget against a reference register is moved by that register's arrival in the flat block, the late one for the latest data and the early one for the earliest. Common clock path pessimism between the reference and the launching register cannot be carried over.
+    # The mode's constraints are taken as they are, except for what names the block's inside. Case analysis on the TAP register has no pin to hold, and each budget against a reference register is moved by that register's arrival in the flat block, the late one for the latest data and the early one for the earliest. Common clock path pessimism between the reference and the launching register cannot be carried over.
     set arrivals [dict create]
-    foreach {- name late early} [regexp -all -inline -line {^reference (\S+) (\S+) (\S+)$} [read_text [file join $build views_compare_flat_$corner.txt]]] {
+    foreach {- name late early} [regexp -all -inline -line {^reference (\S+) (\S+) (\S+)$} [read_text [file join $build views_compare_flat_${mode}_$corner.txt]]] {
         dict set arrivals $name [list $late $early]
     }
     set lines {}
-    foreach line [split [read_text $func_sdc] \n] {
+    foreach line [split [read_text $mode_sdc] \n] {
         if {[regexp {^set_case_analysis .*get_pins} $line]} continue
         if {[regexp {^set_(input|output)_delay (\S+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> kind value before bound after name rest]} {
             lassign [dict get $arrivals $name] late early
@@ -93,7 +99,7 @@ if {$side eq "flat"} {
         }
         lappend lines $line
     }
-    set wrapper_sdc [file join $build views_wrapper_$corner.sdc]
+    set wrapper_sdc [file join $build views_wrapper_${mode}_$corner.sdc]
     set file [open $wrapper_sdc w]
     puts $file [join $lines \n]
     close $file
@@ -108,6 +114,10 @@ proc value {pin property} {
 }
 
 foreach {interface clock patterns} $interfaces {
+    if {$mode ne "func" && $clock ne "tck"} {
+        set clock test_clk
+    }
+    if {$clock eq "-"} continue
     set period [get_property [get_clocks $clock] period]
     foreach port [get_ports $patterns] {
         set name [get_full_name $port]
@@ -138,7 +148,7 @@ foreach {interface clock patterns} $interfaces {
         }
         set slacks [list [value $port slack_max] [value $port slack_min]]
 
-        # An input whose worst path ends on another clock is a crossing, which the func constraints bound with a delay that ignores the capture clock's latency.
+        # An input whose worst path ends on another clock is a crossing, which the constraints bound with a delay that ignores the capture clock's latency.
         set crossing ""
         if {$side eq "flat" && [get_property $port direction] eq "input"} {
             foreach path [find_timing_paths -from $port -path_delay max] {

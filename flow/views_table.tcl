@@ -1,5 +1,4 @@
-lassign $argv build tolerance
-set corners [lrange $argv 2 end]
+lassign $argv build tolerance modes corners
 set checks {setup 3 max hold 4 max clock_to_out_max 5 max clock_to_out_min 6 min setup_slack 7 min hold_slack 8 min}
 
 proc read_ports {path} {
@@ -47,16 +46,25 @@ proc compact {names} {
 }
 
 set over 0
-puts [format "%-5s %-11s %-17s %9s %9s %9s  %s" corner interface check flat model worst port]
-foreach corner $corners {
-    set flat [read_ports [file join $build views_compare_flat_$corner.txt]]
-    set model [read_ports [file join $build views_compare_model_$corner.txt]]
+set cases {}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend cases $mode $corner
+    }
+}
+set worst_rows {}
+puts [format "%-7s %-5s %-11s %-17s %9s %9s %9s  %s" mode corner interface check flat model worst port]
+foreach {mode corner} $cases {
+    set flat [read_ports [file join $build views_compare_flat_${mode}_$corner.txt]]
+    set model [read_ports [file join $build views_compare_model_${mode}_$corner.txt]]
     set interfaces {}
     dict for {name line} $flat {
         dict lappend interfaces [lindex $line 2] $name
     }
     set omitted [dict create]
     set crossings [dict create]
+    set largest_here 0.0
+    set largest_here_port -
     dict for {interface names} $interfaces {
         foreach {check column worst} $checks {
             set flat_values {}
@@ -88,25 +96,35 @@ foreach corner $corners {
             set difference ""
             if {![string match *slack $check]} {
                 set difference [format %+.3f $largest]
+                if {abs($largest) >= abs($largest_here)} {
+                    set largest_here $largest
+                    set largest_here_port "$largest_port $check"
+                }
             }
-            puts [format "%-5s %-11s %-17s %9.3f %9.3f %9s  %s" $corner $interface $check \
+            puts [format "%-7s %-5s %-11s %-17s %9.3f %9.3f %9s  %s" $mode $corner $interface $check \
                 [tcl::mathfunc::$worst {*}$flat_values] [tcl::mathfunc::$worst {*}$model_values] $difference $largest_port]
             if {$difference ne "" && abs($largest) > $tolerance} {
                 incr over
             }
         }
     }
+    # A figure that only one side has is an arc that the view lost or invented.
     dict for {what names} $omitted {
-        puts "$corner $what by the model: [compact $names]"
+        puts "$mode $corner $what by the model: [compact $names]"
+        incr over [llength $names]
     }
     # The model folds the capture clock's latency into its setup arcs, so a delay bound that ignores latency comes out short by that latency. These are shown and not judged.
     dict for {name difference} $crossings {
-        puts "$corner setup of $name to another clock, model against flat: $difference ns"
+        puts "$mode $corner setup of $name to another clock, model against flat: $difference ns"
     }
+    lappend worst_rows [format "%-7s %-5s %+.3f  %s" $mode $corner $largest_here $largest_here_port]
 }
 
+puts "\nlargest difference, model less flat, in each mode and corner"
+puts [join $worst_rows \n]
+
 if {$over} {
-    puts "views compare: FAIL, $over figures differ by more than $tolerance ns"
+    puts "views compare: FAIL, $over figures missing on one side or differing by more than $tolerance ns"
     exit 1
 }
 puts "views compare: PASS, every port within $tolerance ns"
