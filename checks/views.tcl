@@ -265,6 +265,99 @@ if {![llength [glob -nocomplain [file join $handoff ${top}_*.spef]]]} {
     fail "no SPEF in $handoff"
 }
 
+# TIMING VIEWS
+# Every corner that has parasitics needs a view for func, which serves mbist too, and one for each test mode. A view must read, hold the block as one cell with the abstract's signal pins in the same directions and the clock ports as clock pins, and state its own corner's conditions.
+set view_modes {func shift capture}
+set clock_ports {clk_core pclk tck}
+set abstract_pins [dict create]
+foreach mterm [$abstract getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    dict set abstract_pins [$mterm getName] [string tolower [$mterm getIoType]]
+}
+
+proc nominal {path} {
+    set file [open $path]
+    set head [read $file 20000]
+    close $file
+    set voltage 0.0
+    set temperature 0.0
+    regexp {nom_voltage\s*:\s*([0-9.+-]+)} $head -> voltage
+    regexp {nom_temperature\s*:\s*([0-9.+-]+)} $head -> temperature
+    format "%.2f V %.1f C" $voltage $temperature
+}
+
+# Largest delay in the clock to output tables, rising and falling edge arcs alike
+proc largest_clock_to_output {text} {
+    set largest 0.0
+    foreach group [lrange [split [string map {"timing() \{" \x01} $text] \x01] 1 end] {
+        if {![regexp {timing_type : (rising|falling)_edge;} $group]} continue
+        foreach {- values} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\) \{\s*values\(([^;]*)\);} $group] {
+            foreach value [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?} $values] {
+                set largest [expr {max($largest, $value)}]
+            }
+        }
+    }
+    return $largest
+}
+
+set view_corners [lmap spef [lsort [glob -nocomplain [file join $handoff ${top}_*.spef]]] {
+    regsub "^${top}_(.*)\\.spef\$" [file tail $spef] {\1}
+}]
+foreach mode $view_modes {
+    set delays {}
+    foreach corner $view_corners {
+        set view [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+        set path [file join $handoff $view.lib]
+        if {![file exists $path]} {
+            fail "no $mode view at the $corner corner"
+            continue
+        }
+        if {[catch { read_liberty $path } error]} {
+            fail "$view.lib stops: $error"
+            continue
+        }
+        set cell [get_lib_cells -quiet $view/$top]
+        if {![llength $cell]} {
+            fail "$view.lib has no library $view with a cell $top"
+            continue
+        }
+        set view_pins [dict create]
+        foreach pin [get_lib_pins -of_objects $cell] {
+            dict set view_pins [get_full_name $pin] [get_property $pin direction]
+            if {[get_full_name $pin] in $clock_ports && ![get_property $pin is_clock]} {
+                fail "$view.lib: [get_full_name $pin] is not a clock pin"
+            }
+        }
+        set differing [lmap name [lsort -unique [concat [dict keys $abstract_pins] [dict keys $view_pins]]] {
+            if {[dict exists $abstract_pins $name] && [dict exists $view_pins $name] &&
+                [dict get $abstract_pins $name] eq [dict get $view_pins $name]} continue
+            set name
+        }]
+        if {[llength $differing]} {
+            fail "$view.lib and the abstract differ on [llength $differing] pins, first [lrange $differing 0 4]"
+        }
+        set conditions [nominal $path]
+        set expected [nominal [lindex $corner_libs($corner) 0]]
+        if {$conditions ne $expected} {
+            fail "$view.lib states $conditions, its corner's cells $expected"
+        }
+        set delay [largest_clock_to_output [read_text $path]]
+        lappend delays $corner $delay
+        puts [format "  %-30s %3d pins, %s, clock to output up to %.3f ns" $view.lib [dict size $view_pins] $conditions $delay]
+    }
+
+    # A view written with several corners loaded takes the slow corner's clock to output, so each mode's views must grow strictly from the fast to the slow corner.
+    set previous ""
+    foreach corner {fast typ slow} {
+        if {![dict exists $delays $corner]} continue
+        set delay [dict get $delays $corner]
+        if {$previous ne "" && $delay <= [lindex $previous 1]} {
+            fail "$mode view at $corner has a clock to output of $delay ns, no more than [lindex $previous 1] ns at [lindex $previous 0]"
+        }
+        set previous [list $corner $delay]
+    }
+}
+
 if {$failures} {
     puts "views: FAIL, $failures faults"
     exit 1
