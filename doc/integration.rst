@@ -176,12 +176,34 @@ Timing views
 
 The Liberty views model the flat block as one cell, with setup and hold
 arcs from the clock pins to every timed input, clock to output arcs, and the
-insertion delay of each clock tree. Each corner's view is written by
-``make views`` from the routed database and that corner's SPEF, in a session
-that holds only that corner's libraries, under the hand-off func constraints
-with their ``set_driving_cell`` lines taken out. The chip's own driver then
-enters each arc once, at the top. The views describe the func mode, which
-mbist shares. The test modes have no view.
+insertion delay of each clock tree. ``make views`` writes one view for each
+mode and corner from the routed database and that corner's SPEF. Each view
+is written in a session that holds only that corner's libraries, under the
+mode's hand-off constraints with their ``set_driving_cell`` lines taken out,
+so that the chip's own driver enters each arc once, at the top.
+
+========================================  ===========  ==================================
+file                                      modes        clock pins
+========================================  ===========  ==================================
+maltonic_wfs_{slow,typ,fast}.lib          func, mbist  ``clk_core``, ``pclk``, ``tck``
+maltonic_wfs_shift_{slow,typ,fast}.lib    shift        ``clk_core`` and ``pclk`` on
+                                                       test_clk, ``tck``
+maltonic_wfs_capture_{slow,typ,fast}.lib  capture      as in shift
+========================================  ===========  ==================================
+
+The test views hold ``scan_mode`` at 1, and ``scan_en`` at 1 in shift and
+at 0 in capture, as the constraints do. Each arc starts at the clock pin of
+the tree that clocks its register. That is ``pclk`` for the APB registers
+and the first registers of chains 5 to 7, and ``clk_core`` for the rest, so
+the top must bring its test clock to both pins.
+
+The view writer relates every arc of a clock to the clock's first port.
+With ``test_clk`` on both pins, the arcs of the ``pclk`` tree came out under
+``clk_core``, the clock to output of the APB outputs 0.61 ns too long and
+the hold of the inputs on that tree 0.61 ns too short at the slow corner. The test views are therefore written
+with ``test_clk`` on ``clk_core`` and a clock of the same waveform and
+uncertainty on ``pclk``. The hand-off constraints keep the one
+``test_clk``.
 
 A port budget in the constraints is stated against the clock arrival at one
 reference register near the tree's mean. A top that times the view must give
@@ -190,27 +212,43 @@ an input, and less it for an output. We take the late arrival for the latest
 input, the early one for the earliest input, and the reverse for outputs.
 The arrivals, late and early, are these:
 
-=======  ============  ============  ============
-corner   clk_core ns   pclk ns       tck ns
-=======  ============  ============  ============
-slow     1.465, 1.326  1.425, 1.290  0.920, 0.832
-typical  0.914, 0.827  0.888, 0.803  0.583, 0.528
-fast     0.608, 0.550  0.601, 0.544  0.399, 0.361
-=======  ============  ============  ============
+=======  ============  ============  ============  ============
+corner   clk_core ns   pclk ns       tck ns        test_clk ns
+=======  ============  ============  ============  ============
+slow     1.465, 1.326  1.425, 1.290  0.920, 0.832  1.465, 1.325
+typical  0.914, 0.827  0.888, 0.803  0.583, 0.528  0.912, 0.825
+fast     0.608, 0.550  0.601, 0.544  0.399, 0.361  0.606, 0.549
+=======  ============  ============  ============  ============
 
 The views must be timed with the constraints' derates (0.95 early and 1.05
 late) acting on the block's arcs, as in the comparison below.
+
+The views are written from the database in ``LAYOUT_DIR`` (``FINAL``, which
+is ``final`` in that folder unless set) into ``HANDOFF_DIR``. Release 1.1's
+views come from the ECO database in the same way:
+
+.. code-block:: text
+
+   make views views-compare check-views LAYOUT_DIR=build/eco/layout HANDOFF_DIR=build/eco/handoff
+
+A database outside ``build/layout`` is taken as it stands and must have its
+DEF, GDS, netlist and three SPEF files beside it, and the chain description
+is traced from that netlist. The IR result comes from ``SIGNOFF_REPORT``,
+which must then name the ECO's own sign-off report. We ran the three targets
+on a copy of the final files of the routed layout in another folder, and the
+views and the comparison came out the same as from ``build/layout``.
 
 Comparison with the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-compare`` times the routed block (its database, the corner's
-SPEF and the hand-off func constraints) and a wrapper that instantiates the
-view and the abstract, under the same constraints, at every corner. The
-wrapper's constraints differ only where the block's inside is named. The
-case analysis on the TAP's scan configuration register is dropped, and each
-budget against a reference register is moved by that register's arrival as
-above. For each port we compare these figures:
+SPEF and a mode's hand-off constraints) and a wrapper that instantiates the
+mode's view and the abstract, under the same constraints, in func, shift and
+capture at every corner. The wrapper's constraints differ only where the
+block's inside is named. The case analysis on the TAP's scan configuration
+register is dropped, and each budget against a reference register is moved
+by that register's arrival as above. For each port we compare these
+figures:
 
 - setup, the time before the capturing clock edge at the block's clock pin
   by which an input must arrive,
@@ -220,9 +258,24 @@ above. For each port we compare these figures:
 
 We hold every port to 50 ps, a fifth of the 0.25 ns setup uncertainty on
 each clock, so that the view cannot hide a miss that the uncertainty would
-have covered. The table gives the worst figure of each interface in the flat
-block and the largest difference at any of its ports (view less flat). Every
-port is within 22 ps.
+have covered. A figure that only one side has also fails.
+
+The figures below come from the views run on commit c7fec48, on the layout
+that ``make route`` rebuilt from release 1.0's sources. Its func figures
+equal those of run 15_release to the picosecond. Every port is within 22 ps
+in every mode, and the largest difference (view less flat) is the setup of
+``tms`` in each of them:
+
+=======  ========  ========  ========
+mode     slow ns   typ ns    fast ns
+=======  ========  ========  ========
+func     +0.022    +0.018    +0.015
+shift    +0.022    +0.018    +0.015
+capture  +0.022    +0.018    +0.015
+=======  ========  ========  ========
+
+The func table gives the worst figure of each interface in the flat block
+and the largest difference at any of its ports.
 
 ===========  ================  =======  ======  =======  ======  =======  ======
 ports        figure            slow ns  diff    typ ns   diff    fast ns  diff
@@ -250,42 +303,71 @@ scan out     clock to out min  2.131    0.000   1.306    0.000   0.853    0.000
 ===========  ================  =======  ======  =======  ======  =======  ======
 
 TAP figures count from the rising edge of ``tck``, and the TAP's
-falling-edge registers put them near half of its 50 ns period. Slack at the
-outputs is up to 0.109 ns smaller in the wrapper (APB outputs, slow corner),
-because the flat block removes the clock path that the launching register
-shares with the reference register and the wrapper cannot. The view is
-pessimistic there, and at the inputs the slacks agree within 14 ps.
+falling-edge registers put them near half of its 50 ns period.
+
+In shift and capture the figures count from the clock pins of the same
+trees as in func, and every port keeps its func figures within 1 ps, with
+three exceptions. The resets are timed, ``scan_in[5]`` to ``scan_in[7]`` get
+setup and hold against the ``pclk`` tree, and ``scan_en`` has no figure.
+The shift figures of the scan, reset and APB ports are below, and capture
+is within 1 ps of shift in every figure.
+
+===========  ================  =======  ======  =======  ======  =======  ======
+ports        figure            slow ns  diff    typ ns   diff    fast ns  diff
+===========  ================  =======  ======  =======  ======  =======  ======
+resets       setup             4.563    +0.001  2.850    +0.001  1.857    0.000
+resets       hold              -0.968   +0.001  -0.644   +0.001  -0.456   0.000
+scan in      setup             0.584    0.000   0.397    0.000   0.287    0.000
+scan in      hold              -0.046   0.000   -0.100   0.000   -0.137   0.000
+scan out     clock to out max  3.510    +0.001  2.111    0.000   1.326    +0.001
+scan out     clock to out min  2.131    0.000   1.306    0.000   0.853    0.000
+APB in       setup             2.893    +0.005  1.772    +0.004  1.149    +0.005
+APB in       hold              0.212    0.000   0.068    0.000   -0.034   0.000
+APB out      clock to out max  3.021    +0.003  1.854    +0.001  1.219    +0.001
+APB out      clock to out min  2.275    -0.001  1.403    0.000   0.926    0.000
+===========  ================  =======  ======  =======  ======  =======  ======
+
+Slack at the outputs is up to 0.109 ns smaller in the wrapper in func (APB
+outputs) and up to 0.088 ns in shift and capture (scan and slope outputs),
+both at the slow corner. The flat block removes the clock path that the
+launching register shares with the reference register, and the wrapper
+cannot. The view is pessimistic there, and at the inputs the slacks agree
+within 14 ps in every mode.
 
 Arcs that the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- ``scan_en`` has no arc in the shift and capture views. The constraints
+  hold it at 1 in shift and at 0 in capture by case analysis, so the block,
+  its sign-off and its views all leave its change between the two modes
+  untimed. The top must allow for that change on its own.
 - ``scan_in[5]`` to ``scan_in[7]`` start chains in the ``pclk`` tree, so in
   func their paths cross from ``clk_core`` to ``pclk`` and are bound by a
-  maximum delay that ignores clock latency. The view folds the ``pclk``
+  maximum delay that ignores clock latency. The func view folds the ``pclk``
   insertion delay into its setup arcs, and the setup of these three ports
   comes out 1.28 ns (slow), 0.80 ns (typical) and 0.54 ns (fast) short of
   the flat figure. The ports are idle in func, and these arcs must not be
   used to time them. They are shown by ``make views-compare`` and not held
-  to the tolerance.
+  to the tolerance. The shift and capture views time them against
+  ``test_clk`` within 1 ps of the flat block.
 - ``rst_core_n`` and ``presetn`` have only a setup arc to ``clk_core`` and
-  ``pclk``. The constraints bound them by a maximum delay of one core period
-  that ignores clock latency, with no hold or removal check, and the view
-  cannot state that bound. They are left out of the comparison.
-- The writer drops exceptions with ``-through`` or ``-to``, which in the
-  func constraints are the clock crossings. Paths between registers never
-  enter a view, and the only port paths that these exceptions bound are the
-  three scan inputs above.
-- ``paddr[1:0]`` and ``pwdata[31:12]`` have no arc in the view and no timed
+  ``pclk`` in the func view. The func constraints bound them by a maximum
+  delay of one core period that ignores clock latency, with no hold or
+  removal check, and the view cannot state that bound. They are left out of
+  the func comparison. In shift and capture they reach the registers
+  directly, and their arcs are compared as above.
+- The writer drops exceptions with ``-through`` or ``-to``. In func these
+  are the clock crossings, and the only port paths that they bound are the
+  three scan inputs above. In shift and capture they are the crossings
+  between ``tck`` and ``test_clk``, which bound no port path.
+- ``paddr[1:0]`` and ``pwdata[31:12]`` have no arc in any view and no timed
   path in the block, since nothing in the block reads them.
-- The shift and capture modes (``test_clk`` on ``clk_core`` and ``pclk``)
-  have no view. The top times them flat, or with the hand-off constraints of
-  those modes on the netlist and SPEF.
 
-The views were written and compared on the routed layout of run 15_release.
-``make views`` takes about 30 seconds once the layout is up to date,
-of which the three view sessions take 2 to 5 seconds each. ``make
-views-compare`` adds six sessions of about 3 seconds, and
-``make check-views`` takes 3 seconds.
+``make views`` takes about 31 seconds once the layout is up to date. The
+abstract and constraints take 16 seconds of that, and each of the nine view
+sessions 1.5 to 2 seconds. ``make views-compare`` adds eighteen sessions of
+under a second each, about 3 seconds in all, and the read-back in ``make
+check-views`` takes about a second.
 
 Test
 ----
