@@ -13,7 +13,7 @@ eco_tree = $(MAKE) BUILD=$(ECO_DIR) ECO_TREE=1 RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR
 
 ifndef ECO_TREE
 
-.PHONY: eco-sources eco-synth eco eco-signoff check-eco-diff check-eco-diff-bad
+.PHONY: eco-sources eco-synth eco eco-signoff eco-checks check-eco-diff check-eco-diff-bad
 
 # PATCHED SOURCES
 # The copy is made again from the committed sources every time, and a file is replaced only when its content changes, so that the synthesis stamp sees real changes alone.
@@ -84,7 +84,10 @@ check-eco-diff-bad: $(NETLIST)
 eco-signoff:
 	status=0; \
 	signoff run signoff/$(TOP)-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS) || status=1;) \
-	$(MAKE) check-eco-diff check-eco-diff-bad || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
+
+# The own checks on the ECO's netlist and database, and the register finder's.
+eco-checks: check-eco-diff check-eco-diff-bad
+	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS))
 endif

@@ -10,7 +10,7 @@ def = "$build/eco/layout/final.def"
 gds = "$build/eco/layout/final.gds"
 
 # RELEASE 1.1
-# The ECO edits release 1.0's routed database. It adds the patch's cones, tie cells and fanout buffers, and removes only the logic that the patch left without a load. The removed cells are listed below.
+# The ECO edits release 1.0's routed database. It adds the patch's cones, tie cells and fanout buffers, and removes only the logic that the patch left without a load, which is listed below. The bounds on added and removed cells are derived in the specification's section on release 1.1.
 
 # OWN TARGETS
 [[goal]]
@@ -23,17 +23,16 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 20
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 20
 
 [frozen]
 start = "$build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["fanout12438", "fanout12439", "fanout12464", "fanout12479", "fanout12488",
           "rebuffer6475", "rebuffer6543", "rebuffer6553", "rebuffer6554", "rebuffer6555", "rebuffer6556", "rebuffer6557",
-          "rebuffer6558", "rebuffer6560", "rebuffer6561", "rebuffer6563",
-          "_33133_", "_47739_", "_47740_"]
-reason = "the fanout and rebuffer cells drove only the reset pins of the BIST result registers, which have no reset in release 1.1, and _33133_, _47739_ and _47740_ only the old next state of the TAP's done flag"
+          "rebuffer6558", "rebuffer6560", "rebuffer6561", "rebuffer6563"]
+reason = "these fanout and rebuffer cells drove only the reset pins of the BIST result registers, which have no reset in release 1.1"
