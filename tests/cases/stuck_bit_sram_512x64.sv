@@ -32,8 +32,25 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   wire [63:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [63:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
+  // With +stuck_bank=N only the bank of that index has the fault, found by its instance name.
+  bit faulty_bank = 1'b1;
+
+  initial begin
+    int    bank;
+    string path = $sformatf("%m");
+    string name;
+    if ($value$plusargs("stuck_bank=%d", bank)) begin
+      name = $sformatf("g_bank[%0d]", bank);
+      faulty_bank = 1'b0;
+      for (int i = 0; i + name.len() <= path.len(); i++) begin
+        if (path.substr(i, i + name.len() - 1) == name) faulty_bank = 1'b1;
+      end
+      $display("%s: stuck bit %s", path, faulty_bank ? "present" : "absent");
+    end
+  end
+
   function automatic logic [63:0] faulty(logic [63:0] word, logic [8:0] location);
-    if (location == STUCK_WORD) word[STUCK_BIT] = 1'b1;
+    if (faulty_bank && location == STUCK_WORD) word[STUCK_BIT] = 1'b1;
     return word;
   endfunction
 
