@@ -2,6 +2,9 @@ BUILD ?= build
 SIM_DIR ?= $(BUILD)/sim
 THREADS ?= 4
 PERIOD_NS ?= 8.695
+# SOURCE_ROOT names a copy of rtl/ and tb/ to simulate instead, such as the ECO's patched one.
+SOURCE_ROOT ?=
+SOURCE := $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -13,10 +16,10 @@ KIT_SRAMS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 # The design description lists the RTL in compile order; without it the packages go first.
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print("\n".join(eval(sys.argv[1])))' '$(1)' 2>/dev/null)
 DESIGN_RTL := $(call design_field,d["files"])
-SIM_RTL ?= $(if $(DESIGN_RTL),$(DESIGN_RTL),rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
-  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-BENCH_FILES := tb/wfs_model_pkg.sv tb/maltonic_wfs_tb.sv
-BENCH_INCLUDES := $(wildcard tb/*.svh)
+SIM_RTL ?= $(addprefix $(SOURCE),$(if $(DESIGN_RTL),$(DESIGN_RTL),rtl/wfs_pkg.sv \
+  $(filter-out rtl/wfs_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))))
+BENCH_FILES := $(addprefix $(SOURCE),tb/wfs_model_pkg.sv tb/maltonic_wfs_tb.sv)
+BENCH_INCLUDES := $(wildcard $(SOURCE)tb/*.svh)
 BENCH_RUNS_FILE := $(SIM_DIR)/runs.txt
 DEFAULT_RUNS := workload:1 gaps:2 peaks:3 errors:4 config:5 tap:6 resets:7
 
@@ -24,10 +27,10 @@ FAULT_FILES := tests/cases/stuck_bit_sram_512x64.sv tests/cases/wfs_bist_fault_t
 FAULT_SRAMS := $(filter-out %512x64_c2_bm_bist.v,$(KIT_SRAMS))
 
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --timescale 1ns/1ps -DFUNCTIONAL +incdir+tb
-POPPY_FLAGS := -DFUNCTIONAL +incdir+tb --timescale 1ns/1ps --threads $(THREADS) --cache $(SIM_DIR)/poppy_cache
+  --timescale 1ns/1ps -DFUNCTIONAL +incdir+$(SOURCE)tb
+POPPY_FLAGS := -DFUNCTIONAL +incdir+$(SOURCE)tb --timescale 1ns/1ps --threads $(THREADS) --cache $(SIM_DIR)/poppy_cache
 
-.PHONY: bench bench-verilator bench-one bist-fault FORCE
+.PHONY: bench bench-verilator bench-one bench-runs bist-fault FORCE
 
 $(BENCH_RUNS_FILE): FORCE
 	@mkdir -p $(@D)
@@ -82,3 +85,24 @@ bist-fault:
 	poppy sim $(POPPY_FLAGS) --top wfs_bist_fault_tb $(SIM_RTL) $(FAULT_FILES) $(FAULT_SRAMS) $(KIT_CELLS) \
 	  +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fault/bist_fault.log 2>&1 || true
 	$(call judge_runs,$(SIM_DIR)/fault)
+
+# LISTED RUNS
+# Each entry of RUNS is one run's plusargs with commas for spaces. STUCK_RUNS take the stuck-bit
+# model in place of the template banks, and the time of every run is printed.
+RUNS ?=
+STUCK_RUNS ?=
+STUCK_MODEL := tests/cases/stuck_bit_sram_512x64.sv
+
+bench-runs:
+	@rm -rf $(SIM_DIR)/runs && mkdir -p $(SIM_DIR)/runs
+	@for entry in $(RUNS) $(addprefix stuck:,$(STUCK_RUNS)); do \
+	  args=$$(echo $${entry#stuck:} | tr , ' '); \
+	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
+	  memories="$(KIT_SRAMS)"; \
+	  case $$entry in stuck:*) memories="$(FAULT_SRAMS) $(STUCK_MODEL)";; esac; \
+	  start=$$(date +%s.%N); \
+	  poppy sim $(POPPY_FLAGS) --top maltonic_wfs_tb $(SIM_RTL) $(BENCH_FILES) $$memories $(KIT_CELLS) \
+	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/runs/$$name.log 2>&1 || true; \
+	  printf "%s took %.1f s\n" $$name $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	done
+	$(call judge_runs,$(SIM_DIR)/runs)
