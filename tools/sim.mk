@@ -30,7 +30,7 @@ VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-sty
   --timescale 1ns/1ps -DFUNCTIONAL +incdir+$(SOURCE)tb
 POPPY_FLAGS := -DFUNCTIONAL +incdir+$(SOURCE)tb --timescale 1ns/1ps --threads $(THREADS) --cache $(SIM_DIR)/poppy_cache
 
-.PHONY: bench bench-verilator bench-one bench-runs bist-fault FORCE
+.PHONY: bench bench-verilator bench-one bench-runs bench-runs-verilator bist-fault FORCE
 
 $(BENCH_RUNS_FILE): FORCE
 	@mkdir -p $(@D)
@@ -106,3 +106,24 @@ bench-runs:
 	  printf "%s took %.1f s\n" $$name $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	done
 	$(call judge_runs,$(SIM_DIR)/runs)
+
+# The same listed runs in Verilator, with a build of their own for the stuck-bit model.
+STUCK_BINARY := $(SIM_DIR)/verilator_stuck/maltonic_wfs_tb
+
+$(STUCK_BINARY): $(SIM_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(STUCK_MODEL)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --top-module maltonic_wfs_tb -Mdir $(@D) -o $(@F) \
+	  $(SIM_RTL) $(BENCH_FILES) $(FAULT_SRAMS) $(STUCK_MODEL) $(KIT_CELLS) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+bench-runs-verilator: $(SIM_DIR)/verilator/maltonic_wfs_tb $(if $(STUCK_RUNS),$(STUCK_BINARY))
+	@rm -rf $(SIM_DIR)/verilator_runs && mkdir -p $(SIM_DIR)/verilator_runs
+	@for entry in $(RUNS) $(addprefix stuck:,$(STUCK_RUNS)); do \
+	  args=$$(echo $${entry#stuck:} | tr , ' '); \
+	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
+	  binary=$(SIM_DIR)/verilator/maltonic_wfs_tb; \
+	  case $$entry in stuck:*) binary=$(STUCK_BINARY);; esac; \
+	  start=$$(date +%s.%N); \
+	  $$binary $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator_runs/$$name.log 2>&1 || true; \
+	  printf "%s took %.1f s in Verilator\n" $$name $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	done
+	$(call judge_runs,$(SIM_DIR)/verilator_runs)
