@@ -96,24 +96,32 @@ eco-checks: check-eco-diff check-eco-diff-bad
 ECO_BENCH_RUNS := +test=bist_status,+seed=9
 ECO_STUCK_RUNS := +test=bist_stuck,+seed=10,+stuck_bank=2
 ECO_OLD_SOURCES := $(ECO_DIR)/release_1.0
-eco_bench = $(MAKE) --no-print-directory -f tools/sim.mk bench-runs SOURCE_ROOT=$(1) SIM_DIR=$(2) \
+eco_bench = $(MAKE) --no-print-directory -f tools/sim.mk $(3) SOURCE_ROOT=$(1) SIM_DIR=$(2) \
   RUNS="$(ECO_BENCH_RUNS)" STUCK_RUNS="$(ECO_STUCK_RUNS)"
+
+# Checks that release 1.0 must fail: the status after a core reset that follows a failing run, and after resets near DONE.
+ECO_OLD_FAILURES := "following a failing run" "following a run with a stuck bit" "from the first cycle after DONE" \
+  "after the TAP took done"
 
 .PHONY: eco-bench eco-bench-old
 
 eco-bench: eco-sources
-	@$(call eco_bench,$(ECO_SOURCES),$(ECO_DIR)/sim)
+	@$(call eco_bench,$(ECO_SOURCES),$(ECO_DIR)/sim,bench-runs)
+	@$(call eco_bench,$(ECO_SOURCES),$(ECO_DIR)/sim,bench-runs-verilator)
 
-# Release 1.0's RTL with only the testbench patch must fail every run of the new checks.
+# Release 1.0's RTL with only the testbench patch must fail every run, each on a BIST_STATUS check, and every check listed above in some run.
 eco-bench-old:
 	@rm -rf $(ECO_OLD_SOURCES) && mkdir -p $(ECO_OLD_SOURCES)
 	@cp -r rtl tb $(ECO_OLD_SOURCES)/
 	@patch -s -p1 -d $(ECO_OLD_SOURCES) < eco/tb.patch || { echo "eco-bench-old: eco/tb.patch does not apply"; exit 1; }
-	@if $(call eco_bench,$(ECO_OLD_SOURCES),$(ECO_DIR)/sim_old); then echo "eco-bench-old: release 1.0 passed the new checks"; exit 1; fi
+	@if $(call eco_bench,$(ECO_OLD_SOURCES),$(ECO_DIR)/sim_old,bench-runs); then echo "eco-bench-old: release 1.0 passed the new checks"; exit 1; fi
 	@for log in $(ECO_DIR)/sim_old/runs/*.log; do \
 	  run=$$(basename $$log .log); \
 	  grep -q '^BENCH FAIL' $$log || { echo "eco-bench-old: $$run did not fail on release 1.0"; exit 1; }; \
 	  grep '^ERROR.*BIST_STATUS' $$log | sed "s/^/$$run: /" | grep . || { echo "eco-bench-old: $$run failed, but not on a BIST_STATUS check"; exit 1; }; \
+	done
+	@for check in $(ECO_OLD_FAILURES); do \
+	  grep -q "^ERROR.*BIST_STATUS.*$$check" $(ECO_DIR)/sim_old/runs/*.log || { echo "eco-bench-old: no run failed \"$$check\" on release 1.0"; exit 1; }; \
 	done
 	@echo "eco-bench-old: release 1.0 fails the new checks, as it should"
 endif
