@@ -251,3 +251,55 @@ freeze, for the findings' reasons, and each run record says so.
        the specification give both, and the IR row states 2% at 1.25 times
        the peak power, held as 1.6% at the peak power.
      - check-skew and check-util in ``make signoff``; the README's table
+
+Review of release 1.0 for integration
+-------------------------------------
+
+Release 1.0 was read again as chip integration and the test program use it.
+The block is frozen, so the fix below is an ECO on release 1.0's routed
+database (release 1.1), with its RTL and testbench changes as patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-6
+     - A BIST run with a stuck bit in template bank 2 ends with DONE and the
+       FAIL bit of memory 5 set. ``rst_core_n`` is then pulsed, as a test
+       program may do between steps. The core reset cleared the results but
+       not DONE, so BIST_STATUS read DONE with every FAIL bit and address at
+       zero, a pass for a memory that failed.
+     - high
+     - The 120 result registers lose their reset, so the results stay from
+       done until the next run clears them, and DONE always shows the run's
+       own results. The TAP is unchanged. A results-valid level crossing to
+       ``tck`` was not taken, because a status captured in the two or three
+       ``tck`` cycles before the TAP saw the level fall would still have
+       read DONE over cleared results. The specification states the
+       outcome of a core reset before, during and after done.
+     - ECO testbench: runs ``bist_status`` (passing run, core reset in the
+       first core cycle after DONE, BIST_START in the first ``tck`` cycle
+       after the release, core reset between the core's done and DONE) and
+       ``bist_stuck`` (memory 5 fails, the failure is kept across the core
+       reset and reported again by a second run), each failing on release
+       1.0's RTL; the eight runs of release 1.0 unchanged; sign-off of the
+       ECO configuration (run 16_eco)
+   * - RV-7
+     - Chip integration closes scan shift and capture at the top on
+       ``test_clk``, and the Liberty views modelled func and mbist only, so
+       the chip could not time its scan paths against the block.
+     - low
+     - Views for shift and capture at every corner, each written in a session
+       of its own. The view writer put the ``pclk`` tree's arcs under
+       ``clk_core`` when ``test_clk`` is on both pins, so the test views
+       are written with a clock of the same waveform on ``pclk``. The
+       integration notes list the arcs still left out (``scan_en``, whose
+       value each mode fixes).
+     - ``make views-compare``: every port of every view within 50 ps of the
+       flat block in func, shift and capture at three corners;
+       ``make check-views`` reads every view back

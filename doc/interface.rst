@@ -2,7 +2,7 @@ Maltonic-WFS interface
 ======================
 
 This is what the block shows at its ports and registers. The function behind
-it is in the specification (doc/spec.rst), whose formulas this document
+it is in the specification, whose formulas this document
 refers to by section.
 
 Ports
@@ -156,7 +156,7 @@ APB read against a status update               order free: old or new snapshot, 
 ``rst_core_n`` while APB is in reset           core runs on defaults and accepts frames
 BIST request against traffic                   no new slot; frame dropped; started slots finish first
 BIST_START during a run                        no effect
-``rst_core_n`` while BUSY is set               ABORTED and BUSY cleared, or DONE if the run had finished
+``rst_core_n`` while BUSY is set               ABORTED and BUSY cleared, or DONE if the TAP had taken done
 ``rst_core_n`` while DONE is set               DONE and the results are kept
 BIST_START while ``rst_core_n`` is low         BUSY until the core leaves reset, then ABORTED
 Test-Logic-Reset while BUSY is set             request and status cleared; a started run finishes unreported
@@ -230,16 +230,22 @@ stays set. Once BUSY has cleared the core sees the request low, and the next
 BIST_START starts a fresh, complete run.
 
 The core takes its first sample of the request on the third or fourth rising
-edge of ``clk_core`` after ``rst_core_n`` is released. A request that rises
-before that sample counts as held across the reset and is refused as above.
-One that rises later starts a complete run. A BIST_START in the first ``tck``
-cycle after the release can therefore end either way, and BIST_STATUS then
-shows either DONE with the new run's results or ABORTED.
+edge of ``clk_core`` after ``rst_core_n`` is released. With ``scan_mode``
+set the reset bypasses its synchroniser, and this sample and the refusal
+above each come two edges earlier. The request rises on the rising edge of
+``tck`` that leaves Update-IR of BIST_START. A request that rises before the
+core's first sample counts as held across the reset and is refused as
+above, and one that rises later starts a complete run. Only a release of
+``rst_core_n`` inside Update-IR, within about 30 ns of that edge at the
+nominal clocks, can therefore lead to ABORTED. Any later BIST_START gives
+DONE with the new run's results.
 
 The core reports done as a level, and DONE sets on the third or fourth
-rising edge of ``tck`` after it rises. A core reset that comes after done
-has risen ends the level, but a run that had finished is reported DONE when
-the TAP has already taken the level, and ABORTED otherwise.
+rising edge of ``tck`` after it rises. The TAP has taken done once a rising
+edge of ``tck`` has sampled the level high. A core reset after that edge
+still ends in DONE with the run's results, since the results survive the
+reset. A core reset after the core's done but before that edge ends the
+level first, and the request is refused as above (ABORTED).
 
 The results are held in the core from done until the next run starts.
 ``rst_core_n`` does not clear them, so after DONE a core reset of any length

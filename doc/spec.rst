@@ -13,7 +13,7 @@ exactly two core cycles.
 The block is one flat level, ``maltonic_wfs``, in IHP SG13G2 at 115 MHz with
 twelve single-port SRAM macros, full scan in eight chains, March C- memory
 BIST and an IEEE 1149.1 TAP. What the ports and registers show is given in
-the interface description (doc/interface.rst), which is the document to
+the interface description, which is the document to
 verify from. This document gives the function, the numbers and the reasons.
 
 Geometry and data flow
@@ -503,3 +503,50 @@ all              36,174     567,782
 
 The flip-flops are mostly scan flip-flops (4,350 in the chains). The twelve
 macros add 1,506,549 um2.
+
+Release 1.1
+-----------
+
+Release 1.0 cleared the BIST results with ``rst_core_n`` and left the TAP's
+DONE set, so a failing run read as a pass once the core had been reset.
+Release 1.1 takes the reset off the result registers of the twelve
+comparators (one fail flag and a 9-bit address each, 120 registers), so the
+results stay until the next run clears them, and DONE always shows the last
+run's own results. The TAP is unchanged. The interface description gives the
+behaviour, and the design review gives the case (RV-6).
+
+Release 1.0's RTL, testbench and scripts are kept as they were, and ``make``
+still builds its database. The change is a patch in ``eco/`` that ``make``
+applies to a copy of the sources, and it reaches the layout as an ECO on
+release 1.0's routed database:
+
+- the patched copy is synthesised with the same script,
+- the register finder simulates both synthesised netlists over the same
+  random values of every register output, port and macro output, and lists
+  each register input whose values differ (here the 120 reset pins, and no
+  data input),
+- the ECO stage copies the new cone of each listed input into the database,
+  ties constant inputs with one tie cell for each eight pins (the library's
+  fanout limit), buffers any net that the new loads take over that limit,
+  removes the cells that are left without a load, places the new cells with
+  every start cell locked, and reroutes the nets that it touched,
+- the final stage extracts, times and writes the database as for release
+  1.0, and sign-off's equivalence check proves the result equal to the
+  patched synthesis.
+
+The stage refuses a patch that adds or removes registers, because it places
+no new flip-flop and stitches none into the chains. This patch adds none.
+
+The ECO has its own targets, beside every limit of release 1.0:
+
+=========================  =======  ==================================================
+figure                     bound    reason
+=========================  =======  ==================================================
+start cells moved          0        the ECO places only its own cells
+start cells resized        0        no repair of the old logic is needed
+cells added                20       15 tie cells for 120 constant pins at eight a
+                                    tie cell, and up to five repair buffers
+cells removed              20       the reset buffers that fed only the 120 pins, at
+                                    eight loads a buffer and their drivers
+nets rerouted              counted  every net whose pins changed, and no other
+=========================  =======  ==================================================

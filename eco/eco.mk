@@ -87,9 +87,9 @@ eco-signoff:
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-# The own checks on the ECO's netlist and database, and the register finder's.
+# The own checks on the ECO's netlist and database, the comparison of its views with the flat block, and the register finder's checks.
 eco-checks: check-eco-diff check-eco-diff-bad
-	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS))
+	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS) views-compare)
 
 # ECO TESTBENCH
 # bist_status runs in the sign-off bench as well. bist_stuck needs the stuck-bit model in template bank 2, which the sign-off bench cannot take, so it runs only here.
