@@ -5,15 +5,31 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. The figures here come from run 15_release of
-release 1.0 unless a row names another source.
+by the pin edges below. This note describes release 1.1, the ECO of release
+1.0 that keeps the BIST results across a core reset. The figures here come
+from run RUNREL unless a row names another source.
+
+Changes in release 1.1
+----------------------
+
+- BIST_STATUS: ``rst_core_n`` no longer clears the BIST results. After DONE
+  the status reads the run's own results whatever core resets follow, until
+  the next BIST_START. In release 1.0 a core reset after DONE cleared the
+  results and left DONE set, so a failing memory read as passing. The TAP,
+  its instructions and the register's layout are unchanged.
+- Timing views for shift and capture at every corner, besides func and
+  mbist.
+- The layout is release 1.0's with 15 tie cells added and 16 reset buffers
+  removed, no other cell moved or resized, and the same outline, pins, grid
+  and clock trees. Release 1.0's hand-off views stay valid for floorplanning.
 
 Hand-off files
 --------------
 
-``make signoff`` rebuilds the layout from the RTL in an empty build folder,
-runs sign-off and the project's own checks, and writes the views into
-``build/handoff/`` with ``make views``. The views are taken from the final
+``make signoff`` rebuilds release 1.0's layout from the RTL in an empty build
+folder, makes the release 1.1 ECO on it, runs sign-off and the project's own
+checks on both, and writes release 1.1's views into ``build/eco/handoff/``
+(release 1.0's into ``build/handoff/``). The views are taken from the final
 routed database. Each corner's Liberty view is written in a session that
 loads only that corner's libraries, and the chain description and the IR
 result come from the own checks that read the same database.
@@ -25,7 +41,10 @@ maltonic_wfs.gds                     the routed layout with the kit's cells and 
 maltonic_wfs.lef                     abstract: outline, pins, obstructions on Metal1 to
                                      Metal5, supply pins on TopMetal1
 maltonic_wfs.v                       final netlist, with scan chains and BIST
-maltonic_wfs_{slow,typ,fast}.lib     Liberty timing views of the three corners
+maltonic_wfs_{slow,typ,fast}.lib     Liberty timing views of func and mbist, three
+                                     corners
+maltonic_wfs_shift_{corner}.lib      Liberty timing views of shift, three corners
+maltonic_wfs_capture_{corner}.lib    Liberty timing views of capture, three corners
 maltonic_wfs_{slow,typ,fast}.spef    parasitics of the three corners
 maltonic_wfs_{mode}.sdc              constraints of func, mbist, shift and capture
 scan_chains.txt                      chain description: order, clocks, lockup latches
@@ -94,14 +113,14 @@ pins on the north edge (``clk_core``) and the east edge (``pclk``, ``tck``).
 Insertion delay from the clock pin to the registers, sign-off's mean over
 the port registers at each corner:
 
-==========  =========  ==========  =========
-clock       slow ns    typical ns  fast ns
-==========  =========  ==========  =========
+============  =========  ==========  =========
+clock         slow ns    typical ns  fast ns
+============  =========  ==========  =========
 ``clk_core``  1.45       0.94        0.65
-``pclk``    1.38       0.87        0.60
-``tck``     0.92       0.61        0.43
+``pclk``      1.38       0.87        0.60
+``tck``       0.92       0.61        0.43
 ``test_clk``  1.45       0.94        0.65
-==========  =========  ==========  =========
+============  =========  ==========  =========
 
 In ``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk`` from
 one 25 MHz source (``test_clk``). For that, the ``pclk`` tree is delayed at
@@ -109,14 +128,14 @@ its root until its mean register arrival is within 50 ps of that of
 ``clk_core`` at the slow corner, and the two trees act as one. Skew within
 each clock, from check-skew on sign-off's slow extraction:
 
-==========  ===============  =========
-clock       modes            skew ns
-==========  ===============  =========
+============  ===============  =========
+clock         modes            skew ns
+============  ===============  =========
 ``clk_core``  func, mbist      0.142
-``pclk``    func, mbist      0.025
-``tck``     every mode       0.031
+``pclk``      func, mbist      0.025
+``tck``       every mode       0.031
 ``test_clk``  shift, capture   0.163
-==========  ===============  =========
+============  ===============  =========
 
 Resets
 ------
@@ -133,8 +152,9 @@ reset alone      what the chip sees
 ===============  =====================================================================
 ``rst_core_n``   records in flight are lost, the mirror registers clear, later records
                  carry INVALID until a capture and clear frame, and a BIST run ends and
-                 shows ABORTED at the TAP. After release the core fetches the register
-                 set again and waits for a frame start.
+                 shows ABORTED at the TAP. The results of a finished run are kept.
+                 After release the core fetches the register set again and waits for
+                 a frame start.
 ``presetn``      the registers return to their defaults, and the core keeps running on
                  the set it last applied. A transfer set up in the cycle in which ``presetn``
                  rises takes two wait states, one set up in the next cycle one, and
@@ -223,20 +243,12 @@ fast     0.608, 0.550  0.601, 0.544  0.399, 0.361  0.606, 0.549
 The views must be timed with the constraints' derates (0.95 early and 1.05
 late) acting on the block's arcs, as in the comparison below.
 
-The views are written from the database in ``LAYOUT_DIR`` (``FINAL``, which
-is ``final`` in that folder unless set) into ``HANDOFF_DIR``. Release 1.1's
-views come from the ECO database in the same way:
-
-.. code-block:: text
-
-   make views views-compare check-views LAYOUT_DIR=build/eco/layout HANDOFF_DIR=build/eco/handoff
-
-A database outside ``build/layout`` is taken as it stands and must have its
-DEF, GDS, netlist and three SPEF files beside it, and the chain description
-is traced from that netlist. The IR result comes from ``SIGNOFF_REPORT``,
-which must then name the ECO's own sign-off report. We ran the three targets
-on a copy of the final files of the routed layout in another folder, and the
-views and the comparison came out the same as from ``build/layout``.
+Release 1.1's views come from the ECO's database in its own tree under
+``build/eco``, where ``make eco-checks`` (part of ``make signoff``) writes,
+compares and reads them back, the IR result coming from the ECO's own
+sign-off report. The views take the database named by ``LAYOUT_DIR`` (or
+``FINAL``), and a database outside ``build/layout`` is taken as it stands,
+with its DEF, GDS, netlist and three SPEF files beside it.
 
 Comparison with the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,13 +431,13 @@ chain    flip-flops    lockup        clock trees
 2        544           0             clk_core
 3        544           0             clk_core
 4        543           0             clk_core
-5        544           1             clk_core, then pclk
-6        544           1             clk_core, then pclk
-7        544           1             clk_core, then pclk
+5        544           1             pclk, then clk_core
+6        544           1             pclk, then clk_core
+7        544           1             pclk, then clk_core
 =======  ============  ============  =================================
 
 The lockup latches (``sg13g2_dllrq_1``) sit where chains 5 to 7 pass from
-the ``clk_core`` tree to the ``pclk`` tree. ``scan_chains.txt`` gives the
+the ``pclk`` tree to the ``clk_core`` tree. ``scan_chains.txt`` gives the
 order of every chain. The TAP's own flip-flops are not in the chains. Check
 scan shifts a pattern through every chain on the final netlist. No ATPG
 patterns come with the block.
@@ -446,9 +458,9 @@ Known limitations
 - No ATPG patterns. Scan is shown by shifting through every chain.
 - Power figures are estimates at the typical corner, from a simulation
   without cell delays.
-- The Liberty views describe func (and mbist), not the test modes, and leave
-  out the arcs listed under Timing views.
-- The BIST results are cleared by ``rst_core_n`` but DONE is not, so
-  BIST_STATUS must be read before the next core reset.
+- The Liberty views leave out the arcs listed under Timing views, among them
+  ``scan_en`` in the test modes.
+- Scan shifting passes through the BIST result registers while DONE stays
+  set, so BIST_STATUS must be read before the scan test.
 - Only ``OFFSETS`` = 9 is built. Other values are parameters of the RTL that
   no layout has used.

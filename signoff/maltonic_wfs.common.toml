@@ -37,7 +37,7 @@ reason = "scan flops, chains and lockup latches are added in the layout"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_5", "scan_lockup_6", "scan_lockup_7"]
-reason = "lockup latches where chains 5 to 7 pass from the clk_core tree to the pclk tree"
+reason = "lockup latches where chains 5 to 7 pass from the pclk tree to the clk_core tree"
 
 [[allow]]
 what = "unread_input"
