@@ -13,7 +13,7 @@ eco_tree = $(MAKE) BUILD=$(ECO_DIR) ECO_TREE=1 RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR
 
 ifndef ECO_TREE
 
-.PHONY: eco-sources eco-synth eco eco-signoff eco-checks check-eco-diff check-eco-diff-bad
+.PHONY: eco-sources eco-synth eco eco-signoff eco-checks eco-picture check-eco-diff check-eco-diff-bad
 
 # PATCHED SOURCES
 # The copy is made again from the committed sources every time, and a file is replaced only when its content changes, so that the synthesis stamp sees real changes alone.
@@ -64,6 +64,10 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$<,$@,$(ECO_LAYOUT_DIR)/final_gds.log)
 
 eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
+
+# The layout picture of release 1.1.
+eco-picture:
+	$(eco_tree) picture
 
 # REGISTER FINDER
 # The finder must report no change between a netlist and itself, and must report the register behind a NAND that the bad case turns into a NOR.
