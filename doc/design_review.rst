@@ -282,13 +282,17 @@ database (release 1.1), with its RTL and testbench changes as patches.
        ``tck`` cycles before the TAP saw the level fall would still have
        read DONE over cleared results. The specification states the
        outcome of a core reset before, during and after done.
-     - ECO testbench: runs ``bist_status`` (passing run, core reset in the
-       first core cycle after DONE, BIST_START in the first ``tck`` cycle
-       after the release, core reset between the core's done and DONE) and
-       ``bist_stuck`` (memory 5 fails, the failure is kept across the core
-       reset and reported again by a second run), each failing on release
-       1.0's RTL; the eight runs of release 1.0 unchanged; sign-off of the
-       ECO configuration (run 16_eco)
+     - ECO testbench, run ``bist_status`` (in sign-off's bench): a passing
+       run and a failing one (with ``scan_mode`` set every memory fails)
+       across a core reset, a core reset in the first core cycle after DONE,
+       and core resets just before and just after the TAP takes done; run
+       ``bist_stuck`` (``make eco-bench``): memory 5 fails, the failure is
+       kept across a core reset and reported again by a second run, and a
+       BIST_START right after a release reaches ABORTED and DONE. The new
+       checks fail on release 1.0's RTL where it differs
+       (``make eco-bench-old``); the eight runs of release 1.0 pass
+       unchanged; sign-off of the ECO configuration (runs 16_eco and
+       17_release_1_1)
    * - RV-7
      - Chip integration closes scan shift and capture at the top on
        ``test_clk``, and the Liberty views modelled func and mbist only, so

@@ -268,6 +268,8 @@ reports               ``flow/timing.tcl``          slow corner with derates and 
 ``5_2_route``         ``flow/detail_route.tcl``    detailed route, repair, fill
 ``final``             ``flow/final.tcl``           extraction, reports, DEF, netlist, SPEF
 ``final.gds``         ``flow/stream_gds.py``       GDS from the DEF and the kit's layouts
+``eco/5_2_route``     ``flow/eco.tcl``             release 1.1: the patch's edits on release
+                                                   1.0's ``final``, then ``final`` again
 ====================  ===========================  ==========================================
 
 Each stage reads the database before it and writes its own. Make restarts a
@@ -277,8 +279,15 @@ are ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``views``,
 the GDS, the abstract LEF, the netlist, a Liberty view and SPEF for each of
 the slow, typical and fast corners (each view in a session that holds only
 its corner's libraries) and the constraints of each mode to the hand-off
-folder. ``make signoff`` starts from an empty build, routes, runs sign-off and
-then the project's own checks.
+folder. ``make signoff`` starts from an empty build, routes, makes the
+release 1.1 ECO, and runs sign-off and the project's own checks on both.
+
+The ECO stage reads the edit list that ``flow/eco_diff.py`` writes from the
+two synthesised netlists, connects the new cones and tie cells, removes the
+cells left without a load, takes fill out only around the new cells, locks
+every start cell for legalisation, and reroutes the touched nets
+incrementally before fill is laid again. The specification's section on
+release 1.1 gives the method and the ECO's targets.
 
 ``make ci-flow`` reads each mode's constraints on the placed database and
 fails on a name that matches nothing, an unconstrained endpoint, a register

@@ -7,7 +7,7 @@ Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
 by the pin edges below. This note describes release 1.1, the ECO of release
 1.0 that keeps the BIST results across a core reset. The figures here come
-from run RUNREL unless a row names another source.
+from run 17_release_1_1 unless a row names another source.
 
 Changes in release 1.1
 ----------------------
@@ -57,8 +57,9 @@ on the edge that the floorplan gives it, that the obstructions cover Metal1
 to Metal5 and the supply pins are on TopMetal1, that each mode's constraints
 read on the final netlist with no name that matches nothing and no file
 outside the folder, that the netlist and the GDS have the same top cell and
-macro count, and that each SPEF annotates every net. In run 15_release it
-found:
+macro count, that each SPEF annotates every net, and that every timing view
+reads with the abstract's pins, the three clock pins and its own corner's
+conditions. On release 1.1's views in run 17_release_1_1 it found:
 
 .. code-block:: text
 
@@ -70,7 +71,8 @@ found:
      Metal5    obstruction covers 100.00 % of the outline
      RM_IHPSG13_1P_512x64_c2_bm_bist    netlist  8  GDS  8
      func constraints: 0 unmatched names, 0 outside references
-     maltonic_wfs_slow.spef: 37106 nets, 0 of 37106 netlist nets missing
+     maltonic_wfs_slow.spef: 37105 nets, 0 of 37105 netlist nets missing
+     maltonic_wfs_shift_slow.lib    460 pins, 1.08 V 125.0 C, clock to output up to 5.752 ns
    views: PASS
 
 Supplies
@@ -272,11 +274,11 @@ We hold every port to 50 ps, a fifth of the 0.25 ns setup uncertainty on
 each clock, so that the view cannot hide a miss that the uncertainty would
 have covered. A figure that only one side has also fails.
 
-The figures below come from the views run on commit c7fec48, on the layout
-that ``make route`` rebuilt from release 1.0's sources. Its func figures
-equal those of run 15_release to the picosecond. Every port is within 22 ps
-in every mode, and the largest difference (view less flat) is the setup of
-``tms`` in each of them:
+The figures below come from release 1.1's views in run 17_release_1_1
+(``make signoff`` on commit 10412d5). They equal those of release 1.0's
+layout to the picosecond, since the ECO moved no cell and touched no port
+path. Every port is within 22 ps in every mode, and the largest difference
+(view less flat) is the setup of ``tms`` in each of them:
 
 =======  ========  ========  ========
 mode     slow ns   typ ns    fast ns
@@ -406,7 +408,8 @@ cycles from the request to done in the testbench (5,322 on the final
 netlist in check-bist). A run erases the templates and the noise state, so
 the first frame afterwards must have CTRL.CAPTURE and CTRL.CLEAR set. If a
 core reset ends a run, BIST_STATUS shows ABORTED, and BIST_START can be
-loaded again at once. If BUSY is still set 6,000 core cycles after
+loaded again at once. A core reset after DONE keeps the results, so the
+status may be read after it. If BUSY is still set 6,000 core cycles after
 BIST_START, five TCK cycles with TMS high (or ``trst_n``) clear the request,
 and BIST_START then starts a fresh run. The TAP must not pass through
 Test-Logic-Reset between BIST_START and reading the status.

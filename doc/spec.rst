@@ -548,5 +548,6 @@ cells added                20       15 tie cells for 120 constant pins at eight 
                                     tie cell, and up to five repair buffers
 cells removed              20       the reset buffers that fed only the 120 pins, at
                                     eight loads a buffer and their drivers
-nets rerouted              counted  every net whose pins changed, and no other
+nets rerouted              counted  nets whose pins changed, and neighbours that the
+                                    router moves
 =========================  =======  ==================================================

@@ -28,6 +28,10 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 13_die_outline           sign-off        +0.852 s    0 s      +0.050 s    4         0      574,397       51.9%
 14_closure               sign-off        +0.610 s    0 s      +0.035 s    5         0      567,782       51.8%
 15_release               sign-off        +0.610 s    0 s      +0.035 s    5         0      567,782       51.8%
+16_eco (first patch)     ECO sign-off    +0.610 s    0 s      +0.035 s    0 +       0      567,905       51.8%
+16_eco                   ECO sign-off    +0.610 s    0 s      +0.035 s    0 +       0      567,758       51.8%
+17_release_1_1 (1.0)     sign-off        +0.610 s    0 s      +0.035 s    5         0      567,782       51.8%
+17_release_1_1 (1.1)     ECO sign-off    +0.610 s    0 s      +0.035 s    0 +       0      567,758       51.8%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's incremental route stored no congestion marker of its own.

@@ -18,3 +18,22 @@ maltonic_wfs,setup_slack_ns,0.610298
 maltonic_wfs,synth_cells,28037
 maltonic_wfs,timed_endpoints,54788
 maltonic_wfs,wire_length_um,3.38582e+06
+maltonic_wfs-eco,bench_band_latency_cycles,964
+maltonic_wfs-eco,bench_bist_cycles,5325
+maltonic_wfs-eco,bench_bist_end_ns,68432
+maltonic_wfs-eco,bench_bist_start_ns,23632
+maltonic_wfs-eco,bench_passthrough_cycles,2
+maltonic_wfs-eco,bench_subaperture_cycles,64
+maltonic_wfs-eco,cell_area_um2,567758
+maltonic_wfs-eco,core_area_um2,4.00799e+06
+maltonic_wfs-eco,die_area_um2,4.35905e+06
+maltonic_wfs-eco,excepted_endpoints,1988
+maltonic_wfs-eco,exceptions,19
+maltonic_wfs-eco,hold_slack_ns,0.034968
+maltonic_wfs-eco,max_delays_ns,118.695
+maltonic_wfs-eco,period_ns,8.695
+maltonic_wfs-eco,power_mw,39.6219
+maltonic_wfs-eco,setup_slack_ns,0.610298
+maltonic_wfs-eco,synth_cells,28344
+maltonic_wfs-eco,timed_endpoints,54308
+maltonic_wfs-eco,wire_length_um,3.38715e+06
