@@ -65,24 +65,24 @@ Every own check passed on the ECO's netlist and database and refused its bad
 case, and the views of the ECO's database matched the flat block within
 22 ps in func, shift and capture at three corners.
 
-=========================  ===================  ===================
-figure                     release 1.0          release 1.1 ECO
-=========================  ===================  ===================
-cells added, removed       --                   15, 16
-start cells moved          --                   0
-nets rerouted              --                   46
-placed cells               36,174               36,173
-cell area                  567,782 um2          567,758 um2
-setup WNS, slow, func      +0.610 ns            +0.610 ns
-setup WNS, slow, shift     +4.237 ns            +4.237 ns
-hold WNS, fast             +0.035 ns            +0.035 ns
-TNS, setup and hold        0                    0
-router, DRC, antennas      0, 0, 0              0, 0, 0
-IR drop, VDD               0.23%                0.23%
-chains                     543 to 544           543 to 544
-BIST cycles, final netlist 5,322                5,322
-=========================  ===================  ===================
+===========================  ===================  ===================
+figure                       release 1.0          release 1.1 ECO
+===========================  ===================  ===================
+cells added, removed         --                   15, 16
+start cells moved            --                   0
+nets rerouted                --                   46
+placed cells                 36,174               36,173
+cell area                    567,782 um2          567,758 um2
+setup WNS, slow, func        +0.610 ns            +0.610 ns
+setup WNS, slow, shift       +4.237 ns            +4.237 ns
+hold WNS, fast               +0.035 ns            +0.035 ns
+TNS, setup and hold          0                    0
+router, DRC, antennas        0, 0, 0              0, 0, 0
+IR drop, VDD                 0.23%                0.23%
+chains                       543 to 544           543 to 544
+BIST cycles, final netlist   5,322                5,322
+===========================  ===================  ===================
 
-The release 1.0 column is run 15_release. Sign-off counted 46 rerouted nets
+Release 1.0's figures are those of runs 15_release and 17_release_1_1, which agree. Sign-off counted 46 rerouted nets
 where the stage destroyed the wires of 26: the router also moved wires of
 neighbouring nets.

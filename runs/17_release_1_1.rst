@@ -64,3 +64,29 @@ The ``rtl`` check leaves 214 or 236 correlator products to random cycles
 where its proof runs out of time; both counts have been seen on both
 releases, so the difference is the proof's time limit and not the ECO. The
 ECO's equivalence check with the patched synthesis is a full proof.
+
+Release runs
+------------
+
+On the same build, after pulling commit 4f81ba3 (the record and documents
+only), we ran ``signoff run --release`` with its own output folder on each
+configuration, one after the other, 15 minutes each:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS maltonic_wfs-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   SIGNOFF PASS maltonic_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI passed from a clean clone of commit 4f81ba3 with an empty HOME, 11 steps
+in 3 minutes, among them the patch, the ECO's testbench in both simulators,
+its failure on release 1.0's RTL, and the ECO's bench in sign-off.
+
+Not run: ATPG, metal fill and the kit's density rules, and netlist runs of
+``bist_stuck``, which needs the faulty SRAM model.
