@@ -10,7 +10,7 @@ def = "$build/eco/layout/final.def"
 gds = "$build/eco/layout/final.gds"
 
 # RELEASE 1.1
-# The ECO edits release 1.0's routed database. It adds the patch's cones, tie cells and fanout buffers, and removes only the logic that the patch left without a load, which is listed below. The bounds on added and removed cells are derived in the specification's section on release 1.1.
+# The ECO edits release 1.0's routed database. It adds the patch's cones, tie cells and fanout buffers, and removes only the logic that the patch left without a load, which is listed below. The 15 added tie cells are not listed: under the kept keys sign-off counts no added cell as a change, and it refuses an except name that matches none. The bounds on added and removed cells are derived in the specification's section on release 1.1.
 
 # OWN TARGETS
 [[goal]]
