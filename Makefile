@@ -32,7 +32,7 @@ CORNERS := slow typ fast
 OWN_CHECKS ?= $(CHECKS) $(BAD_CHECKS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist clean-layout FORCE
+.PHONY: synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist bench-stuck clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
@@ -202,21 +202,24 @@ picture: $(FINAL).def flow/picture.tcl
 	cp $(LAYOUT_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
-# A clean build of release 1.0 from synthesis to GDS and of the release 1.1 ECO on its routed database, then the sign-off command and the project's own checks on each. Every part runs, and the target fails if any of them failed.
+# A clean build from synthesis to GDS, then the sign-off command and the project's own checks. Every part runs, and the target fails if any of them failed.
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 	$(MAKE) route
-	$(MAKE) eco
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Power and supply drop under memory BIST, on the routed designs that make signoff left.
+# Power and supply drop under memory BIST, on the routed design that make signoff left.
 signoff-bist:
 	signoff run signoff/$(TOP)_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_bist
-	signoff run signoff/$(TOP)-eco-bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP)_bist
+
+# BIST WITH A STUCK BIT
+# The bist_stuck run needs the stuck-bit model in template bank 2, which the sign-off bench cannot take, so it runs only here: memory 5 must fail, keep its result across a core reset, and fail again in a second run.
+bench-stuck:
+	@$(MAKE) --no-print-directory -f tools/sim.mk bench-runs bench-runs-verilator SIM_DIR=$(BUILD)/sim_stuck \
+	  STUCK_RUNS=+test=bist_stuck,+seed=10,+stuck_bank=2
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -51,7 +51,8 @@
       "+test=config +seed=5",
       "+test=tap +seed=6",
       "+test=resets +seed=7",
-      "+test=scan +seed=8"
+      "+test=scan +seed=8",
+      "+test=bist_status +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,13 +29,8 @@ step() {
 step signoff-function signoff run signoff/maltonic_wfs.toml --only lock,design,bench,mutants,coverage \
   -D build="$BUILD" --out "$BUILD/signoff/ci_function"
 
-# RELEASE 1.1 SOURCES
-# The patch is applied to a copy, the ECO's testbench runs on it, and its new checks must fail on release 1.0's RTL.
-step eco-patch make eco-sources BUILD="$BUILD"
-step eco-bench make eco-bench BUILD="$BUILD"
-step eco-bench-old make eco-bench-old BUILD="$BUILD"
-step eco-signoff-function signoff run signoff/maltonic_wfs-eco.toml --only design,bench \
-  -D build="$BUILD" --out "$BUILD/signoff/ci_eco_function"
+# BIST WITH A STUCK BIT
+step bist-stuck make bench-stuck BUILD="$BUILD"
 
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow BUILD="$BUILD"

@@ -263,7 +263,6 @@ module wfs_mbist (
       .WIDTH (48)
     ) collar (
       .clk       (gclk),
-      .rst_n     (rst_n),
       .clear     (state == QUIET),
       .check     (check_small),
       .expected  (expected_compare),
@@ -279,7 +278,6 @@ module wfs_mbist (
       .WIDTH (64)
     ) collar (
       .clk       (gclk),
-      .rst_n     (rst_n),
       .clear     (state == QUIET),
       .check     (check_compare),
       .expected  (expected_compare),
@@ -294,7 +292,6 @@ module wfs_mbist (
     .WIDTH (64)
   ) noise_state_collar (
     .clk       (gclk),
-    .rst_n     (rst_n),
     .clear     (state == QUIET),
     .check     (check_small),
     .expected  (expected_compare),

@@ -3,7 +3,6 @@ module wfs_mbist_collar #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic             clear,
   input  logic             check,
   input  logic             expected,
@@ -17,11 +16,10 @@ module wfs_mbist_collar #(
 
   assign mismatch = check & (rdata != {WIDTH{expected}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= 1'b0;
-      fail_addr <= '0;
-    end else if (clear) begin
+  // The result has no reset, so that a core reset after a run leaves it for
+  // the TAP to read. Each run clears it before its first compare.
+  always_ff @(posedge clk) begin
+    if (clear) begin
       fail <= 1'b0;
       fail_addr <= '0;
     end else if (mismatch && !fail) begin

@@ -709,7 +709,7 @@ module maltonic_wfs_tb;
         bist_start_time = start_time;
         bist_end_time = tap_capture_time;
       end
-      foreach (models[i]) models[i].bist_done();
+      foreach (models[i]) models[i].bist_done(failing);
 
       tap_data(STATUS_BITS, '0, status);
       check_bist_status(status, failing, 9'd0);
@@ -737,6 +737,7 @@ module maltonic_wfs_tb;
 
     `include "wfs_bist_collision.svh"
     `include "wfs_bist_recovery.svh"
+    `include "wfs_bist_status.svh"
 
     // TESTS
     // Every test starts from a capture and clear frame of the current image, whose control
@@ -1292,6 +1293,8 @@ module maltonic_wfs_tb;
       "tap":      sequences.run_tap();
       "resets":   sequences.run_resets();
       "scan":     sequences.run_scan_mode();
+      "bist_status": sequences.run_bist_status();
+      "bist_stuck":  sequences.run_bist_stuck();
       default:    report_error($sformatf("no test named %s", test_name));
     endcase
     sequences.finish_run();

@@ -8,7 +8,9 @@ task expect_bist_status(bit [122:0] expected, string when);
   bit [127:0] status;
   tap_instruction(IR_BIST_STATUS, captured);
   tap_data(STATUS_BITS, '0, status);
-  if (status[122:0] !== expected) report_error($sformatf("BIST_STATUS %s reads %h", when, status[122:0]));
+  if (status[122:0] !== expected) begin
+    report_error($sformatf("BIST_STATUS %s reads %h, expected %h", when, status[122:0], expected));
+  end
 endtask
 
 task recover_aborted_bist(bit with_trst);

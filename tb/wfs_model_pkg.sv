@@ -296,6 +296,13 @@ package wfs_model_pkg;
     bit [7:0]  frame_errors = 8'd0;
     bit [11:0] band_pixels [];
 
+    // BIST_STATUS as the TAP must show it
+    bit         status_done = 1'b0;
+    bit         status_busy = 1'b0;
+    bit         status_aborted = 1'b0;
+    bit [11:0]  status_fail = '0;
+    bit [107:0] status_address = '0;
+
     // scheduler and results
     longint         last_open = -100000;
     model_slot      pending [$];
@@ -330,6 +337,11 @@ package wfs_model_pkg;
       copy.in_reset = in_reset;
       copy.phase_origin = phase_origin;
       copy.bist_busy = bist_busy;
+      copy.status_done = status_done;
+      copy.status_busy = status_busy;
+      copy.status_aborted = status_aborted;
+      copy.status_fail = status_fail;
+      copy.status_address = status_address;
       copy.in_frame = in_frame;
       copy.row = row;
       copy.col = col;
@@ -430,10 +442,27 @@ package wfs_model_pkg;
       return missing;
     endfunction
 
+    // BIST_STATUS follows the TAP alone, so a core reset leaves it as it is. A refused
+    // request reads ABORTED, and DONE keeps the results of the run that set it.
     function void bist_request(longint now);
       cut(now, -1, -1);
       in_frame = 1'b0;
       bist_busy = 1'b1;
+      status_busy = 1'b1;
+      status_done = 1'b0;
+      status_aborted = 1'b0;
+    endfunction
+
+    function void bist_refused();
+      bist_busy = 1'b0;
+      status_busy = 1'b0;
+      status_aborted = 1'b1;
+    endfunction
+
+    // FAIL and the addresses read zero unless DONE is set.
+    function bit [122:0] bist_status();
+      if (status_done) return {status_aborted, status_address, status_fail, status_busy, 1'b1};
+      return {status_aborted, 120'd0, status_busy, 1'b0};
     endfunction
 
     // A hold that starts in a known cycle lets every slot that opens by then run.
@@ -448,8 +477,12 @@ package wfs_model_pkg;
     endfunction
 
     // March C- ends with a pass of w0 and r0, so every memory holds zeros afterwards.
-    function void bist_done();
+    function void bist_done(bit [11:0] failing = '0, bit [8:0] address = '0);
       bist_busy = 1'b0;
+      status_busy = 1'b0;
+      status_done = 1'b1;
+      status_fail = failing;
+      for (int m = 0; m < 12; m++) status_address[9 * m +: 9] = failing[m] ? address : 9'd0;
       for (int i = 0; i < SUBAPERTURES; i++) begin
         for (int j = 0; j < WINDOW_PIXELS; j++) templates[i][j] = 16'd0;
         template_known[i] = 1'b1;

@@ -26,6 +26,8 @@ typedef struct packed {
   bit           data_in;       // TAP_STEP: tdi
   bit           shifting;      // TAP_STEP: expected tdo_en
   bit [1:0]     mark;          // TAP_STEP: 1 keeps the edge as update time, 2 as capture time
+  bit           release_core;  // TAP_STEP: release rst_core_n on the first falling clk_core edge after tms is set
+  int           delay_ps;      // CORE_RESET: from the falling clk_core edge, 0 for a quarter period
 } port_command_t;
 
 port_command_t port_commands [$];
@@ -43,6 +45,8 @@ realtime       tap_update_time = 0.0;
 realtime       tap_capture_time = 0.0;
 longint        core_reset_cycle = 0;
 longint        core_release_cycle = 0;
+realtime       core_reset_time = 0.0;
+realtime       core_release_time = 0.0;
 
 task automatic agent_apb(port_command_t command);
   int waited = 0;
@@ -87,9 +91,20 @@ task automatic agent_apb(port_command_t command);
   if (!apb_completed && presetn) report_error($sformatf("APB transfer to %h got no pready", command.address));
 endtask
 
+task automatic agent_core_release();
+  rst_core_n = 1'b1;
+  core_release_cycle = cycle;
+  core_release_time = $realtime;
+  on_core_release();
+endtask
+
 task automatic agent_tap(port_command_t command);
   tms = command.mode;
   tdi = command.data_in;
+  if (command.release_core) begin
+    @(negedge clk_core);
+    agent_core_release();
+  end
   @(posedge tck);
   tap_bits.push_back(tdo);
   if (command.mark == 2'd1) begin
@@ -125,16 +140,16 @@ initial begin : port_agent
       end
       CORE_RESET: begin
         @(negedge clk_core);
-        #(period_ns / 4.0 * 1ns);
+        if (command.delay_ps > 0) #(command.delay_ps * 1ps);
+        else #(period_ns / 4.0 * 1ns);
         rst_core_n = 1'b0;
         core_reset_cycle = cycle;
+        core_reset_time = $realtime;
         on_core_reset();
       end
       CORE_RELEASE: begin
         @(negedge clk_core);
-        rst_core_n = 1'b1;
-        core_release_cycle = cycle;
-        on_core_release();
+        agent_core_release();
       end
       TAP_STEP: begin
         @(negedge tck);
