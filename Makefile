@@ -6,7 +6,7 @@ BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 EQUIV_DIR := $(BUILD)/equiv
-CHECKED := $(LAYOUT_DIR)/3_3_placed
+CHECKED := $(LAYOUT_DIR)/3_4_placed
 MODES := func mbist shift capture
 
 RTL_DIR ?= rtl
@@ -36,7 +36,7 @@ SIGNOFF_FLAGS ?=
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
-place: $(LAYOUT_DIR)/reports/3_4_timing_summary.txt
+place: $(LAYOUT_DIR)/reports/3_5_timing_summary.txt
 cts: $(LAYOUT_DIR)/4_2_repaired.odb
 route: $(FINAL).def $(FINAL).gds
 ci-flow: $(CHECKED).checked
@@ -82,10 +82,11 @@ $(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb))
 $(eval $(call stage,2_4_scan_swap,scan_swap,$(LAYOUT_DIR)/2_3_pins.odb))
 $(eval $(call stage,2_5_grid,grid,$(LAYOUT_DIR)/2_4_scan_swap.odb))
 $(eval $(call stage,3_1_global,global_place,$(LAYOUT_DIR)/2_5_grid.odb))
-$(eval $(call stage,3_2_stitched,scan_stitch,$(LAYOUT_DIR)/3_1_global.odb))
-$(eval $(call stage,3_3_placed,detail_place,$(LAYOUT_DIR)/3_2_stitched.odb))
+$(eval $(call stage,3_2_spares,spares,$(LAYOUT_DIR)/3_1_global.odb))
+$(eval $(call stage,3_3_stitched,scan_stitch,$(LAYOUT_DIR)/3_2_spares.odb))
+$(eval $(call stage,3_4_placed,detail_place,$(LAYOUT_DIR)/3_3_stitched.odb))
 
-$(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_3_placed.odb $(SDC_FILES)))
+$(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_4_placed.odb $(SDC_FILES)))
 $(eval $(call stage,4_2_repaired,cts_repair,$(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILES)))
 $(eval $(call stage,5_1_grt,global_route,$(LAYOUT_DIR)/4_2_repaired.odb $(SDC_FILES)))
 $(eval $(call stage,5_2_route,detail_route,$(LAYOUT_DIR)/5_1_grt.odb $(SDC_FILES)))
@@ -99,11 +100,11 @@ $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$<,$@,$(FINAL)_gds.log)
 
 # TIMING AFTER PLACEMENT
-$(LAYOUT_DIR)/3_4_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_3_placed.odb FORCE
+$(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_4_placed.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(LAYOUT_DIR)/reports/3_4_timing_summary.txt: $(LAYOUT_DIR)/3_4_timing.sha
-	$(call run_layout,flow/timing.tcl,$(LAYOUT_DIR)/3_4_timing.log)
+$(LAYOUT_DIR)/reports/3_5_timing_summary.txt: $(LAYOUT_DIR)/3_5_timing.sha
+	$(call run_layout,flow/timing.tcl,$(LAYOUT_DIR)/3_5_timing.log)
 	@cat $@
 
 # CHECKS

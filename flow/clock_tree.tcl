@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_scenes 3_3_placed
+open_scenes 3_4_placed
 
 set_dont_use $layout_dont_use
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 3_2_stitched
+open_stage 3_3_stitched
 
 set_dont_use $layout_dont_use
 estimate_parasitics -placement
@@ -14,6 +14,6 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-save_stage 3_3_placed
-write_def [file join $build 3_3_placed.def]
-write_verilog [file join $build 3_3_placed.v]
+save_stage 3_4_placed
+write_def [file join $build 3_4_placed.def]
+write_verilog [file join $build 3_4_placed.v]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 3_1_global
+open_stage 3_2_spares
 
 set block [ord::get_db_block]
 
@@ -146,5 +146,5 @@ close $description
 global_connect
 puts "scan stitch: $scan_chains chains of [join [lmap order $chains { llength $order }] {, }] flip-flops, $latches lockup latches"
 
-save_stage 3_2_stitched
-write_verilog [file join $build 3_2_stitched.v]
+save_stage 3_3_stitched
+write_verilog [file join $build 3_3_stitched.v]

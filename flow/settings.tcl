@@ -80,6 +80,30 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1}
 set place_density 0.55
 set place_seed 1
 
+# SPARE CELLS
+# Each group holds every gate below, one spare tie of each kind and the flip-flops of its clock. The grid's pitch and the reach are derived in the floorplan note.
+set spare_pitch 350.0
+set spare_reach 350.0                 ;# farthest register from a group, Manhattan, at global placement
+set spare_gates {
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    and2 sg13g2_and2_1 1
+    or2 sg13g2_or2_1 1
+    inv sg13g2_inv_1 2
+    buf sg13g2_buf_2 1
+    mux2 sg13g2_mux2_1 1
+    xor2 sg13g2_xor2_1 1
+    tiehi sg13g2_tiehi 1
+    tielo sg13g2_tielo 1
+}
+set spare_flops {
+    clk_core {dff_core sg13g2_sdfrbp_1 2}
+    pclk {dff_pclk sg13g2_sdfrbp_1 2}
+    tck {dff_tck sg13g2_dfrbp_1 3}
+}
+set spare_input_tie sg13g2_tielo
+set spare_tie_fanout 8
+
 # SCAN
 set scan_chains 8
 set chain_spread 8                    ;# longest less shortest chain, in flip-flops

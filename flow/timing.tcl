@@ -1,12 +1,12 @@
 source flow/common.tcl
-open_stage 3_3_placed
+open_stage 3_4_placed
 
 # Clocks are ideal until the tree is built. Wires are estimated from the placement, and the constraints carry the derates and uncertainty.
 estimate_parasitics -placement
 
 set reports [file join $build reports]
 file mkdir $reports
-set summary [open [file join $reports 3_4_timing_summary.txt] w]
+set summary [open [file join $reports 3_5_timing_summary.txt] w]
 puts $summary "corner slow_1p08V_125C, placed, ideal clocks"
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
