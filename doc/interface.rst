@@ -158,6 +158,7 @@ BIST request against traffic                   no new slot; frame dropped; start
 BIST_START during a run                        no effect
 ``rst_core_n`` while BUSY is set               ABORTED and BUSY cleared, or DONE if the TAP had taken done
 ``rst_core_n`` while DONE is set               DONE and the results are kept
+scan shift or capture while DONE is set        DONE stays set; FAIL and the addresses show what the scan test left
 BIST_START while ``rst_core_n`` is low         BUSY until the core leaves reset, then ABORTED
 Test-Logic-Reset while BUSY is set             request and status cleared; a started run finishes unreported
 BIST against APB and mirror traffic            unaffected
@@ -173,14 +174,15 @@ select BYPASS.
 ====  ===========  ====  ========================================================
 code  instruction  DR    function
 ====  ===========  ====  ========================================================
-0001  IDCODE       32    ``0x1574_6001``: version 1, part 0x5746, manufacturer 0
+0001  IDCODE       32    ``0x2574_6001``: version 2, part 0x5746, manufacturer 0
 0100  BIST_START   1     bypass bit; Update-IR sets the BIST request
 0101  BIST_STATUS  123   captures the results, see below
 0110  SCAN_CONFIG  1     bit 0 is ``scan_mode``; captured and updated as usual
 1111  BYPASS       1     bypass
 ====  ===========  ====  ========================================================
 
-The manufacturer field is zero and is set at integration.
+The manufacturer field is zero and is set at integration. Releases 1.0 and
+1.1 read ``0x1574_6001`` (version 1).
 
 Update-IR of BIST_START sets the BIST request, which BUSY shows. The request
 is a level that the core synchronises, and the core starts a run only on a
@@ -251,9 +253,14 @@ The results are held in the core from done until the next run starts.
 ``rst_core_n`` does not clear them, so after DONE a core reset of any length
 leaves BIST_STATUS as the run left it. Each run clears the results before
 its first compare. Release 1.0 cleared the results with ``rst_core_n`` and
-left DONE set, so a failing run read as a pass after a core reset. Scan
-shifting passes through the result registers while DONE stays set, so
-BIST_STATUS must be read before the scan test.
+left DONE set, so a failing run read as a pass after a core reset.
+
+The result registers are scan flip-flops, and the scan test does not keep
+them. After shifting and capture DONE is still set, and FAIL and the
+addresses hold whatever the test left there, which can be all zero for a
+memory that failed. BIST_STATUS must therefore be read before the scan
+test. This is design review finding RV-8, open in this release and to be
+fixed in release 2.1.
 
 FAIL and the addresses read zero unless DONE is set. Memories 0 to 2 are the
 band buffers, 3 to 10 the template banks 0 to 7, and 11 the noise state.
@@ -274,8 +281,10 @@ Test procedures
   and ``clk_core`` runs.
 - Recovery with ``trst_n``: pulse ``trst_n`` low, then load BIST_START. It
   has the same effect on the BIST status as Test-Logic-Reset.
-- Scan: load SCAN_CONFIG with 1, then shift and capture with ``test_clk`` on
-  ``clk_core`` and ``pclk`` together and ``scan_en`` as usual. The chain
-  description lists the order and the lockup latches.
+- Scan: read BIST_STATUS first if a BIST run came before, since the scan
+  test overwrites the results. Then load SCAN_CONFIG with 1, and shift and
+  capture with ``test_clk`` on ``clk_core`` and ``pclk`` together and
+  ``scan_en`` as usual. The chain description lists the order and the
+  lockup latches.
 - After a BIST run or a core reset: one frame with CTRL.CAPTURE and
   CTRL.CLEAR set, then clear both.

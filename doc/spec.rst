@@ -393,20 +393,25 @@ it has seen the request low since its own reset, so that a reset of either
 side alone never starts a run. The scheduler then opens no new slot, ingest
 drops the current frame, the pipeline drains, and the memories are taken
 with no functional access in the cycle before and after ``A_BIST_EN``
-changes. Results stay stable from done until the next run or core reset. A
-run destroys the templates and the noise state, so ``INVALID`` is set.
+changes. Results stay stable from done until the next run starts, and a
+core reset does not clear them. A run destroys the templates and the noise
+state, so ``INVALID`` is set.
 
 The hold on the scheduler starts on the third rising edge of ``clk_core``
 after the rising edge of ``tck`` that leaves Update-IR with ``BIST_START``. A
 slot that opens on that edge or earlier runs and gives its record, and a
 slot due on a later edge does not open.
 
-A core reset ends a run and clears the results. A request that is still high
+A core reset ends a run in progress. A request that is still high
 when the core leaves reset is refused, and the core holds the refusal until
 the request falls. The TAP then clears the request and reports ABORTED, so
 the next ``BIST_START`` starts a complete run without ``trst_n``.
 Test-Logic-Reset clears the request and the status as ``trst_n`` does. The
 status bits and their timing are given in the interface description, section TAP.
+
+The result registers are in the scan chains, so a scan test overwrites them
+while DONE stays set, and BIST_STATUS must be read before it (design review,
+RV-8).
 
 Scan
 ----
@@ -515,10 +520,10 @@ results stay until the next run clears them, and DONE always shows the last
 run's own results. The TAP is unchanged. The interface description gives the
 behaviour, and the design review gives the case (RV-6).
 
-Release 1.0's RTL, testbench and scripts are kept as they were, and ``make``
-still builds its database. The change is a patch in ``eco/`` that ``make``
-applies to a copy of the sources, and it reaches the layout as an ECO on
-release 1.0's routed database:
+Release 1.0's RTL, testbench and scripts were kept as they were, and
+``make`` still built its database. The change was a patch in ``eco/`` that
+``make`` applied to a copy of the sources, and it reached the layout as an
+ECO on release 1.0's routed database:
 
 - the patched copy is synthesised with the same script,
 - the register finder simulates both synthesised netlists over the same
@@ -535,9 +540,9 @@ release 1.0's routed database:
   patched synthesis.
 
 The stage refuses a patch that adds or removes registers, because it places
-no new flip-flop and stitches none into the chains. This patch adds none.
+no new flip-flop and stitches none into the chains. This patch added none.
 
-The ECO has its own targets, beside every limit of release 1.0:
+The ECO had its own targets, beside every limit of release 1.0:
 
 =========================  =======  ==================================================
 figure                     bound    reason
@@ -551,3 +556,29 @@ cells removed              20       the reset buffers that fed only the 120 pins
 nets rerouted              counted  nets whose pins changed, and neighbours that the
                                     router moves
 =========================  =======  ==================================================
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole block, built from the RTL through
+every stage of the flow. Its function is that of release 1.1, whose change
+to the BIST results is now part of the RTL and whose runs are part of the
+testbench. Only the IDCODE version differs. It is 2 (``0x2574_6001``),
+where releases 1.0 and 1.1 reported 1.
+
+The revision therefore changes the physical design alone, and it is
+verified by the released testbench. Sign-off's bench runs the eight runs of
+release 1.0 and ``bist_status``, and ``make bench-stuck`` runs
+``bist_stuck`` with the stuck-bit SRAM model. The layout is held to the
+same limits as release 1.0. Release 1.1's ECO targets no longer apply,
+since no cell of this layout is frozen.
+
+The layout carries spare cells, so that later changes can be made as
+metal-only ECOs on release 2.0's routed database. The first of them is
+planned as release 2.1, which is to fix RV-8 of the design review and
+report IDCODE version 3.
+
+Spare cells
+~~~~~~~~~~~
+
+To be written from the first routed layout.
