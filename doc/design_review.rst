@@ -256,8 +256,10 @@ Review of release 1.0 for integration
 -------------------------------------
 
 Release 1.0 was read again as chip integration and the test program use it.
-The block is frozen, so the fix below is an ECO on release 1.0's routed
-database (release 1.1), with its RTL and testbench changes as patches.
+The block was frozen, so the fix below was made as an ECO on release 1.0's
+routed database (release 1.1), with its RTL and testbench changes as
+patches. Release 2.0 takes both changes into rtl/ and tb/ and builds a new
+layout from them.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +283,8 @@ database (release 1.1), with its RTL and testbench changes as patches.
        ``tck`` was not taken, because a status captured in the two or three
        ``tck`` cycles before the TAP saw the level fall would still have
        read DONE over cleared results. The specification states the
-       outcome of a core reset before, during and after done.
+       outcome of a core reset before, during and after done. Since release
+       2.0 the change is part of the RTL, and the layout is built from it.
      - ECO testbench, run ``bist_status`` (in sign-off's bench): a passing
        run and a failing one (with ``scan_mode`` set every memory fails)
        across a core reset, a core reset in the first core cycle after DONE,
@@ -292,7 +295,9 @@ database (release 1.1), with its RTL and testbench changes as patches.
        checks fail on release 1.0's RTL where it differs
        (``make eco-bench-old``); the eight runs of release 1.0 pass
        unchanged; sign-off of the ECO configuration (runs 16_eco and
-       17_release_1_1)
+       17_release_1_1). Since release 2.0 both runs are part of the
+       testbench, ``bist_status`` in sign-off's bench and ``bist_stuck`` in
+       ``make bench-stuck`` (CI step bist-stuck).
    * - RV-7
      - Chip integration closes scan shift and capture at the top on
        ``test_clk``, and the Liberty views modelled func and mbist only, so
@@ -303,7 +308,43 @@ database (release 1.1), with its RTL and testbench changes as patches.
        ``clk_core`` when ``test_clk`` is on both pins, so the test views
        are written with a clock of the same waveform on ``pclk``. The
        integration notes list the arcs still left out (``scan_en``, whose
-       value each mode fixes).
+       value each mode fixes). Release 2.0 keeps this views flow unchanged
+       and writes its views from the new layout.
      - ``make views-compare``: every port of every view within 50 ps of the
        flat block in func, shift and capture at three corners;
        ``make check-views`` reads every view back
+
+Open findings
+-------------
+
+Release 1.1 left one case open. Its first patch also let ``scan_mode`` clear
+DONE, so that a BIST run made with ``scan_mode`` set, as a test program may
+make it, never reported DONE. That part was withdrawn (run 16_eco), and the
+interface description asked for BIST_STATUS to be read before the scan
+test instead. Release 2.0 has the same function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-8
+     - A BIST run with a stuck bit in template bank 2 ends with DONE and the
+       FAIL bit of memory 5 set. The test program then runs the scan test
+       (``scan_mode`` set, patterns shifted through the chains on
+       ``test_clk``, ``tck`` held) and reads BIST_STATUS afterwards. DONE is
+       still set, and FAIL and the addresses show what the last shift left
+       in the result registers, which can be all zero, a pass for a memory
+       that failed. The interface description asks for BIST_STATUS to be
+       read before the scan test, but the block must not report as a run's
+       result what it no longer holds.
+     - medium
+     - Open. Planned as a metal-only ECO in release 2.1 on release 2.0's
+       spare cells, which *Floorplan, power grid and scan*, section Spare
+       cells, names. Until then the test program must read BIST_STATUS
+       before the scan test.
+     - none yet. The fix and its tests are release 2.1's work.
