@@ -5,9 +5,40 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 1.1, the ECO of release
-1.0 that keeps the BIST results across a core reset. The figures here come
-from run 17_release_1_1 unless a row names another source.
+by the pin edges below. This note describes release 2.0, a new layout of
+release 1.1's function, which is not yet signed off. Its figures will come
+from its own sign-off run. Until then the figures here are release 1.1's,
+from run 17_release_1_1 unless a row names another source, and each table
+says so.
+
+Changes in release 2.0
+----------------------
+
+- The IDCODE reads ``0x2574_6001`` (version 2). Releases 1.0 and 1.1 read
+  ``0x1574_6001``.
+- The function is release 1.1's, BIST status included. Its change is now
+  part of the RTL, and the layout is built from the RTL through the whole
+  flow, not as an ECO. Placement, repair, wiring and parasitics therefore
+  differ from release 1.1's, and release 1.1's timing views and SPEF do not
+  describe it.
+- The GDS and the netlist hold spare cells for later metal-only ECOs. Their
+  instance names start with ``spare_``, they are marked ``dont_touch``, and
+  their outputs drive nothing but the scan path of the spare flip-flops. A
+  chip-level check that lists unloaded outputs will list them, and they must
+  be kept, because a later release wires them in. The floorplan note
+  (*Floorplan, power grid and scan*, section Spare cells) names them.
+- Spare scan flip-flops sit inside the chains, so the chain lengths differ
+  from release 1.1's. The chain description in the hand-off gives the new
+  order and lengths.
+- The outline, the pins and their order, the macro places and the power
+  grid are kept from release 1.1, and so are the supply tap positions.
+
+The LEF comparison with release 1.1 is given below.
+
+Abstract against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be written from the comparison run.
 
 Changes in release 1.1
 ----------------------
@@ -26,13 +57,12 @@ Changes in release 1.1
 Hand-off files
 --------------
 
-``make signoff`` rebuilds release 1.0's layout from the RTL in an empty build
-folder, makes the release 1.1 ECO on it, runs sign-off and the project's own
-checks on both, and writes release 1.1's views into ``build/eco/handoff/``
-(release 1.0's into ``build/handoff/``). The views are taken from the final
-routed database. Each corner's Liberty view is written in a session that
-loads only that corner's libraries, and the chain description and the IR
-result come from the own checks that read the same database.
+``make signoff`` builds release 2.0 from the RTL in an empty build folder,
+runs sign-off and the project's own checks on it, and writes the views into
+``build/handoff/``. The views are taken from the final routed database. Each
+corner's Liberty view is written in a session that loads only that corner's
+libraries, and the chain description and the IR result come from the own
+checks that read the same database.
 
 ===================================  ==================================================
 file                                 content
@@ -83,7 +113,7 @@ bars over its north and south edges. The chip's TopMetal2 taps land on those
 bars at the points below, three on the north edge (at a sixth, a half and
 five sixths of the die's width) and two on the south edge (a quarter and
 three quarters). The sign-off IR check feeds the grid at exactly these
-points.
+points. The outline is that of release 1.1, so the points are too.
 
 ====  ==============================================================
 rail  tap centres, um from the die's lower-left corner
@@ -96,13 +126,13 @@ VSS   (426.2, 1660.1), (1278.5, 1660.1), (2130.7, 1660.1),
 
 The requirement allows 2% static drop per rail at 1.25 times the power of
 the peak workload. Static drop scales with current, so the block is held to
-1.6% at the workload's own power. Sign-off measured 0.23% on VDD and
-0.22% on VSS at 39.6 mW (an estimate at the typical corner), so the
-block uses about 0.29% at 1.25 times that power, and the rest of the 2% is
-the chip grid's share. During a BIST run (``make signoff-bist``, the window
-of the TAP run in which all twelve macros are tested) the block draws
-108.5 mW (an estimate) and drops 0.34% on VDD and 0.30% on
-VSS.
+1.6% at the workload's own power. On release 1.1 (run 17_release_1_1)
+sign-off measured 0.23% on VDD and 0.22% on VSS at 39.6 mW (an estimate at
+the typical corner), so the block used about 0.29% at 1.25 times that power,
+and the rest of the 2% is the chip grid's share. During a BIST run (``make
+signoff-bist``, the window of the TAP run in which all twelve macros are
+tested) release 1.1 drew 108.5 mW (an estimate) and dropped 0.34% on VDD and
+0.30% on VSS.
 
 The GDS holds no metal fill, and the kit's density rules were not run on the
 block. Fill and density are left to chip assembly.
@@ -113,7 +143,7 @@ Clocks
 The three functional clocks are mutually asynchronous and enter on their own
 pins on the north edge (``clk_core``) and the east edge (``pclk``, ``tck``).
 Insertion delay from the clock pin to the registers, sign-off's mean over
-the port registers at each corner:
+the port registers at each corner, in release 1.1:
 
 ============  =========  ==========  =========
 clock         slow ns    typical ns  fast ns
@@ -128,7 +158,7 @@ In ``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk`` from
 one 25 MHz source (``test_clk``). For that, the ``pclk`` tree is delayed at
 its root until its mean register arrival is within 50 ps of that of
 ``clk_core`` at the slow corner, and the two trees act as one. Skew within
-each clock, from check-skew on sign-off's slow extraction:
+each clock in release 1.1, from check-skew on sign-off's slow extraction:
 
 ============  ===============  =========
 clock         modes            skew ns
@@ -216,8 +246,9 @@ maltonic_wfs_capture_{slow,typ,fast}.lib  capture      as in shift
 The test views hold ``scan_mode`` at 1, and ``scan_en`` at 1 in shift and
 at 0 in capture, as the constraints do. Each arc starts at the clock pin of
 the tree that clocks its register. That is ``pclk`` for the APB registers
-and the first registers of chains 5 to 7, and ``clk_core`` for the rest, so
-the top must bring its test clock to both pins.
+and the first registers of the chains that start on the ``pclk`` tree
+(chains 5 to 7 in release 1.1), and ``clk_core`` for the rest, so the top
+must bring its test clock to both pins.
 
 The view writer relates every arc of a clock to the clock's first port.
 With ``test_clk`` on both pins, the arcs of the ``pclk`` tree came out under
@@ -232,7 +263,8 @@ reference register near the tree's mean. A top that times the view must give
 each budget as the figure in the port table plus that register's arrival for
 an input, and less it for an output. We take the late arrival for the latest
 input, the early one for the earliest input, and the reverse for outputs.
-The arrivals, late and early, are these:
+The arrivals, late and early, were these in release 1.1. Release 2.0 has its
+own, from its own layout:
 
 =======  ============  ============  ============  ============
 corner   clk_core ns   pclk ns       tck ns        test_clk ns
@@ -245,12 +277,11 @@ fast     0.608, 0.550  0.601, 0.544  0.399, 0.361  0.606, 0.549
 The views must be timed with the constraints' derates (0.95 early and 1.05
 late) acting on the block's arcs, as in the comparison below.
 
-Release 1.1's views come from the ECO's database in its own tree under
-``build/eco``, where ``make eco-checks`` (part of ``make signoff``) writes,
-compares and reads them back, the IR result coming from the ECO's own
-sign-off report. The views take the database named by ``LAYOUT_DIR`` (or
-``FINAL``), and a database outside ``build/layout`` is taken as it stands,
-with its DEF, GDS, netlist and three SPEF files beside it.
+The views take the database named by ``LAYOUT_DIR`` (or ``FINAL``). A
+database outside ``build/layout``, such as that of a later ECO, is taken as
+it stands, with its DEF, GDS, netlist and three SPEF files beside it.
+Release 1.1's views came that way from the ECO's database in its own tree
+under ``build/eco``.
 
 Comparison with the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,8 +308,9 @@ have covered. A figure that only one side has also fails.
 The figures below come from release 1.1's views in run 17_release_1_1
 (``make signoff`` on commit 10412d5). They equal those of release 1.0's
 layout to the picosecond, since the ECO moved no cell and touched no port
-path. Every port is within 22 ps in every mode, and the largest difference
-(view less flat) is the setup of ``tms`` in each of them:
+path. Release 2.0's comparison will come from its own sign-off run. Every
+port is within 22 ps in every mode, and the largest difference (view less
+flat) is the setup of ``tms`` in each of them:
 
 =======  ========  ========  ========
 mode     slow ns   typ ns    fast ns
@@ -355,12 +387,12 @@ Arcs that the views leave out
   hold it at 1 in shift and at 0 in capture by case analysis, so the block,
   its sign-off and its views all leave its change between the two modes
   untimed. The top must allow for that change on its own.
-- ``scan_in[5]`` to ``scan_in[7]`` start chains in the ``pclk`` tree, so in
-  func their paths cross from ``clk_core`` to ``pclk`` and are bound by a
-  maximum delay that ignores clock latency. The func view folds the ``pclk``
-  insertion delay into its setup arcs, and the setup of these three ports
-  comes out 1.28 ns (slow), 0.80 ns (typical) and 0.54 ns (fast) short of
-  the flat figure. The ports are idle in func, and these arcs must not be
+- In release 1.1 ``scan_in[5]`` to ``scan_in[7]`` start chains in the
+  ``pclk`` tree, so in func their paths cross from ``clk_core`` to ``pclk``
+  and are bound by a maximum delay that ignores clock latency. The func
+  view folds the ``pclk`` insertion delay into its setup arcs, and the
+  setup of these three ports comes out 1.28 ns (slow), 0.80 ns (typical)
+  and 0.54 ns (fast) short of the flat figure. The ports are idle in func, and these arcs must not be
   used to time them. They are shown by ``make views-compare`` and not held
   to the tolerance. The shift and capture views time them against
   ``test_clk`` within 1 ps of the flat block.
@@ -387,7 +419,7 @@ Test
 ----
 
 Test access is through the TAP (IEEE 1149.1, 4-bit instructions, TCK at 20
-MHz). The IDCODE reads ``0x1574_6001``, and its manufacturer field is zero
+MHz). The IDCODE reads ``0x2574_6001``, and its manufacturer field is zero
 and is set at chip level.
 
 ====  ===========  ====  ==============================================
@@ -402,17 +434,19 @@ code  instruction  DR    use
 ====  ===========  ====  ==============================================
 
 Memory BIST runs March C- on all twelve macros at once, at the core clock.
-The sequence is: load BIST_START, wait at least 6,000 ``clk_core`` cycles (or
-poll BIST_STATUS until DONE), then read BIST_STATUS. A run took 5,325
-cycles from the request to done in the testbench (5,322 on the final
-netlist in check-bist). A run erases the templates and the noise state, so
-the first frame afterwards must have CTRL.CAPTURE and CTRL.CLEAR set. If a
-core reset ends a run, BIST_STATUS shows ABORTED, and BIST_START can be
-loaded again at once. A core reset after DONE keeps the results, so the
-status may be read after it. If BUSY is still set 6,000 core cycles after
-BIST_START, five TCK cycles with TMS high (or ``trst_n``) clear the request,
-and BIST_START then starts a fresh run. The TAP must not pass through
-Test-Logic-Reset between BIST_START and reading the status.
+The sequence is: load BIST_START, wait at least 6,000 ``clk_core`` cycles
+(or poll BIST_STATUS until DONE), then read BIST_STATUS. A run took 5,325
+cycles from the request to done in the testbench (5,322 on release 1.1's
+final netlist in check-bist). A run erases the templates and the noise
+state, so the first frame afterwards must have CTRL.CAPTURE and CTRL.CLEAR
+set. If a core reset ends a run, BIST_STATUS shows ABORTED, and BIST_START
+can be loaded again at once. A core reset after DONE keeps the results, so
+the status may be read after it. If BUSY is still set 6,000 core cycles
+after BIST_START, five TCK cycles with TMS high (or ``trst_n``) clear the
+request, and BIST_START then starts a fresh run. The TAP must not pass
+through Test-Logic-Reset between BIST_START and reading the status. The scan
+test overwrites the results while DONE stays set, so the status must also be
+read before it (design review RV-8, open, to be fixed in release 2.1).
 
 Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``, non-inverting,
 with ``scan_en`` shared. The protocol is:
@@ -425,6 +459,9 @@ with ``scan_en`` shared. The protocol is:
   hold ``rst_core_n`` and ``presetn`` high,
 - shift with ``scan_en`` high and capture with it low,
 - leave with SCAN_CONFIG loaded with 0, Test-Logic-Reset or ``trst_n``.
+
+The chains of release 1.1 (run 17_release_1_1) were these. Release 2.0
+adds its spare scan flip-flops to the chains, so its lengths differ.
 
 =======  ============  ============  =================================
 chain    flip-flops    lockup        clock trees
@@ -439,11 +476,11 @@ chain    flip-flops    lockup        clock trees
 7        544           1             pclk, then clk_core
 =======  ============  ============  =================================
 
-The lockup latches (``sg13g2_dllrq_1``) sit where chains 5 to 7 pass from
-the ``pclk`` tree to the ``clk_core`` tree. ``scan_chains.txt`` gives the
-order of every chain. The TAP's own flip-flops are not in the chains. Check
-scan shifts a pattern through every chain on the final netlist. No ATPG
-patterns come with the block.
+The lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from the
+``pclk`` tree to the ``clk_core`` tree, in release 1.1 in chains 5 to 7.
+``scan_chains.txt`` gives the order of every chain. The TAP's own flip-flops
+are not in the chains. Check scan shifts a pattern through every chain on
+the final netlist. No ATPG patterns come with the block.
 
 Abutment
 --------
@@ -463,7 +500,8 @@ Known limitations
   without cell delays.
 - The Liberty views leave out the arcs listed under Timing views, among them
   ``scan_en`` in the test modes.
-- Scan shifting passes through the BIST result registers while DONE stays
-  set, so BIST_STATUS must be read before the scan test.
+- The scan test overwrites the BIST result registers while DONE stays set,
+  so BIST_STATUS must be read before it. This is design review RV-8, open
+  in release 2.0 and planned for the metal-only release 2.1.
 - Only ``OFFSETS`` = 9 is built. Other values are parameters of the RTL that
   no layout has used.
