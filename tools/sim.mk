@@ -2,7 +2,7 @@ BUILD ?= build
 SIM_DIR ?= $(BUILD)/sim
 THREADS ?= 4
 PERIOD_NS ?= 8.695
-# SOURCE_ROOT names a copy of rtl/ and tb/ to simulate instead, such as the ECO's patched one.
+# SOURCE_ROOT names a copy of rtl/ and tb/ to simulate instead, such as an ECO's patched one.
 SOURCE_ROOT ?=
 SOURCE := $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)
 
