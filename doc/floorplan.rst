@@ -259,8 +259,9 @@ database              script                       step
 ``2_4_scan_swap``     ``flow/scan_swap.tcl``       scan flip-flops
 ``2_5_grid``          ``flow/grid.tcl``            supply nets, grid, edge bars
 ``3_1_global``        ``flow/global_place.tcl``    timing-driven global placement
-``3_2_stitched``      ``flow/scan_stitch.tcl``     chains by location
-``3_3_placed``        ``flow/detail_place.tcl``    port buffers, repair, legalisation
+``3_2_spares``        ``flow/spares.tcl``          spare cell groups, inputs tied
+``3_3_stitched``      ``flow/scan_stitch.tcl``     chains by location
+``3_4_placed``        ``flow/detail_place.tcl``    port buffers, repair, legalisation
 reports               ``flow/timing.tcl``          slow corner with derates and uncertainty
 ``4_1_cts``           ``flow/clock_tree.tcl``      clock trees, ``pclk`` root delay
 ``4_2_repaired``      ``flow/cts_repair.tcl``      setup and hold in every mode and corner
@@ -268,8 +269,8 @@ reports               ``flow/timing.tcl``          slow corner with derates and 
 ``5_2_route``         ``flow/detail_route.tcl``    detailed route, repair, fill
 ``final``             ``flow/final.tcl``           extraction, reports, DEF, netlist, SPEF
 ``final.gds``         ``flow/stream_gds.py``       GDS from the DEF and the kit's layouts
-``eco/5_2_route``     ``flow/eco.tcl``             release 1.1: the patch's edits on release
-                                                   1.0's ``final``, then ``final`` again
+``eco/5_2_route``     ``flow/eco.tcl``             a patch's edits on ``final``, then
+                                                   ``final`` again
 ====================  ===========================  ==========================================
 
 Each stage reads the database before it and writes its own. Make restarts a
@@ -279,8 +280,8 @@ are ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``views``,
 the GDS, the abstract LEF, the netlist, a Liberty view and SPEF for each of
 the slow, typical and fast corners (each view in a session that holds only
 its corner's libraries) and the constraints of each mode to the hand-off
-folder. ``make signoff`` starts from an empty build, routes, makes the
-release 1.1 ECO, and runs sign-off and the project's own checks on both.
+folder. ``make signoff`` starts from an empty build, routes, and runs
+sign-off and the project's own checks.
 
 The ECO stage reads the edit list that ``flow/eco_diff.py`` writes from the
 two synthesised netlists, connects the new cones and tie cells, removes the

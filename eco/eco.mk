@@ -71,6 +71,9 @@ eco-picture:
 
 # REGISTER FINDER
 # The finder must report no change between a netlist and itself, and must report the register behind a NAND that the bad case turns into a NOR.
+CHECKS += check-eco-diff
+BAD_CHECKS += check-eco-diff-bad
+
 check-eco-diff: $(NETLIST)
 	@mkdir -p $(ECO_DIR)/checks
 	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(NETLIST) $(ECO_DIR)/checks/edits_same.tcl > $(ECO_DIR)/checks/eco_diff.log
