@@ -227,4 +227,6 @@ clean-layout:
 
 FORCE:
 -include checks/checks.mk
+-include checks/spares.mk
+include checks/lef.mk
 include eco/eco.mk

@@ -1,16 +1,16 @@
-set reach_target(nand2) 400.0
-set reach_target(nor2) 400.0
-set reach_target(and2) 400.0
-set reach_target(or2) 400.0
-set reach_target(inv) 400.0
-set reach_target(buf) 400.0
-set reach_target(mux2) 400.0
-set reach_target(xor2) 400.0
-set reach_target(tiehi) 400.0
-set reach_target(tielo) 400.0
-set reach_target(dff_core) 400.0
-set reach_target(dff_pclk) 400.0
-set reach_target(dff_tck) 400.0
+set reach_target(nand2) 350.0
+set reach_target(nor2) 350.0
+set reach_target(and2) 350.0
+set reach_target(or2) 350.0
+set reach_target(inv) 350.0
+set reach_target(buf) 350.0
+set reach_target(mux2) 350.0
+set reach_target(xor2) 350.0
+set reach_target(tiehi) 350.0
+set reach_target(tielo) 350.0
+set reach_target(dff_core) 350.0
+set reach_target(dff_pclk) 350.0
+set reach_target(dff_tck) 350.0
 
 # FIX SITES
 # Cells that the planned metal-only fixes rewire, with the spare kinds that each fix takes there. Patterns are matched against instance names without their escapes.

@@ -83,7 +83,7 @@ set place_seed 1
 # SPARE CELLS
 # Each group holds every gate below, one spare tie of each kind and the flip-flops of its clock. The grid's pitch and the reach are derived in the floorplan note.
 set spare_pitch 350.0
-set spare_reach 350.0                 ;# farthest register from a group, Manhattan, at global placement
+set spare_reach 330.0                 ;# farthest register from a group at global placement, Manhattan, 20 um inside the target
 set spare_gates {
     nand2 sg13g2_nand2_1 2
     nor2 sg13g2_nor2_1 2
@@ -99,7 +99,7 @@ set spare_gates {
 set spare_flops {
     clk_core {dff_core sg13g2_sdfrbp_1 2}
     pclk {dff_pclk sg13g2_sdfrbp_1 2}
-    tck {dff_tck sg13g2_dfrbp_1 3}
+    tck {dff_tck sg13g2_dfrbp_1 2}
 }
 set spare_input_tie sg13g2_tielo
 set spare_tie_fanout 8
@@ -129,7 +129,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # DETAILED ROUTE
-set routed_hold_margin 0.05
+set routed_hold_margin 0.08                ;# the fast corner takes 0.88 of the nominal capacitance that this repair sees, about 20 ps of hold
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # HAND-OFF VIEWS

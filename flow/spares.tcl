@@ -98,7 +98,7 @@ puts [format "spares: %d groups on the grid, %d added for reach, farthest regist
     $gridded [expr {[llength $groups] - $gridded}] [microns $farthest_distance]]
 
 # APB AND TAP GROUPS
-# The few pclk and tck flip-flops stand in a group of their own beside the register of their domain that is nearest to the domain's mean place.
+# The pclk and tck flip-flops stand in groups of their own, the first beside the register of the domain nearest to the domain's mean place. While a register of the domain is farther than the reach from each of its groups, another group goes to the farthest one.
 proc middle {insts} {
     set points [lmap inst $insts { centre $inst }]
     set mean [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
@@ -120,8 +120,30 @@ foreach point $groups {
     lappend named [format g%02d $index] $point clk_core
     incr index
 }
-lappend named apb [middle [dict get $registers pclk]] pclk
-lappend named tap [middle [dict get $registers tck]] tck
+foreach {clock prefix} {pclk apb tck tap} {
+    set members [dict get $registers $clock]
+    set points [list [middle $members]]
+    while 1 {
+        set farthest {}
+        set farthest_distance 0
+        foreach inst $members {
+            set site [centre $inst]
+            set d [tcl::mathfunc::min {*}[lmap point $points { distance $site $point }]]
+            if {$d > $farthest_distance} {
+                set farthest_distance $d
+                set farthest $site
+            }
+        }
+        if {$farthest_distance <= $reach} break
+        lappend points [on_rows $farthest]
+    }
+    set index 0
+    foreach point $points {
+        lappend named $prefix[expr {$index ? $index : ""}] $point $clock
+        incr index
+    }
+    puts [format "spares: %d groups for %s, farthest register %.1f um from one" [llength $points] $clock [microns $farthest_distance]]
+}
 
 # DOMAIN NETS
 # A spare flip-flop takes its clock from the port's net and its reset from the nearest register of its domain that is reset like most of the domain's reset registers. Registers without a reset have their pin tied high and do not count.
