@@ -1,5 +1,5 @@
 # SPARE CELLS
-# The bad input removes the tap group, which holds the only spare flip-flops on tck, so the reach of dff_tck fails on any layout.
+# The bad input removes the group whose loss leaves a register farthest from the others, so some kind's reach must fail.
 CHECKS += check-spares
 BAD_CHECKS += check-spares-bad
 
@@ -10,7 +10,7 @@ check-spares:
 
 check-spares-bad:
 	$(call need,$(CHECK_DB),database)
-	$(call refuse,CHECK_CASE=tests/cases/spare_group_removed.tcl CHECK_SCRATCH=$(CHECKS_DIR)/spares_bad CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_bad.log),$(CHECKS_DIR)/spares_bad.log,dff_tck *FAIL no spare)
+	$(call refuse,CHECK_CASE=tests/cases/spare_group_removed.tcl CHECK_SCRATCH=$(CHECKS_DIR)/spares_bad CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_bad.log),$(CHECKS_DIR)/spares_bad.log,um of .* FAIL)
 
 .PHONY: check-spares check-spares-bad
 checks: check-spares
