@@ -5,8 +5,9 @@ set_dont_use $layout_dont_use
 estimate_parasitics -placement
 
 # CLOCK TREES
+# The tree takes buffers alone. Left to pick from the libraries, it once took inverters as well and built clk_core 13 levels deep with 1,270 cells, against 8 levels and 771 buffers.
 set_mode shift
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 set_mode func
 estimate_parasitics -placement
 set ::clock_tree_built 1

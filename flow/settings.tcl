@@ -114,6 +114,7 @@ set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg1
 set timing_modes {func shift capture}  ;# mbist reads the func constraints unchanged
 set cts_cluster_size 8                ;# the library's fanout limit binds the tree too
 set cts_max_skew 0.3
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set pclk_delay_cell sg13g2_buf_4
 set pclk_tolerance 0.05
 
