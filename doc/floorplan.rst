@@ -185,9 +185,10 @@ so that both its ends lie near its ports on the east edge.
 - The chain order and the latches are written to ``scan_chains.txt`` in the
   layout build folder.
 
-With the present RTL the chains hold 4,343 flip-flops, 542 or 543 each. The
-159 ``pclk`` flip-flops fall into the three southern stripes, so chains 5, 6
-and 7 carry one lockup latch each.
+With the present RTL and the spare flip-flops the chains hold 4,436
+flip-flops (4,350 of the function and 86 spares), 554 or 555 each. The
+``pclk`` flip-flops fall into the three southern stripes, so chains 5, 6 and
+7 carry one lockup latch each.
 
 Capture registers
 -----------------
@@ -199,6 +200,138 @@ with the single-fanout cells between them (a port buffer and the scan-mode
 gate), is moved to just outside the halo in front of the pin, and
 legalisation gives them sites in the channel. This happens before the chains
 are stitched, so that the chains follow the registers.
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that small fixes after release
+2.0 can be made in the metal layers alone. ``flow/spares.tcl`` places them
+after global placement, when the registers have their places, and before the
+chains are stitched.
+
+Each group holds the gates that small fixes take, one spare tie cell of each
+kind, and flip-flops of one clock:
+
+===========  ===================  =====  =========================================
+kind         cell                 count  use
+===========  ===================  =====  =========================================
+nand2        ``sg13g2_nand2_1``   2      gating, decoding, set and reset terms
+nor2         ``sg13g2_nor2_1``    2      the same in the other polarity
+and2, or2    ``_and2_1``,         1, 1   terms without an inversion
+             ``_or2_1``
+inv          ``sg13g2_inv_1``     2      polarity
+buf          ``sg13g2_buf_2``     1      a load at the far end of the reach
+mux2         ``sg13g2_mux2_1``    1      a select or a hold path
+xor2         ``sg13g2_xor2_1``    1      a compare or a bit flip
+tiehi,       ``sg13g2_tiehi``,    1, 1   a constant changed, such as an IDCODE
+tielo        ``sg13g2_tielo``            bit
+dff_core     ``sg13g2_sdfrbp_1``  2      a register on ``clk_core``, grid groups
+dff_pclk     ``sg13g2_sdfrbp_1``  2      a register on ``pclk``, APB groups only
+dff_tck      ``sg13g2_dfrbp_1``   2      a register on ``tck``, TAP groups only
+===========  ===================  =====  =========================================
+
+What binds is reach, the largest Manhattan distance from any register of
+the function to the nearest spare of each kind. We hold it to 350 um, the
+specification's target, where ``check-spares`` times a wire of 315 um from a
+``sg13g2_nand2_1`` at 0.384 ns at the slow corner. A fix that takes a gate
+from the nearest group therefore adds well under a nanosecond to a path,
+which the control paths that such fixes touch can spare.
+
+A grid of at most 350 um over the core (2,518.6 x 1,591.4 um) has 8 columns
+and 5 lines, 314.8 x 318.3 um apart. A register is at most half a pitch
+from a grid point in each direction, 316.5 um in all. Each point moves to the
+nearest place on a row, so that no group lands in a macro or its halo, and
+a point is kept only if a register lies within 330 um of it. Then, while a
+register is still farther than 330 um from every group, a group goes to the
+farthest one. The 20 um below the target leave room for legalisation. On
+this layout all 40 grid points are kept and none is added.
+
+The ``pclk`` and ``tck`` registers get groups of their own, with the same
+gates and that clock's flip-flops. The first stands beside the register
+nearest to the domain's mean place, and more follow at the farthest register
+until every register of the domain has one within 330 um. ``pclk`` takes
+three groups (``apb``, ``apb1`` by the APB pins, ``apb2``) and ``tck`` four
+(``tap`` and ``tap2`` by the BIST status logic in the middle of the core,
+``tap1`` by the TAP pins, where the falling-edge registers stand, and
+``tap3``).
+
+=======================  =========  ===========  ============
+item                     count      area um2     share
+=======================  =========  ===========  ============
+groups                   47
+spare cells              705        11,723       2.6% of the
+                                                 logic cells
+tie cells of the spares  141        1,023
+=======================  =========  ===========  ============
+
+The share is taken against the 26,682 logic cells that synthesis gives.
+Spares are counted apart from the function's cells wherever cells are
+counted, and utilisation includes them.
+
+- Every input is tied low, one ``sg13g2_tielo`` to at most eight pins as in
+  the ECO stage. Outputs are left open. Gates and ties are dont_touch, so that
+  repair and sweeps keep them.
+- A flip-flop takes its clock from its port's net and is left free for the
+  tree builder, which would stop at a dont_touch sink. Its reset comes from
+  the nearest register of its clock that is reset like most of the domain's
+  reset registers (the core and APB reset bypasses, ``trst_n``), so that a
+  fix needs to connect only D and Q.
+- The ``clk_core`` and ``pclk`` spares are scan flip-flops, and the stitcher
+  takes them into the chains like any other. A fix that uses one then leaves
+  the chains, the scan enable and the test clock as they are, the block stays
+  full scan, and the chain flush tests the spare today. The chains grow by 86
+  flip-flops to 554 or 555.
+- The ``tck`` spares stay plain, like the TAP's own flip-flops. ``tck`` is
+  held during the scan test, and a register on it that a fix adds must keep
+  its state through that test, which a chain would overwrite.
+
+``check-spares`` measures the reach of every kind on the routed database
+and holds the spares to the rules above. Its figures are in run
+18_release_2_0.
+
+First metal-only fix
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is planned as a metal-only ECO on these spares. It is to fix
+RV-8 of the design review and report IDCODE version 3. Neither change is
+made in release 2.0. ``check-spares`` keeps the cells below as its fix sites
+and fails if the nearest free spares of the needed kinds are beyond the
+reach.
+
+- RV-8: ``done_flag`` in the TAP is cleared while a scan shift is under way.
+  Its reset becomes ``trst_n`` and not (``scan_mode`` and ``scan_en``), one
+  NAND2 and one AND2. FAIL and the addresses already read zero while DONE is
+  clear, so no other bit changes. A run in scan mode with ``scan_en`` low
+  still reports DONE, and DONE still survives ``SCAN_CONFIG`` written back to
+  0 and a core reset, as release 1.1 specifies. The new path is constant by
+  case analysis in every mode, so it needs no timing exception. A flag that
+  ``scan_mode`` clears and a new run sets would break the release 1.1 rule
+  for a run in scan mode, and was not taken. After a scan test the BIST
+  sequencer's state is also shifted, so the test program must still pulse
+  ``rst_core_n`` before the next BIST run.
+- IDCODE version 3: bit 28 goes from 0 to 1. Synthesis folded the constant
+  0 into the capture logic of ``data_shift[28]``, whose status term is
+  enabled only when the IDCODE is not selected. One AND2 takes that term and
+  the net that already carries the IDCODE select into the bits that are 1,
+  and drives the capture gate in its place.
+
+===========================  ========  =======================  ============
+fix site                     kind      spare                    distance um
+===========================  ========  =======================  ============
+``u_tap.done_flag``          nand2     ``spare_tap2_nand2_1``   50.9
+``u_tap.done_flag``          and2      ``spare_tap2_and2_1``    59.6
+``u_tap.data_shift[28]``     and2      ``spare_tap_and2_1``     49.1
+===========================  ========  =======================  ============
+
+Both fixes were tried on a scratch copy of the first routed layout with
+spares, whose nearest spares were in other groups. The edited
+netlist passed the equivalence check against the RTL with both changes, with
+``scan_en`` held low, where the unedited one failed on the capture gates of
+bit 28. A gate-level run read IDCODE ``0x3574_6001``, and DONE clear with
+zero results after a shift. Neither the copy nor its runs are part of the
+repository or of sign-off. The ECO that uses a spare must rename it out of
+the ``spare_`` names, because ``check-spares`` holds every cell so named to
+the rules of a free spare.
 
 Clock trees
 -----------

@@ -485,29 +485,33 @@ The plan estimated about 31,000 standard cells. With ``OFFSETS`` at its
 largest value of 9, the block needs fewer logic cells than that, and the
 routed layout holds more cells in all, because scan, the clock trees, port
 buffers and repair add buffers and tie cells. We keep the function as
-specified and neither pad nor cut it to meet the estimate. Synthesis gives
-26,612 cells without its buffers (28,037 with them), which sign-off counts as
-26,610 logic cells. The routed layout of run 14_closure, counted by the
-utilisation check, holds these cells:
+specified and neither pad nor cut it to meet the estimate. Synthesis of
+release 2.0 gives 26,682 cells without its buffers (28,159 with them). The
+routed layout of run 18_release_2_0, counted by the utilisation check,
+holds these cells, the spares apart from the function's:
 
 ===============  ======  ==========
 class            cells   area um2
 ===============  ======  ==========
-flip-flops        4,495     283,752
+flip-flops        4,495     283,665
 latches               3          87
 clock gates           3          93
-logic gates      18,907     186,687
-buffers and      10,310      69,945
+logic gates      18,974     187,614
+buffers and      10,928      74,820
 inverters
-clock buffers       766      13,040
-delay cells         231       3,594
+clock buffers       949      16,166
+delay cells         278       4,282
 tie cells         1,456      10,567
-antenna diodes        3          16
-all              36,174     567,782
+antenna diodes        2          11
+function         37,088     577,306
+spare cells         705      11,723
+spare ties          141       1,023
+all              37,934     590,052
 ===============  ======  ==========
 
-The flip-flops are mostly scan flip-flops (4,350 in the chains). The twelve
-macros add 1,506,549 um2.
+The flip-flops are mostly scan flip-flops (4,350 of them in the chains,
+beside 86 spare ones). The twelve macros add 1,506,549 um2. Release 1.1
+held 36,173 cells, all of them the function's.
 
 Release 1.1
 -----------
@@ -581,4 +585,27 @@ report IDCODE version 3.
 Spare cells
 ~~~~~~~~~~~
 
-To be written from the first routed layout.
+Spare gates, ties and flip-flops stand in groups over the standard-cell
+area, so that a fix after release 2.0 can be made in the metal layers alone.
+The floorplan note derives the mix, the count and the pitch, and names the
+spares that the first fix is to use. The spares are held to these targets:
+
+=============================  ==================  ===============================================
+figure                         target              reason
+=============================  ==================  ===============================================
+reach of each kind             at most 350 um      Manhattan, from every function register to the
+                                                   nearest spare of the kind; the ``pclk`` and
+                                                   ``tck`` flip-flops from the registers of their
+                                                   own clock
+spare cells                    1% to 3% of the     enough for several small fixes, and little
+                               logic cells         area
+utilisation, spares included   51% to 53%          the core's sizing rule
+spare rules                    every spare         inputs tied, outputs open, gates and ties
+                                                   dont_touch, flip-flops on their port's clock
+                                                   and a reset of their domain
+=============================  ==================  ===============================================
+
+A wire of 350 um adds 0.427 ns at the slow corner behind the weakest spare
+gate (``check-spares``' wire session at that length, run 18_release_2_0),
+and the reach that the check measures is timed the same way on every run. The ``clk_core`` and ``pclk`` spare flip-flops are in the
+scan chains, and the ``tck`` ones are not, like the TAP's own.
