@@ -41,6 +41,8 @@ step early-signoff make early BUILD="$BUILD"
 step floorplan-rules make check-floorplan BUILD="$BUILD"
 step floorplan-rules-bad make check-floorplan-bad BUILD="$BUILD"
 step scan-shift make check-scan BUILD="$BUILD"
+step spares make check-spares BUILD="$BUILD"
+step spares-bad make check-spares-bad BUILD="$BUILD"
 
 echo
 if [ "$failed" -ne 0 ]; then
