@@ -78,7 +78,7 @@ endef
 ifndef ECO_TREE
 $(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST) $(SDC_FILES)))
 $(eval $(call stage,2_2_macros,macros,$(LAYOUT_DIR)/2_1_floorplan.odb))
-$(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb))
+$(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb flow/pin_places.tcl))
 $(eval $(call stage,2_4_scan_swap,scan_swap,$(LAYOUT_DIR)/2_3_pins.odb))
 $(eval $(call stage,2_5_grid,grid,$(LAYOUT_DIR)/2_4_scan_swap.odb))
 $(eval $(call stage,3_1_global,global_place,$(LAYOUT_DIR)/2_5_grid.odb))

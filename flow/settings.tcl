@@ -48,8 +48,6 @@ set mouth_depth 60.0                  ;# soft blockage reaching into the core fr
 set logic_band 40.0                   ;# least rows between a macro row and the column
 
 # PINS
-set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4}
 set north_pins {pix_* clk_core rst_core_n}
 set south_pins {slope_*}
 set west_pins {mirror_in*}
