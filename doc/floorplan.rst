@@ -31,10 +31,10 @@ width w, the die is 3:2 when
 
    w + 2 x 19.2 = 1.5 (h + 2 x 56.7),   so   (1.5 h + 131.7) h = core area
 
-With OFFSETS = 9 synthesis of the present RTL gives 438,185 um2 of cells
-(the floorplan counts 438,328 um2 with the kept cells), and the twelve
-macros take 1,506,549 um2. The core is then 4,010,000 um2, and h solves to
-1,591.7 um. Rounded to 421 rows of 3.78 um, the core is 1,591.4 um
+With OFFSETS = 9 synthesis of release 2.0 gives 439,626 um2 of cells (the
+floorplan of run 18_release_2_0 counts 439,769 um2 with the kept cells), and
+the twelve macros take 1,506,549 um2. The core is then 4,014,000 um2, and h
+solves to 1,592.4 um. Rounded to 421 rows of 3.78 um, the core is 1,591.4 um
 high, the die 1,704.8 um high, and 1.5 times that less the margins gives
 5,247 sites of 0.48 um. The core measures 2,518.6 x 1,591.4 um (4,008,000 um2)
 and the die 2,557.0 x 1,704.8 um (4,359,000 um2, aspect 1.4999, within one
@@ -46,9 +46,9 @@ die at 2,493.6 x 1,750.1 um, an aspect of 1.425. The floorplan check now
 holds the die to 3:2 within one site of width and refuses the die of
 ``tests/cases/floorplan_die_margins.tcl``.
 
-The first floorplan allowed 1.20 for the growth, and its routed layout
-reached 53.2% with 573,991 um2 of cells, a growth of 1.315, so the
-allowance is 1.32.
+The first floorplan allowed 1.20 for the growth, and its routed layout (run
+03_outline) reached 53.2% with 573,991 um2 of cells, a growth of 1.315, so
+the allowance is 1.32.
 
 The core must also hold the macro columns. A column of four banks with two
 100 um bank channels and the 120 um mirror gap is 1,085.4 um tall. With a
@@ -78,7 +78,7 @@ noise state          ``u_state``       south edge      MX      north, into the n
 - The pairs of a column are 122.4 um apart. The mirror bus enters through the
   west gap and leaves through the east one.
 - Band buffers 0 and 1 start at the north-west corner, 40 um apart, and band
-  buffer 2 is flush with the north-east corner. The 626 um between buffers 1
+  buffer 2 is flush with the north-east corner. The 689 um between buffers 1
   and 2 take the pixel, clock and reset pins.
 - The noise state macro is centred on the south edge.
 
@@ -107,6 +107,11 @@ east   APB (``p*``), TAP (``t*``), ``scan_en``, ``scan_in``,      below the east
 
 Pins on the east and west edges use Metal3 and Metal5, those on the north and
 south edges Metal2 and Metal4. Signals route on Metal1 to Metal5.
+
+Release 2.0 places every signal pin where release 1.1 has it, so that the
+abstract keeps release 1.1's pin shapes and pin order. ``flow/pin_record.py``
+wrote these places from release 1.1's abstract into ``flow/pin_places.tcl``,
+which the pin stage sources. The places follow the edges above.
 
 Power grid
 ----------
@@ -185,10 +190,10 @@ so that both its ends lie near its ports on the east edge.
 - The chain order and the latches are written to ``scan_chains.txt`` in the
   layout build folder.
 
-With the present RTL and the spare flip-flops the chains hold 4,436
-flip-flops (4,350 of the function and 86 spares), 554 or 555 each. The
-``pclk`` flip-flops fall into the three southern stripes, so chains 5, 6 and
-7 carry one lockup latch each.
+In run 18_release_2_0 the chains hold 4,436 flip-flops (4,350 of the
+function and 86 spares, 80 on ``clk_core`` and 6 on ``pclk``), 554 or 555
+each. The ``pclk`` flip-flops fall into the three southern stripes, so chains
+5, 6 and 7 carry one lockup latch each.
 
 Capture registers
 -----------------
@@ -232,10 +237,11 @@ dff_tck      ``sg13g2_dfrbp_1``   2      a register on ``tck``, TAP groups only
 
 What binds is reach, the largest Manhattan distance from any register of
 the function to the nearest spare of each kind. We hold it to 350 um, the
-specification's target, where ``check-spares`` times a wire of 315 um from a
-``sg13g2_nand2_1`` at 0.384 ns at the slow corner. A fix that takes a gate
-from the nearest group therefore adds well under a nanosecond to a path,
-which the control paths that such fixes touch can spare.
+specification's target. The worst reach of run 18_release_2_0 is 315.0 um,
+and ``check-spares`` times a wire of that length from a ``sg13g2_nand2_1`` at
+0.384 ns at the slow corner. A fix that takes a gate from the nearest group
+therefore adds well under a nanosecond to a path, which the control paths
+that such fixes touch can spare.
 
 A grid of at most 350 um over the core (2,518.6 x 1,591.4 um) has 8 columns
 and 5 lines, 314.8 x 318.3 um apart. A register is at most half a pitch
@@ -243,28 +249,31 @@ from a grid point in each direction, 316.5 um in all. Each point moves to the
 nearest place on a row, so that no group lands in a macro or its halo, and
 a point is kept only if a register lies within 330 um of it. Then, while a
 register is still farther than 330 um from every group, a group goes to the
-farthest one. The 20 um below the target leave room for legalisation. On
-this layout all 40 grid points are kept and none is added.
+farthest one. The 20 um below the target leave room for legalisation. In
+run 18_release_2_0 all 40 grid points are kept and none is added, and the
+farthest register lies 315.3 um from a group at global placement.
 
 The ``pclk`` and ``tck`` registers get groups of their own, with the same
 gates and that clock's flip-flops. The first stands beside the register
 nearest to the domain's mean place, and more follow at the farthest register
-until every register of the domain has one within 330 um. ``pclk`` takes
-three groups (``apb``, ``apb1`` by the APB pins, ``apb2``) and ``tck`` four
-(``tap`` and ``tap2`` by the BIST status logic in the middle of the core,
-``tap1`` by the TAP pins, where the falling-edge registers stand, and
-``tap3``).
+until every register of the domain has one within 330 um. In run
+18_release_2_0 ``pclk`` takes three groups (``apb``, ``apb1`` by the APB
+pins, ``apb2``, farthest register 287.2 um) and ``tck`` three (``tap`` and
+``tap2`` by the BIST status logic in the middle of the core, ``tap1`` by the
+TAP pins, where the falling-edge registers stand, farthest register
+302.4 um).
 
 =======================  =========  ===========  ============
 item                     count      area um2     share
 =======================  =========  ===========  ============
-groups                   47
-spare cells              705        11,723       2.6% of the
+groups                   46
+spare cells              690        11,503       2.6% of the
                                                  logic cells
-tie cells of the spares  141        1,023
+tie cells of the spares  138        1,002
 =======================  =========  ===========  ============
 
-The share is taken against the 26,682 logic cells that synthesis gives.
+These are run 18_release_2_0's counts, 15 cells and three ties a group. The
+share is taken against the 26,680 logic cells of sign-off's size check.
 Spares are counted apart from the function's cells wherever cells are
 counted, and utilisation includes them.
 
@@ -286,8 +295,17 @@ counted, and utilisation includes them.
   its state through that test, which a chain would overwrite.
 
 ``check-spares`` measures the reach of every kind on the routed database
-and holds the spares to the rules above. Its figures are in run
-18_release_2_0.
+and holds the spares to the rules above. On run 18_release_2_0 it finds no
+rule fault and these reaches:
+
+==============  ================
+kind            reach um
+==============  ================
+gates and ties  308.6 to 315.0
+``dff_core``    308.9
+``dff_pclk``    269.8
+``dff_tck``     310.0
+==============  ================
 
 First metal-only fix
 ~~~~~~~~~~~~~~~~~~~~
@@ -318,20 +336,25 @@ reach.
 ===========================  ========  =======================  ============
 fix site                     kind      spare                    distance um
 ===========================  ========  =======================  ============
-``u_tap.done_flag``          nand2     ``spare_tap2_nand2_1``   50.9
-``u_tap.done_flag``          and2      ``spare_tap2_and2_1``    59.6
-``u_tap.data_shift[28]``     and2      ``spare_tap_and2_1``     49.1
+``u_tap.done_flag``          nand2     ``spare_tap2_nand2_2``   139.6
+``u_tap.done_flag``          and2      ``spare_tap2_and2_1``    146.9
+``u_tap.data_shift[28]``     and2      ``spare_tap_and2_1``     76.4
 ===========================  ========  =======================  ============
 
+The distances are run 18_release_2_0's. On that layout the nearest group of
+each site holds its cells, ``tap2`` for ``done_flag`` and ``tap`` for
+``data_shift[28]``, all well inside the reach.
+
 Both fixes were tried on a scratch copy of the first routed layout with
-spares, whose nearest spares were in other groups. The edited
-netlist passed the equivalence check against the RTL with both changes, with
-``scan_en`` held low, where the unedited one failed on the capture gates of
-bit 28. A gate-level run read IDCODE ``0x3574_6001``, and DONE clear with
-zero results after a shift. Neither the copy nor its runs are part of the
-repository or of sign-off. The ECO that uses a spare must rename it out of
-the ``spare_`` names, because ``check-spares`` holds every cell so named to
-the rules of a free spare.
+spares, whose nearest spares were in other groups, and run 18_release_2_0
+did not repeat the trial. The edited netlist passed the equivalence check
+against the RTL with both changes, with ``scan_en`` held low, where the
+unedited one failed on the capture gates of bit 28. A gate-level run read
+IDCODE ``0x3574_6001``, and DONE clear with zero results after a shift.
+Neither the copy nor its runs are part of the repository or of sign-off.
+The ECO that uses a spare must rename it out of the ``spare_`` names,
+because ``check-spares`` holds every cell so named to the rules of a free
+spare.
 
 Clock trees
 -----------
@@ -340,21 +363,42 @@ The trees for ``clk_core``, ``pclk`` and ``tck`` are built with leaf clusters
 of at most eight sinks, the library's fanout limit, and a skew bound of
 0.3 ns, half the limit within a domain. The tree builder balances each clock
 port's net on its own, also under the shift constraints where ``test_clk``
-drives both ports. The ``pclk`` tree (159 registers, three levels) came out
-about 0.7 ns ahead of the ``clk_core`` tree (4,196 registers, eight levels),
-so buffers are added at the ``pclk`` root until its mean register arrival is
-within 50 ps of that of ``clk_core`` at the slow corner. Capture paths
-between the two trees then hold in the test modes.
+drives both ports. Buffers are then added at the ``pclk`` root until its
+mean register arrival is within 50 ps of that of ``clk_core`` at the slow
+corner, so that capture paths between the two trees hold in the test modes.
 
-At the slow corner the SRAM clock pins arrive 0.01 to 0.28 ns before the mean
-register arrival (1.352 ns), so no macro leads its launch registers by more
-than the 0.3 ns the plan allows. Hold repair added about 1.1% of
-the cell area, most of it on SRAM inputs.
+In run 18_release_2_0 the trees came out as below, with the spare flip-flops
+among the registers. The ``pclk`` tree arrived at 0.60 to 0.64 ns, about
+1.1 ns ahead of the mean of ``clk_core`` (1.740 ns). Nine buffers at its
+root bring its mean arrival to 1.718 ns, and to 1.752 ns in the latency
+report after legalisation, both within the 50 ps.
+
+==============  =========  ======  ============================
+tree            registers  levels  arrival at the slow corner
+==============  =========  ======  ============================
+``clk_core``    4,283      9       1.469 to 1.783 ns
+``pclk``        165        3       1.743 to 1.762 ns, root delay
+                                   included
+``tck``         144        7       1.131 to 1.142 ns
+==============  =========  ======  ============================
+
+The plan allows a macro to lead its launch and capture registers by at most
+0.3 ns. The flow's reports give no arrival at the SRAM clock pins, so in run
+18_release_2_0 we measured it once, by a timing query on sign-off's slow
+extraction in func. The largest lead of an SRAM clock pin over the earliest
+of the registers that drive its address and data or take its output is
+0.279 ns (band buffer 1), and the noise state and band buffer 2 follow at
+0.268 and 0.244 ns. Against the mean arrival of all ``clk_core`` registers
+(1.761 ns), band buffer 1 and the noise state lead by 0.317 and 0.307 ns.
+
+Hold repair added 0.98% of the cell area in run 18_release_2_0 (470 repair
+buffers and 54 other delay cells, 5,741 um2), most of it on SRAM inputs.
 
 Setup and hold are then repaired with the constraints read again on the
 built tree. Every mode is timed at both corners in one session (func, shift
 and capture, each at the slow and fast corner, mbist being the func
-constraints), and hold is repaired with a margin of 0.1 ns.
+constraints), and hold is repaired with a margin of 0.1 ns, as it is again
+on the global routes.
 
 Routing
 -------
@@ -368,8 +412,10 @@ are repaired again on the global routes, and antennas are repaired with
 ``sg13g2_antennanp`` diodes at a 10% margin.
 
 Detailed routing is followed by repair on extracted wires with a hold margin
-of 0.05 ns, and by plain fill cells (``sg13g2_fill_1`` to ``_8``), since the
-kit's decap cells break rule M1.b. The final stage extracts with the kit's
+of 0.08 ns, because the fast corner takes 0.88 of the nominal capacitance
+that this repair sees, about 20 ps of hold. Plain fill cells
+(``sg13g2_fill_1`` to ``_8``) follow, since the kit's decap cells break rule
+M1.b. The final stage extracts with the kit's
 nominal rules, scales the capacitance by 1.12 for the slow corner and 0.88 for
 the fast one as sign-off does, and writes the database, DEF and netlist. The
 GDS is merged from the DEF and the kit's cell and SRAM layouts with KLayout.
@@ -388,7 +434,7 @@ database              script                       step
 ====================  ===========================  ==========================================
 ``2_1_floorplan``     ``flow/floorplan.tcl``       outline, rows, tracks, routing layers
 ``2_2_macros``        ``flow/macros.tcl``          macros, halos, channel mouths
-``2_3_pins``          ``flow/pins.tcl``            pins by edge
+``2_3_pins``          ``flow/pins.tcl``            pins at release 1.1's places
 ``2_4_scan_swap``     ``flow/scan_swap.tcl``       scan flip-flops
 ``2_5_grid``          ``flow/grid.tcl``            supply nets, grid, edge bars
 ``3_1_global``        ``flow/global_place.tcl``    timing-driven global placement
@@ -436,33 +482,34 @@ of ``tests/cases/floorplan_die_margins.tcl``, which is not 3:2.
 Results
 -------
 
-Figures of the routed layout of run 14_closure (commit 83a6852), OFFSETS =
-9, from the flow's own extraction with the capacitance spread of the kit's
-rules, in the worst of func, shift and capture (mbist reads the func
-constraints). Skew is check-skew's, on sign-off's extraction, macro clock
-pins aside.
+Figures of the routed layout of run 18_release_2_0 (commit 7e4521e),
+OFFSETS = 9, from the flow's own extraction with the capacitance spread of
+the kit's rules, in the worst of func, shift and capture (mbist reads the
+func constraints). Skew is check-skew's, on sign-off's extraction, macro
+clock pins aside.
 
 =============================  ==============  =====================
 item                           target          routed
 =============================  ==============  =====================
-utilisation                    52%             51.75%
+utilisation                    52%             52.24%
 die aspect, long side E-W      3:2             1.4999
-setup WNS, slow corner         0 ns or better  +0.610 ns
+setup WNS, slow corner         0 ns or better  +0.543 ns
 setup TNS                      0 ns            0 ns
-hold WNS, fast corner          0 ns or better  +0.035 ns
-hold buffers                   under 8%        0.86% of the cell area
-skew within a clock            0.6 ns          0.163 ns (``test_clk``)
-chain lengths                  within 8        543 to 544
+hold WNS, fast corner          0 ns or better  +0.051 ns
+hold buffers                   under 8%        0.98% of the cell area
+skew within a clock            0.6 ns          0.224 ns (``test_clk``)
+chain lengths                  within 8        554 to 555
 lockup latches                 one a change    3
-global route overflow          0 short edges   5 edges over adjusted
+global route overflow          0 short edges   15 edges over adjusted
 router violations              0               0
 antenna violations             0               0
 =============================  ==============  =====================
 
-The worst setup path is the template updater's product, followed by the
-correlator's products and sums. The SRAM read paths keep more margin since
-their capture registers stand at the pins. Sign-off's own figures, with DRC,
-LVS and the IR drop, are kept with the runs.
+The worst setup paths are the correlator's products, followed by its sums.
+The SRAM read paths keep more margin since their capture registers stand at
+the pins. On its own extraction sign-off gives a setup WNS of +0.622 ns and
+a hold WNS of +0.054 ns. Its other figures, with DRC, LVS and the IR drop,
+are kept with the runs.
 
 The design is flat, with no hardened partition, so the timing that sign-off
 reports on the routed layout is already the flat timing of the block. No
@@ -474,5 +521,5 @@ Open points
 - The feed points in the sign-off configuration follow the outline, and are
   printed again by ``make power-sources`` after every change of it.
 - The router's global view still has a few gcell edges over its adjusted
-  capacity (5 on the last route), each with free tracks, and detailed routing
-  clears them.
+  capacity (15 in run 18_release_2_0), each with free tracks, and detailed
+  routing clears them.

@@ -5,11 +5,11 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 2.0, a new layout of
-release 1.1's function, which is not yet signed off. Its figures will come
-from its own sign-off run. Until then the figures here are release 1.1's,
-from run 17_release_1_1 unless a row names another source, and each table
-says so.
+by the pin edges below. This note describes release 2.0, a new full-layer
+layout of release 1.1's function with spare cells for metal-only ECOs. Its
+figures come from run 18_release_2_0 (``make signoff`` on commit 7e4521e in
+an empty build folder, followed by the views comparison, the BIST power and
+IR run and the abstract comparison) unless a row names another source.
 
 Changes in release 2.0
 ----------------------
@@ -27,18 +27,70 @@ Changes in release 2.0
   chip-level check that lists unloaded outputs will list them, and they must
   be kept, because a later release wires them in. The floorplan note
   (*Floorplan, power grid and scan*, section Spare cells) names them.
-- Spare scan flip-flops sit inside the chains, so the chain lengths differ
-  from release 1.1's. The chain description in the hand-off gives the new
-  order and lengths.
+- The 86 spare flip-flops of the ``clk_core`` and ``pclk`` groups (80 and
+  6) sit inside the scan chains, which now hold 554 or 555 flip-flops each
+  against 543 or 544 in release 1.1. The six spare flip-flops on ``tck`` are
+  not in the chains, like the TAP's own flip-flops. The chain description in
+  the hand-off gives the new order.
 - The outline, the pins and their order, the macro places and the power
-  grid are kept from release 1.1, and so are the supply tap positions.
-
-The LEF comparison with release 1.1 is given below.
+  grid are kept from release 1.1, and so are the supply tap positions. The
+  antenna figures of the pins differ.
 
 Abstract against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be written from the comparison run.
+In run 18_release_2_0 we compared release 2.0's abstract with release 1.1's
+by ``make lef-compare``. The reference is release 1.1's abstract as the
+hand-off writes it from the ECO's database of commit 4f81ba3. The units,
+class, origin and size, all 462 pins with their direction and use, their 506
+port shapes, the pin order and the obstructions on Metal1 to TopMetal1 are
+equal. The one difference is in the antenna figures, which differ on 376 of
+the 438 pins that carry them. The comparison allows a difference there,
+since antenna figures follow the wiring inside the block. The largest
+antenna ratios are lower than release 1.1's:
+
+==============================  ===========  ===========
+antenna figure                  release 1.1  release 2.0
+==============================  ===========  ===========
+largest side-area ratio (CAR)   5,163        523
+largest area ratio (CAR)        1,146        116
+largest gate area, um2          0.7254       0.7254
+largest diffusion area, um2     2.015        1.414
+==============================  ===========  ===========
+
+The largest ratios of release 1.1 were those of ``tdi``, and in release 2.0
+they are those of ``tck``. In release 1.1 the inputs ``tdi`` and ``tms``
+carried a diffusion area of 2.015 um2, and in release 2.0 no input carries
+one. The largest diffusion area of release 2.0 is that of the output ``tdo``
+(1.414 um2, as in release 1.1).
+
+.. code-block:: text
+
+   item             block                      reference                  result
+   size             2556.96 BY 1704.78         2556.96 BY 1704.78         equal
+   pins             462                        462                        equal
+   direction, use   462 pins                   462 pins                   equal
+   port shapes      506 shapes                 506 shapes                 equal
+   pin order        462 pins                   462 pins                   equal
+   antenna          438 pins                   438 pins                   376 pins differ, allowed
+   obs Metal1       1, 4359054.269 um2         1, 4359054.269 um2         equal
+   obs TopMetal1    1, 4359054.269 um2         1, 4359054.269 um2         equal
+   lef compare: PASS
+
+In the same run we also compared the routed DEF with release 1.1's, section
+by section, as a one-off comparison. The die area, all 458 rows, the 12
+fixed macro placements and the whole SPECIALNETS section (the power grid)
+are identical.
+
+For integration, release 2.0 differs from release 1.1 in these points:
+
+- A chip-level antenna check must read release 2.0's LEF, because the
+  antenna figures of 376 pins have changed.
+- The timing views, SPEF, netlist and chain description are release 2.0's
+  own, and release 1.1's do not describe it.
+- The reference-register arrivals under Timing views are new, and the port
+  budgets of a top that times the views must use them.
+- The IDCODE version is 2.
 
 Changes in release 1.1
 ----------------------
@@ -69,7 +121,7 @@ file                                 content
 ===================================  ==================================================
 maltonic_wfs.gds                     the routed layout with the kit's cells and macros
 maltonic_wfs.lef                     abstract: outline, pins, obstructions on Metal1 to
-                                     Metal5, supply pins on TopMetal1
+                                     TopMetal1, supply pins on TopMetal1
 maltonic_wfs.v                       final netlist, with scan chains and BIST
 maltonic_wfs_{slow,typ,fast}.lib     Liberty timing views of func and mbist, three
                                      corners
@@ -89,7 +141,7 @@ read on the final netlist with no name that matches nothing and no file
 outside the folder, that the netlist and the GDS have the same top cell and
 macro count, that each SPEF annotates every net, and that every timing view
 reads with the abstract's pins, the three clock pins and its own corner's
-conditions. On release 1.1's views in run 17_release_1_1 it found:
+conditions. On release 2.0's views in run 18_release_2_0 it found:
 
 .. code-block:: text
 
@@ -101,8 +153,8 @@ conditions. On release 1.1's views in run 17_release_1_1 it found:
      Metal5    obstruction covers 100.00 % of the outline
      RM_IHPSG13_1P_512x64_c2_bm_bist    netlist  8  GDS  8
      func constraints: 0 unmatched names, 0 outside references
-     maltonic_wfs_slow.spef: 37105 nets, 0 of 37105 netlist nets missing
-     maltonic_wfs_shift_slow.lib    460 pins, 1.08 V 125.0 C, clock to output up to 5.752 ns
+     maltonic_wfs_slow.spef: 37901 nets, 0 of 37901 netlist nets missing
+     maltonic_wfs_shift_slow.lib    460 pins, 1.08 V 125.0 C, clock to output up to 5.804 ns
    views: PASS
 
 Supplies
@@ -126,13 +178,13 @@ VSS   (426.2, 1660.1), (1278.5, 1660.1), (2130.7, 1660.1),
 
 The requirement allows 2% static drop per rail at 1.25 times the power of
 the peak workload. Static drop scales with current, so the block is held to
-1.6% at the workload's own power. On release 1.1 (run 17_release_1_1)
-sign-off measured 0.23% on VDD and 0.22% on VSS at 39.6 mW (an estimate at
-the typical corner), so the block used about 0.29% at 1.25 times that power,
-and the rest of the 2% is the chip grid's share. During a BIST run (``make
+1.6% at the workload's own power. In run 18_release_2_0 sign-off measured
+0.25% on VDD and 0.24% on VSS at 41.1 mW (an estimate at the typical
+corner), so the block uses about 0.32% at 1.25 times that power, and the
+rest of the 2% is the chip grid's share. During a BIST run (``make
 signoff-bist``, the window of the TAP run in which all twelve macros are
-tested) release 1.1 drew 108.5 mW (an estimate) and dropped 0.34% on VDD and
-0.30% on VSS.
+tested) the block drew 110.4 mW (an estimate) and dropped 0.34% on VDD and
+0.32% on VSS.
 
 The GDS holds no metal fill, and the kit's density rules were not run on the
 block. Fill and density are left to chip assembly.
@@ -143,31 +195,37 @@ Clocks
 The three functional clocks are mutually asynchronous and enter on their own
 pins on the north edge (``clk_core``) and the east edge (``pclk``, ``tck``).
 Insertion delay from the clock pin to the registers, sign-off's mean over
-the port registers at each corner, in release 1.1:
+the port registers at each corner, in run 18_release_2_0:
 
 ============  =========  ==========  =========
 clock         slow ns    typical ns  fast ns
 ============  =========  ==========  =========
-``clk_core``  1.45       0.94        0.65
-``pclk``      1.38       0.87        0.60
-``tck``       0.92       0.61        0.43
-``test_clk``  1.45       0.94        0.65
+``clk_core``  1.68       1.05        0.70
+``pclk``      1.76       1.10        0.74
+``tck``       1.14       0.72        0.48
+``test_clk``  1.68       1.06        0.70
 ============  =========  ==========  =========
 
 In ``shift`` and ``capture`` the tester drives ``clk_core`` and ``pclk`` from
 one 25 MHz source (``test_clk``). For that, the ``pclk`` tree is delayed at
 its root until its mean register arrival is within 50 ps of that of
-``clk_core`` at the slow corner, and the two trees act as one. Skew within
-each clock in release 1.1, from check-skew on sign-off's slow extraction:
+``clk_core`` at the slow corner, on the placement's wire estimates when the
+tree is built, and the two trees act as one. On the routed block the means
+above differ by 0.08 ns at the slow corner, and sign-off's capture paths
+between the trees pass. Skew within
+each clock in run 18_release_2_0, from check-skew on sign-off's slow
+extraction:
 
 ============  ===============  =========
 clock         modes            skew ns
 ============  ===============  =========
-``clk_core``  func, mbist      0.142
-``pclk``      func, mbist      0.025
-``tck``       every mode       0.031
-``test_clk``  shift, capture   0.163
+``clk_core``  func, mbist      0.222
+``pclk``      func, mbist      0.029
+``tck``       every mode       0.051
+``test_clk``  shift, capture   0.224
 ============  ===============  =========
+
+The earliest sink of ``clk_core`` and of ``tck`` is a spare flip-flop.
 
 Resets
 ------
@@ -247,15 +305,15 @@ The test views hold ``scan_mode`` at 1, and ``scan_en`` at 1 in shift and
 at 0 in capture, as the constraints do. Each arc starts at the clock pin of
 the tree that clocks its register. That is ``pclk`` for the APB registers
 and the first registers of the chains that start on the ``pclk`` tree
-(chains 5 to 7 in release 1.1), and ``clk_core`` for the rest, so the top
-must bring its test clock to both pins.
+(chains 5 to 7), and ``clk_core`` for the rest, so the top must bring its
+test clock to both pins.
 
 The view writer relates every arc of a clock to the clock's first port.
 With ``test_clk`` on both pins, the arcs of the ``pclk`` tree came out under
-``clk_core``, the clock to output of the APB outputs 0.61 ns too long and
-the hold of the inputs on that tree 0.61 ns too short at the slow corner. The test views are therefore written
-with ``test_clk`` on ``clk_core`` and a clock of the same waveform and
-uncertainty on ``pclk``. The hand-off constraints keep the one
+``clk_core``, which made the clock to output of the APB outputs too long and
+the hold of the inputs on that tree too short. The test views are therefore
+written with ``test_clk`` on ``clk_core`` and a clock of the same waveform
+and uncertainty on ``pclk``. The hand-off constraints keep the one
 ``test_clk``.
 
 A port budget in the constraints is stated against the clock arrival at one
@@ -263,15 +321,15 @@ reference register near the tree's mean. A top that times the view must give
 each budget as the figure in the port table plus that register's arrival for
 an input, and less it for an output. We take the late arrival for the latest
 input, the early one for the earliest input, and the reverse for outputs.
-The arrivals, late and early, were these in release 1.1. Release 2.0 has its
-own, from its own layout:
+The arrivals, late and early, in run 18_release_2_0 are these. They differ
+from release 1.1's, because the layout is new:
 
 =======  ============  ============  ============  ============
 corner   clk_core ns   pclk ns       tck ns        test_clk ns
 =======  ============  ============  ============  ============
-slow     1.465, 1.326  1.425, 1.290  0.920, 0.832  1.465, 1.325
-typical  0.914, 0.827  0.888, 0.803  0.583, 0.528  0.912, 0.825
-fast     0.608, 0.550  0.601, 0.544  0.399, 0.361  0.606, 0.549
+slow     1.714, 1.551  1.835, 1.660  1.160, 1.050  1.719, 1.555
+typical  1.055, 0.954  1.133, 1.025  0.715, 0.647  1.058, 0.957
+fast     0.682, 0.617  0.753, 0.681  0.463, 0.419  0.684, 0.619
 =======  ============  ============  ============  ============
 
 The views must be timed with the constraints' derates (0.95 early and 1.05
@@ -280,8 +338,7 @@ late) acting on the block's arcs, as in the comparison below.
 The views take the database named by ``LAYOUT_DIR`` (or ``FINAL``). A
 database outside ``build/layout``, such as that of a later ECO, is taken as
 it stands, with its DEF, GDS, netlist and three SPEF files beside it.
-Release 1.1's views came that way from the ECO's database in its own tree
-under ``build/eco``.
+Release 2.0's views come from the final database in ``build/layout``.
 
 Comparison with the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,19 +362,17 @@ We hold every port to 50 ps, a fifth of the 0.25 ns setup uncertainty on
 each clock, so that the view cannot hide a miss that the uncertainty would
 have covered. A figure that only one side has also fails.
 
-The figures below come from release 1.1's views in run 17_release_1_1
-(``make signoff`` on commit 10412d5). They equal those of release 1.0's
-layout to the picosecond, since the ECO moved no cell and touched no port
-path. Release 2.0's comparison will come from its own sign-off run. Every
-port is within 22 ps in every mode, and the largest difference (view less
-flat) is the setup of ``tms`` in each of them:
+The figures below come from release 2.0's views in run 18_release_2_0
+(``make views-compare`` after sign-off on commit 7e4521e). Every port is
+within 10 ps in every mode (22 ps in release 1.1), and the largest difference
+(view less flat) is the latest clock to output of ``tdo`` in each of them:
 
 =======  ========  ========  ========
 mode     slow ns   typ ns    fast ns
 =======  ========  ========  ========
-func     +0.022    +0.018    +0.015
-shift    +0.022    +0.018    +0.015
-capture  +0.022    +0.018    +0.015
+func     +0.010    +0.008    +0.007
+shift    +0.010    +0.008    +0.007
+capture  +0.010    +0.008    +0.007
 =======  ========  ========  ========
 
 The func table gives the worst figure of each interface in the flat block
@@ -326,26 +381,26 @@ and the largest difference at any of its ports.
 ===========  ================  =======  ======  =======  ======  =======  ======
 ports        figure            slow ns  diff    typ ns   diff    fast ns  diff
 ===========  ================  =======  ======  =======  ======  =======  ======
-pixel        setup             0.080    0.000   0.087    0.000   0.089    0.000
-pixel        hold              -0.500   0.000   -0.381   0.000   -0.319   0.000
-mirror_in    setup             0.979    +0.001  0.648    0.000   0.460    0.000
-mirror_in    hold              0.319    0.000   0.131    0.000   0.020    0.000
-APB in       setup             2.893    +0.005  1.772    +0.004  1.149    +0.005
-APB in       hold              0.212    0.000   0.068    0.000   -0.034   0.000
-TAP in       setup             24.833   +0.022  24.967   +0.018  25.052   +0.015
-TAP in       hold              0.868    +0.020  0.473    +0.016  0.261    +0.014
-scan in      setup             2.404    0.000   1.583    0.000   1.083    0.000
-scan in      hold              -0.046   0.000   -0.100   0.000   -0.137   0.000
-slope        clock to out max  2.792    +0.002  1.698    +0.002  1.084    0.000
-slope        clock to out min  1.994    0.000   1.232    0.000   0.813    0.000
-mirror_out   clock to out max  4.200    +0.001  2.500    0.000   1.542    +0.001
-mirror_out   clock to out min  2.787    0.000   1.674    0.000   1.078    0.000
-APB out      clock to out max  3.021    +0.003  1.854    +0.001  1.219    +0.001
-APB out      clock to out min  2.275    -0.001  1.403    0.000   0.926    0.000
-TAP out      clock to out max  26.380   +0.001  25.877   +0.001  25.590   0.000
-TAP out      clock to out min  26.194   0.000   25.758   0.000   25.514   0.000
-scan out     clock to out max  3.510    +0.001  2.112    0.000   1.326    +0.001
-scan out     clock to out min  2.131    0.000   1.306    0.000   0.853    0.000
+pixel        setup             -0.144   -0.002  -0.033   -0.002  0.033    -0.001
+pixel        hold              -0.749   -0.003  -0.514   -0.002  -0.381   -0.001
+mirror_in    setup             0.626    -0.003  0.443    -0.002  0.342    -0.001
+mirror_in    hold              -0.035   -0.003  -0.075   -0.002  -0.099   -0.001
+APB in       setup             3.119    +0.004  1.820    +0.003  1.136    +0.003
+APB in       hold              -0.336   0.000   -0.252   0.000   -0.228   0.000
+TAP in       setup             24.820   -0.008  24.966   -0.007  25.061   -0.006
+TAP in       hold              0.912    -0.008  0.458    -0.007  0.223    -0.007
+scan in      setup             2.437    -0.003  1.565    -0.002  1.037    -0.001
+scan in      hold              -0.473   -0.003  -0.348   -0.002  -0.274   -0.001
+slope        clock to out max  3.130    +0.005  1.896    +0.004  1.195    +0.002
+slope        clock to out min  2.204    +0.002  1.355    +0.002  0.881    +0.001
+mirror_out   clock to out max  4.401    +0.003  2.604    +0.002  1.584    +0.002
+mirror_out   clock to out min  2.921    +0.003  1.754    +0.002  1.123    +0.001
+APB out      clock to out max  2.968    +0.001  1.807    +0.001  1.169    0.000
+APB out      clock to out min  2.305    -0.001  1.423    0.000   0.938    0.000
+TAP out      clock to out max  26.611   +0.010  26.010   +0.008  25.667   +0.007
+TAP out      clock to out min  26.427   +0.008  25.892   +0.007  25.590   +0.006
+scan out     clock to out max  3.884    +0.004  2.315    +0.003  1.436    +0.002
+scan out     clock to out min  2.433    +0.003  1.475    +0.002  0.950    +0.001
 ===========  ================  =======  ======  =======  ======  =======  ======
 
 TAP figures count from the rising edge of ``tck``, and the TAP's
@@ -361,24 +416,24 @@ is within 1 ps of shift in every figure.
 ===========  ================  =======  ======  =======  ======  =======  ======
 ports        figure            slow ns  diff    typ ns   diff    fast ns  diff
 ===========  ================  =======  ======  =======  ======  =======  ======
-resets       setup             4.563    +0.001  2.850    +0.001  1.857    0.000
-resets       hold              -0.968   +0.001  -0.644   +0.001  -0.456   0.000
-scan in      setup             0.584    0.000   0.397    0.000   0.287    0.000
-scan in      hold              -0.046   0.000   -0.100   0.000   -0.137   0.000
-scan out     clock to out max  3.510    +0.001  2.111    0.000   1.326    +0.001
-scan out     clock to out min  2.131    0.000   1.306    0.000   0.853    0.000
-APB in       setup             2.893    +0.005  1.772    +0.004  1.149    +0.005
-APB in       hold              0.212    0.000   0.068    0.000   -0.034   0.000
-APB out      clock to out max  3.021    +0.003  1.854    +0.001  1.219    +0.001
-APB out      clock to out min  2.275    -0.001  1.403    0.000   0.926    0.000
+resets       setup             3.997    -0.002  2.507    -0.002  1.653    -0.001
+resets       hold              -0.814   -0.003  -0.530   -0.002  -0.370   -0.001
+scan in      setup             0.161    -0.003  0.152    -0.002  0.152    -0.001
+scan in      hold              -0.473   -0.003  -0.348   -0.002  -0.274   -0.001
+scan out     clock to out max  3.884    +0.004  2.315    +0.003  1.436    +0.002
+scan out     clock to out min  2.433    +0.003  1.475    +0.002  0.950    +0.001
+APB in       setup             3.119    +0.004  1.820    +0.003  1.136    +0.003
+APB in       hold              -0.336   0.000   -0.252   0.000   -0.228   0.000
+APB out      clock to out max  2.967    +0.001  1.807    +0.001  1.169    0.000
+APB out      clock to out min  2.305    -0.001  1.423    0.000   0.938    0.000
 ===========  ================  =======  ======  =======  ======  =======  ======
 
-Slack at the outputs is up to 0.109 ns smaller in the wrapper in func (APB
-outputs) and up to 0.088 ns in shift and capture (scan and slope outputs),
+Slack at the outputs is up to 0.146 ns smaller in the wrapper in func (slope
+and APB outputs) and up to 0.126 ns in shift and capture (scan outputs),
 both at the slow corner. The flat block removes the clock path that the
 launching register shares with the reference register, and the wrapper
 cannot. The view is pessimistic there, and at the inputs the slacks agree
-within 14 ps in every mode.
+within 8 ps in every mode.
 
 Arcs that the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,15 +442,16 @@ Arcs that the views leave out
   hold it at 1 in shift and at 0 in capture by case analysis, so the block,
   its sign-off and its views all leave its change between the two modes
   untimed. The top must allow for that change on its own.
-- In release 1.1 ``scan_in[5]`` to ``scan_in[7]`` start chains in the
-  ``pclk`` tree, so in func their paths cross from ``clk_core`` to ``pclk``
-  and are bound by a maximum delay that ignores clock latency. The func
-  view folds the ``pclk`` insertion delay into its setup arcs, and the
-  setup of these three ports comes out 1.28 ns (slow), 0.80 ns (typical)
-  and 0.54 ns (fast) short of the flat figure. The ports are idle in func, and these arcs must not be
-  used to time them. They are shown by ``make views-compare`` and not held
-  to the tolerance. The shift and capture views time them against
-  ``test_clk`` within 1 ps of the flat block.
+- ``scan_in[5]`` to ``scan_in[7]`` start chains in the ``pclk`` tree, so
+  in func their paths cross from ``clk_core`` to ``pclk`` and are bound by
+  a maximum delay that ignores clock latency. The func view folds the
+  ``pclk`` insertion delay into its setup arcs, and in run 18_release_2_0
+  the setup of these three ports comes out 1.65 to 1.67 ns (slow), 1.02 to
+  1.03 ns (typical) and 0.68 to 0.69 ns (fast) short of the flat figure.
+  The ports are idle in func, and these arcs must not be used to time
+  them. They are shown by ``make views-compare`` and not held to the
+  tolerance. The shift and capture views time them against ``test_clk``
+  within 1 ps of the flat block.
 - ``rst_core_n`` and ``presetn`` have only a setup arc to ``clk_core`` and
   ``pclk`` in the func view. The func constraints bound them by a maximum
   delay of one core period that ignores clock latency, with no hold or
@@ -409,11 +465,8 @@ Arcs that the views leave out
 - ``paddr[1:0]`` and ``pwdata[31:12]`` have no arc in any view and no timed
   path in the block, since nothing in the block reads them.
 
-``make views`` takes about 31 seconds once the layout is up to date. The
-abstract and constraints take 16 seconds of that, and each of the nine view
-sessions 1.5 to 2 seconds. ``make views-compare`` adds eighteen sessions of
-under a second each, about 3 seconds in all, and the read-back in ``make
-check-views`` takes about a second.
+The run times of ``make views``, ``make views-compare`` and the read-back in
+``make check-views`` were not measured in run 18_release_2_0.
 
 Test
 ----
@@ -435,13 +488,13 @@ code  instruction  DR    use
 
 Memory BIST runs March C- on all twelve macros at once, at the core clock.
 The sequence is: load BIST_START, wait at least 6,000 ``clk_core`` cycles
-(or poll BIST_STATUS until DONE), then read BIST_STATUS. A run took 5,325
-cycles from the request to done in the testbench (5,322 on release 1.1's
-final netlist in check-bist). A run erases the templates and the noise
-state, so the first frame afterwards must have CTRL.CAPTURE and CTRL.CLEAR
-set. If a core reset ends a run, BIST_STATUS shows ABORTED, and BIST_START
-can be loaded again at once. A core reset after DONE keeps the results, so
-the status may be read after it. If BUSY is still set 6,000 core cycles
+(or poll BIST_STATUS until DONE), then read BIST_STATUS. In run
+18_release_2_0 a run took 5,325 cycles from the request to done in the RTL
+testbench and 5,322 on the final netlist in check-bist. A run erases the
+templates and the noise state, so the first frame afterwards must have
+CTRL.CAPTURE and CTRL.CLEAR set. If a core reset ends a run, BIST_STATUS
+shows ABORTED, and BIST_START can be loaded again at once. A core reset
+after DONE keeps the results, so the status may be read after it. If BUSY is still set 6,000 core cycles
 after BIST_START, five TCK cycles with TMS high (or ``trst_n``) clear the
 request, and BIST_START then starts a fresh run. The TAP must not pass
 through Test-Logic-Reset between BIST_START and reading the status. The scan
@@ -460,27 +513,27 @@ with ``scan_en`` shared. The protocol is:
 - shift with ``scan_en`` high and capture with it low,
 - leave with SCAN_CONFIG loaded with 0, Test-Logic-Reset or ``trst_n``.
 
-The chains of release 1.1 (run 17_release_1_1) were these. Release 2.0
-adds its spare scan flip-flops to the chains, so its lengths differ.
+The chains in run 18_release_2_0 are these. They hold 4,436 flip-flops,
+among them the 86 spare flip-flops on ``clk_core`` and ``pclk``.
 
 =======  ============  ============  =================================
 chain    flip-flops    lockup        clock trees
 =======  ============  ============  =================================
-0        543           0             clk_core
-1        544           0             clk_core
-2        544           0             clk_core
-3        544           0             clk_core
-4        543           0             clk_core
-5        544           1             pclk, then clk_core
-6        544           1             pclk, then clk_core
-7        544           1             pclk, then clk_core
+0        554           0             clk_core
+1        555           0             clk_core
+2        554           0             clk_core
+3        555           0             clk_core
+4        554           0             clk_core
+5        555           1             pclk, then clk_core
+6        554           1             pclk, then clk_core
+7        555           1             pclk, then clk_core
 =======  ============  ============  =================================
 
 The lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from the
-``pclk`` tree to the ``clk_core`` tree, in release 1.1 in chains 5 to 7.
+``pclk`` tree to the ``clk_core`` tree, in chains 5 to 7.
 ``scan_chains.txt`` gives the order of every chain. The TAP's own flip-flops
-are not in the chains. Check scan shifts a pattern through every chain on
-the final netlist. No ATPG patterns come with the block.
+and the spare flip-flops on ``tck`` are not in the chains. Check scan shifts
+a pattern through every chain on the final netlist. No ATPG patterns come with the block.
 
 Abutment
 --------

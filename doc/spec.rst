@@ -485,33 +485,37 @@ The plan estimated about 31,000 standard cells. With ``OFFSETS`` at its
 largest value of 9, the block needs fewer logic cells than that, and the
 routed layout holds more cells in all, because scan, the clock trees, port
 buffers and repair add buffers and tie cells. We keep the function as
-specified and neither pad nor cut it to meet the estimate. Synthesis of
-release 2.0 gives 26,682 cells without its buffers (28,159 with them). The
-routed layout of run 18_release_2_0, counted by the utilisation check,
-holds these cells, the spares apart from the function's:
+specified and neither pad nor cut it to meet the estimate. Release 2.0's
+synthesized netlist holds 28,159 cells, of which sign-off's size check counts
+26,680 as logic cells, buffers and ties aside. The routed layout of run
+18_release_2_0, counted by the utilisation check, holds these cells, the
+spares apart from the function's:
 
 ===============  ======  ==========
 class            cells   area um2
 ===============  ======  ==========
-flip-flops        4,495     283,665
+flip-flops        4,495     283,611
 latches               3          87
 clock gates           3          93
-logic gates      18,974     187,614
-buffers and      10,928      74,820
+logic gates      18,886     187,277
+buffers and      10,775      73,939
 inverters
-clock buffers       949      16,166
-delay cells         278       4,282
+clock buffers       892      15,687
+delay cells         232       3,614
 tie cells         1,456      10,567
-antenna diodes        2          11
-function         37,088     577,306
-spare cells         705      11,723
-spare ties          141       1,023
-all              37,934     590,052
+antenna diodes        1           5
+function         36,743     574,880
+spare cells         690      11,503
+spare ties          138       1,002
+all              37,571     587,385
 ===============  ======  ==========
 
-The flip-flops are mostly scan flip-flops (4,350 of them in the chains,
-beside 86 spare ones). The twelve macros add 1,506,549 um2. Release 1.1
-held 36,173 cells, all of them the function's.
+Of the 4,495 flip-flops, 4,350 are scan flip-flops in the chains, and the
+TAP's 145 stay plain. The 92 spare flip-flops are counted with the
+spare cells, and 86 of them (80 on ``clk_core``, 6 on ``pclk``) are in the
+chains as well. With the twelve macros' 1,506,549 um2 the standard cells
+cover 52.24% of the core. Release 1.1 held 36,173 cells, all of them the
+function's.
 
 Release 1.1
 -----------
@@ -587,8 +591,9 @@ Spare cells
 
 Spare gates, ties and flip-flops stand in groups over the standard-cell
 area, so that a fix after release 2.0 can be made in the metal layers alone.
-The floorplan note derives the mix, the count and the pitch, and names the
-spares that the first fix is to use. The spares are held to these targets:
+*Floorplan, power grid and scan*, section Spare cells, derives the mix, the
+count and the pitch, and names the spares that the first fix is to use. The
+spares are held to these targets:
 
 =============================  ==================  ===============================================
 figure                         target              reason
@@ -605,7 +610,12 @@ spare rules                    every spare         inputs tied, outputs open, ga
                                                    and a reset of their domain
 =============================  ==================  ===============================================
 
-A wire of 350 um adds 0.427 ns at the slow corner behind the weakest spare
-gate (``check-spares``' wire session at that length, run 18_release_2_0),
-and the reach that the check measures is timed the same way on every run. The ``clk_core`` and ``pclk`` spare flip-flops are in the
-scan chains, and the ``tck`` ones are not, like the TAP's own.
+Run 18_release_2_0 measures the reach at 308.6 to 315.0 um for the gates and
+ties, 308.9 um for ``dff_core``, 269.8 um for ``dff_pclk`` and 310.0 um for
+``dff_tck``, against the target of 350 um. Its 690 spare cells are 2.6% of
+the 26,680 logic cells, and utilisation is 52.24%. ``check-spares`` times a
+wire of the worst reach (315.0 um) behind the weakest spare gate at 0.384 ns
+at the slow corner, about 1.2 ps a micron, so a wire of the full 350 um adds
+about 0.43 ns. The ``clk_core`` and ``pclk`` spare
+flip-flops are in the scan chains, and the ``tck`` ones are not, like the
+TAP's own.
