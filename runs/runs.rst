@@ -32,6 +32,10 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 16_eco                   ECO sign-off    +0.610 s    0 s      +0.035 s    0 +       0      567,758       51.8%
 17_release_1_1 (1.0)     sign-off        +0.610 s    0 s      +0.035 s    5         0      567,782       51.8%
 17_release_1_1 (1.1)     ECO sign-off    +0.610 s    0 s      +0.035 s    0 +       0      567,758       51.8%
+18 (first spares)        sign-off        +0.968 s    0 s      +0.061 s    10        --     584,179       52.2%
+18 (inverter tree)       GDS             +0.625      0        +0.031      7         --      598,346       52.5%
+18 (buffer tree)         sign-off        +0.668 s    0 s      +0.069 s    3         0      590,052       52.3%
+18_release_2_0           sign-off        +0.622 s    0 s      +0.054 s    15        0      587,385       52.2%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
 \* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's incremental route stored no congestion marker of its own.
