@@ -93,6 +93,45 @@ found the die, the 458 rows, the 12 macro placements and the whole power
 grid (the special nets) identical. The views matched the flat block within
 10 ps.
 
+Closing runs
+------------
+
+We cloned commit e7adb58 into an empty folder beside the locked limits,
+with an empty build folder and ``HOME`` set to an empty folder, and ran ``make signoff
+SIGNOFF_FLAGS=--record``. It took 34 minutes on four threads and ended with
+status 0. Its final DEF and netlist are byte for byte those of the run above.
+``make views-compare``, ``make lef-compare`` with release 1.1's abstract,
+``make check-lef-compare-bad`` and ``make signoff-bist`` followed on the
+same build, about four minutes in all, and passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS maltonic_wfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   views compare: PASS, every port within 0.05 ns
+   lef compare: PASS
+   check-lef-compare-bad: refused as it should be
+
+Every own check passed and refused its bad case, as in the run above. The
+record's figures were committed as adea86f (runs/signoff.csv alone). On
+that commit, in the same build, ``signoff run --release`` with its own
+output folder took 15 minutes:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS maltonic_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of ``make signoff`` except the ``rtl`` check's
+random compare points (214 against 240), whose count follows the time its
+proof gets. CI passed from a clean clone of commit e7adb58 with ``HOME`` set to an
+empty folder and no other environment, 10 steps in 3 minutes.
+
 Before and after
 ----------------
 
