@@ -16,12 +16,13 @@ area, one of them by the APB logic with the ``pclk`` flip-flops and one by
 the TAP with the ``tck`` ones. Sign-off passed at +0.968 ns setup and
 +0.061 ns hold, 584,179 um2 and 52.16%, but ``check-spares`` failed on
 reach for both small domains, with 617 um for a ``pclk`` flip-flop and
-1,990 um for a ``tck`` one against 350 um. The TAP's falling-edge registers sit by the TAP pins, far from its other
-registers, and the APB read data registers lie along the east pins. One
-group a domain cannot reach both ends, so the stage now adds ``pclk`` and
-``tck`` groups next to the domain's registers, nearest the farthest one
-first, until every register of the domain has a spare flip-flop of its own
-clock within the reach. That gave three groups each.
+1,990 um for a ``tck`` one against 350 um. The TAP's falling-edge registers
+sit by the TAP pins, far from its other registers, and the APB read data
+registers lie along the east pins. One group a domain cannot reach both
+ends, so the stage now adds ``pclk`` and ``tck`` groups next to the
+domain's registers, nearest the farthest one first, until every register of
+the domain has a spare flip-flop of its own clock within the reach. That
+gave three ``pclk`` groups and four ``tck`` groups.
 
 Clock tree cells
 ----------------
@@ -31,10 +32,9 @@ as well as buffers, and it built ``clk_core`` 13 levels deep with 1,270
 cells. The flow closed at +0.625 ns setup, and its final report, on the
 fast corner's extraction, gave +0.031 ns hold on ``scan_in[7]`` to
 ``u_apb.prdata[24]`` (scan data), which the routed repair had seen at
-0.052 ns. That repair takes
-nominal capacitance, and the fast corner takes 0.88 of it, about 20 ps of
-hold on such a path, so the routed hold margin went to 0.08 ns (+0.049 ns
-then). The tree now takes buffers alone (``cts_buffers``), which gave 882
+0.052 ns. That repair takes nominal capacitance, and the fast corner takes
+0.88 of it, about 20 ps of hold on such a path, so the routed hold margin
+went to 0.08 ns (+0.049 ns then). The tree now takes buffers alone (``cts_buffers``), which gave 882
 cells and 8 levels for ``clk_core``, and sign-off passed at +0.668 ns and
 +0.069 ns, 590,052 um2 and 52.31%.
 
@@ -49,7 +49,7 @@ signal pin at release 1.1's position, layer and size from a list that
 ``flow/pin_record.py`` wrote from release 1.1's abstract
 (``flow/pin_places.tcl``, generated). The run that followed is the one
 below. With the pins fixed the APB and TAP registers settled in other
-places, and the domain groups came to 46 in all.
+places, and the groups came to 46 in all, three for each small domain.
 
 Release 2.0's layout
 --------------------
