@@ -1,5 +1,5 @@
-# FUNCTIONAL ECO
-# The committed sources stay as they are. The patches in eco/ are applied to a copy, which is synthesised on its own, and the ECO stage edits the routed database of this release to match.
+# RELEASE 2.1 METAL-ONLY ECO
+# Release 2.0's sources stay as they are. The patches in eco/ are applied to a copy, which is synthesised on its own for sign-off's equivalence check, and the ECO stage rewires release 2.0's spare cells on its routed database as eco/spare_edits.txt lists.
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -13,7 +13,7 @@ eco_tree = $(MAKE) BUILD=$(ECO_DIR) ECO_TREE=1 RTL_DIR=$(ECO_SOURCES)/rtl TB_DIR
 
 ifndef ECO_TREE
 
-.PHONY: eco-sources eco-synth eco eco-picture check-eco-diff check-eco-diff-bad
+.PHONY: eco-sources eco-synth eco eco-signoff eco-checks eco-picture
 
 # PATCHED SOURCES
 # The copy is made again from the committed sources every time, and a file is replaced only when its content changes, so that the synthesis stamp sees real changes alone.
@@ -31,26 +31,33 @@ eco-sources:
 eco-synth: eco-sources
 	$(eco_tree) synth
 
-# EDIT LIST
-$(ECO_DIR)/edits.sha: flow/eco_diff.py $(NETLIST) eco-synth FORCE
-	$(call stamp,$(filter-out FORCE eco-synth,$^) $(ECO_SYNTH_DIR)/$(TOP).v)
-
-$(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sha
-	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(ECO_SYNTH_DIR)/$(TOP).v $@
-
-
 # ECO STAGE
-# The stage starts from a copy of the routed database and writes the routed result under the name that the final stage reads.
+# The stage starts from a copy of release 2.0's routed database. The connections change there; a scratch design that holds every other wire as special wiring routes the changed nets on Metal1 to Metal3; their wires are spliced back, and the result takes the name that the final stage reads.
+ECO_EDITS := eco/spare_edits.txt
+eco_layout = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_EDITS=$(ECO_EDITS) $(call run_layout,$(1),$(2))
+
 $(ECO_LAYOUT_DIR)/eco_start.odb: $(FINAL).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_LAYOUT_DIR)/5_2_route.sha: flow/eco.tcl $(FLOW_COMMON) $(ECO_DIR)/edits.tcl $(ECO_LAYOUT_DIR)/eco_start.odb FORCE
+$(ECO_LAYOUT_DIR)/eco_connected.sha: flow/eco_connect.tcl $(FLOW_COMMON) $(ECO_EDITS) $(ECO_LAYOUT_DIR)/eco_start.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/eco_connected.odb: $(ECO_LAYOUT_DIR)/eco_connected.sha
+	$(call eco_layout,flow/eco_connect.tcl,$(ECO_LAYOUT_DIR)/eco_connect.log)
+	@grep '^eco connect: [0-9]' $(ECO_LAYOUT_DIR)/eco_connect.log
+
+$(ECO_LAYOUT_DIR)/eco_scratch.sha: flow/eco_route.tcl flow/settings.tcl $(ECO_LAYOUT_DIR)/eco_connected.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/eco_scratch.def: $(ECO_LAYOUT_DIR)/eco_scratch.sha
+	$(call eco_layout,flow/eco_route.tcl,$(ECO_LAYOUT_DIR)/eco_route.log)
+
+$(ECO_LAYOUT_DIR)/5_2_route.sha: flow/eco_splice.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/eco_scratch.def FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_LAYOUT_DIR)/5_2_route.odb: $(ECO_LAYOUT_DIR)/5_2_route.sha
-	LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_EDITS=$(ECO_DIR)/edits.tcl \
-	  $(call run_layout,flow/eco.tcl,$(ECO_LAYOUT_DIR)/eco.log)
+	$(call eco_layout,flow/eco_splice.tcl,$(ECO_LAYOUT_DIR)/eco_splice.log)
 	@cat $(ECO_LAYOUT_DIR)/reports/eco_summary.txt
 
 $(ECO_LAYOUT_DIR)/final.sha: flow/final.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/5_2_route.odb $(SDC_FILES) FORCE
@@ -64,25 +71,23 @@ $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.o
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$<,$@,$(ECO_LAYOUT_DIR)/final_gds.log)
 
-eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
+eco: eco-synth $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
 
+# The layout picture of release 2.1.
 eco-picture:
 	$(eco_tree) picture
 
-# REGISTER FINDER
-# The finder must report no change between a netlist and itself, and must report the register behind a NAND that the bad case turns into a NOR.
-CHECKS += check-eco-diff
-BAD_CHECKS += check-eco-diff-bad
+# ECO SIGN-OFF
+# Sign-off on the ECO's configuration, then the project's own checks on the ECO's netlist and database in its own tree, the comparison of its views with the flat block and of its abstract with release 2.0's, and the bench runs that release 2.0 must fail.
+eco-signoff:
+	status=0; \
+	signoff run signoff/$(TOP)-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
 
-check-eco-diff: $(NETLIST)
-	@mkdir -p $(ECO_DIR)/checks
-	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(NETLIST) $(ECO_DIR)/checks/edits_same.tcl > $(ECO_DIR)/checks/eco_diff.log
-	@cat $(ECO_DIR)/checks/eco_diff.log; grep -q '^eco diff: 0 register inputs changed' $(ECO_DIR)/checks/eco_diff.log
+eco-checks:
+	$(if $(OWN_CHECKS),$(eco_tree) -k $(OWN_CHECKS) views-compare)
+	$(eco_tree) lef-compare REFERENCE_LEF=$(abspath $(HANDOFF_DIR))/$(TOP).lef
 
-check-eco-diff-bad: $(NETLIST)
-	@mkdir -p $(ECO_DIR)/checks
-	python3 tests/cases/eco_swapped_gate.py $(NETLIST) $(ECO_DIR)/checks/swapped.v
-	python3 flow/eco_diff.py $(firstword $(EQUIV_LIBS)) $(NETLIST) $(ECO_DIR)/checks/swapped.v $(ECO_DIR)/checks/edits_swapped.tcl > $(ECO_DIR)/checks/eco_diff_bad.log
-	@cat $(ECO_DIR)/checks/eco_diff_bad.log; grep -q '^eco diff: [1-9]' $(ECO_DIR)/checks/eco_diff_bad.log \
-	  || { echo "$@: the swapped gate was not found"; exit 1; }; echo "$@: refused as it should be"
+endif
 endif
