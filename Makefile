@@ -20,6 +20,9 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
+# The Python that has the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 EQUIV_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,256x48 512x64 256x64,$(PLATFORM)/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)

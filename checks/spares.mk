@@ -1,17 +1,39 @@
 # SPARE CELLS
 # The bad input removes the group whose loss leaves a register farthest from the others, so some kind's reach must fail.
 CHECKS += check-spares
-BAD_CHECKS += check-spares-bad
+BAD_CHECKS += check-spares-bad check-spares-used-bad
+
+# The ECO's tree is checked with its list of used spares, whose places are held to the database that the ECO started from.
+SPARE_EDITS := eco/spare_edits.txt
+ifdef ECO_TREE
+CHECK_SPARE_EDITS ?= $(SPARE_EDITS)
+CHECK_START_DB ?= $(LAYOUT_DIR)/eco_start.odb
+endif
+spare_inputs = $(if $(CHECK_SPARE_EDITS),CHECK_SPARE_EDITS=$(CHECK_SPARE_EDITS) CHECK_START_DB=$(CHECK_START_DB))
+
+define need_spare_inputs
+	$(call need,$(CHECK_DB),database)
+	$(if $(CHECK_SPARE_EDITS),$(call need,$(CHECK_SPARE_EDITS),list of used spares))
+	$(if $(CHECK_SPARE_EDITS),$(call need,$(CHECK_START_DB),start database))
+endef
 
 check-spares:
-	$(call need,$(CHECK_DB),database)
+	$(need_spare_inputs)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call layout_check,spares.tcl,$(CHECKS_DIR)/spares.log,CHECK_SCRATCH=$(CHECKS_DIR)/spares)
+	@$(call layout_check,spares.tcl,$(CHECKS_DIR)/spares.log,CHECK_SCRATCH=$(CHECKS_DIR)/spares $(spare_inputs))
 
 check-spares-bad:
-	$(call need,$(CHECK_DB),database)
-	$(call refuse,CHECK_CASE=tests/cases/spare_group_removed.tcl CHECK_SCRATCH=$(CHECKS_DIR)/spares_bad CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_bad.log),$(CHECKS_DIR)/spares_bad.log,um of .* FAIL)
+	$(need_spare_inputs)
+	$(call refuse,CHECK_CASE=tests/cases/spare_group_removed.tcl CHECK_SCRATCH=$(CHECKS_DIR)/spares_bad $(spare_inputs) CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_bad.log),$(CHECKS_DIR)/spares_bad.log,um of .* FAIL)
 
-.PHONY: check-spares check-spares-bad
+# Release 2.0's own database, checked with the ECO's list, still has the listed spares' inputs on their ties and their outputs open.
+spares_start = $(or $(CHECK_START_DB),$(CHECK_DB))
+
+check-spares-used-bad:
+	$(call need,$(spares_start),database)
+	$(call need,$(SPARE_EDITS),list of used spares)
+	$(call refuse,CHECK_SPARE_EDITS=$(SPARE_EDITS) CHECK_START_DB=$(spares_start) CHECK_SCRATCH=$(CHECKS_DIR)/spares_used_bad CHECK_SOURCE=$(spares_start) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_used_bad.log),$(CHECKS_DIR)/spares_used_bad.log,FAIL used spare_)
+
+.PHONY: check-spares check-spares-bad check-spares-used-bad
 checks: check-spares
-checks-bad: check-spares-bad
+checks-bad: check-spares-bad check-spares-used-bad

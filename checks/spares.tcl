@@ -19,6 +19,22 @@ set fix_sites {
     {u_tap.data_shift\[28\]$*} {and2 1}
 }
 
+# START PLACES SESSION
+# One session holds one database, so the used spares' places in the start database are read in a session of its own, with SPARE_START_NAMES set.
+if {[info exists ::env(SPARE_START_NAMES)]} {
+    read_db $::env(CHECK_START_DB)
+    set block [ord::get_db_block]
+    foreach name $::env(SPARE_START_NAMES) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "start place: $name none"
+        } else {
+            puts "start place: $name [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]"
+        }
+    }
+    exit
+}
+
 # WIRE DELAY SESSION
 # The check runs this file again in a session of its own with SPARE_WIRE_LENGTH set. A launch flip-flop drives a spare NAND gate, which drives the D pin of a scan flip-flop once through a wire of that length, given as a SPEF ladder of the flow's wire model, and once with no wire.
 if {[info exists ::env(SPARE_WIRE_LENGTH)]} {
@@ -180,6 +196,28 @@ dict for {clock members} $registers {
     }
 }
 
+# LIST OF USED SPARES
+# An ECO's connections, one INSTANCE PIN NET a line. The spares that it names are used and held to their wiring, and every other spare stays free.
+set edit_list [expr {[info exists ::env(CHECK_SPARE_EDITS)] ? $::env(CHECK_SPARE_EDITS) : ""}]
+set connections {}
+set used {}
+if {$edit_list ne ""} {
+    set file [open $edit_list]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> inst_name pin net_name]} {
+            fault "unread line in $edit_list: $line"
+            continue
+        }
+        lappend connections $inst_name $pin $net_name
+        if {[string match spare_* $inst_name]} {
+            dict lappend used $inst_name $pin $net_name
+        }
+    }
+    close $file
+}
+
 puts "spare rules"
 foreach group [dict values $ties] {
     foreach tie $group {
@@ -189,6 +227,7 @@ foreach group [dict values $ties] {
 dict for {kind members} $spares {
     foreach inst $members {
         set name [$inst getName]
+        if {[dict exists $used $name]} continue
         if {[dict exists $flop_clock $kind]} {
             if {![tie_driven [$inst findITerm D]]} { fault "$name: D is not on a tie cell" }
             lassign [clock_root [$inst findITerm CLK]] root inverted
@@ -215,23 +254,119 @@ dict for {kind members} $spares {
 }
 puts "  $faults faults"
 
+# USED SPARES
+# A used spare keeps its place, orientation, master and dont_touch, has no input left on a tie cell and every listed pin on its listed net, and drives some cell that is not a free spare. The other connections of the list must be in place too.
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+proc on_listed_net {inst pin net_name label} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fault "$label has no pin $pin"
+        return
+    }
+    set net [$iterm getNet]
+    set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {[string map {\\ {}} $actual] ne [string map {\\ {}} $net_name]} {
+        fault "$label: $pin is on $actual, the list gives $net_name"
+    }
+}
+
+if {$edit_list ne ""} {
+    set before $faults
+    set start_db [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : ""}]
+    puts "used spares, [dict size $used] in $edit_list, places from [expr {$start_db eq "" ? "no start database" : $start_db}]"
+    set start_places {}
+    if {$start_db eq ""} {
+        fault "no start database to hold the used spares' places to"
+    } else {
+        set ::env(SPARE_START_NAMES) [dict keys $used]
+        if {[catch {exec [info nameofexecutable] -threads 1 -no_splash -exit [info script] 2>@1} start_log]} {
+            fault "no places read from $start_db"
+            puts [join [lrange [split $start_log \n] end-5 end] \n]
+        }
+        unset ::env(SPARE_START_NAMES)
+        foreach {match name place} [regexp -all -line -inline {^start place: (\S+) (.*)$} $start_log] {
+            dict set start_places $name $place
+        }
+    }
+
+    dict for {name listed} $used {
+        set count $faults
+        set inst [find_inst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_([^_]+)_(.+)_([0-9]+)$} [$inst getName] -> group kind]} {
+            fault "used $name is no spare cell of this database"
+            continue
+        }
+        set place "[$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]"
+        if {[dict exists $start_places $name]} {
+            set start [dict get $start_places $name]
+            if {$start eq "none"} {
+                fault "used $name is not in the start database"
+            } elseif {$start ne $place} {
+                fault "used $name moved or changed, $start in the start database, $place here"
+            }
+        } elseif {$start_db ne ""} {
+            fault "used $name has no place from the start database"
+        }
+        if {![$inst isDoNotTouch]} { fault "used $name has no dont_touch" }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [tie_driven $iterm]} {
+                fault "used $name: [[$iterm getMTerm] getName] is still on the tie net [[$iterm getNet] getName]"
+            }
+        }
+        foreach {pin net_name} $listed {
+            on_listed_net $inst $pin $net_name "used $name"
+        }
+
+        # A load on another used spare counts, since fixes chain spares.
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            set pin_loads {}
+            if {$net ne "NULL"} {
+                foreach load [$net getITerms] {
+                    set load_name [[$load getInst] getName]
+                    if {[$load isInputSignal] && (![string match spare_* $load_name] || [dict exists $used $load_name])} {
+                        lappend pin_loads $load_name
+                    }
+                }
+                foreach port [$net getBTerms] {
+                    lappend pin_loads "port [$port getName]"
+                }
+            }
+            if {![llength $pin_loads]} {
+                fault "used $name: [[$iterm getMTerm] getName] drives nothing but free spares"
+            }
+            lappend loads {*}$pin_loads
+        }
+        puts [format "  %-22s %-8s group %-4s %-4s drives %s" $name $kind $group [expr {$faults == $count ? "ok" : "FAIL"}] [expr {[llength $loads] ? [join $loads {, }] : "nothing"}]]
+    }
+
+    set others 0
+    foreach {inst_name pin net_name} $connections {
+        if {[dict exists $used $inst_name]} continue
+        incr others
+        set inst [find_inst $inst_name]
+        if {$inst eq "NULL"} {
+            fault "connection $inst_name $pin: no such cell"
+            continue
+        }
+        on_listed_net $inst $pin $net_name "connection $inst_name"
+    }
+    puts "  $others other connections of the list checked, [expr {$faults - $before}] faults"
+}
+
 # REACH
 # Each kind must be within its target of every function register, Manhattan from centre to centre. The pclk and tck flip-flops serve the registers of their own clock only.
-set all_registers [concat {*}[dict values $registers]]
-set worst_reach 0.0
-puts "reach"
-foreach kind $kinds {
-    set served $all_registers
-    if {$kind in {dff_pclk dff_tck}} {
-        set clock [dict get $flop_clock $kind]
-        set served [expr {[dict exists $registers $clock] ? [dict get $registers $clock] : {}}]
-    }
-    set candidates [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : {}}]
-    if {![llength $candidates] || ![llength $served]} {
-        puts [format "  %-8s FAIL no spare of this kind for %d registers" $kind [llength $served]]
-        incr faults
-        continue
-    }
+# With a list of used spares the figures are those of the free spares. A kind that the used spares leave beyond its target is consumed, which is reported and does not fail, while a kind beyond it with every spare counted still fails.
+proc farthest {served candidates target} {
     set points {}
     foreach spare $candidates {
         lappend points {*}[centre $spare] $spare
@@ -248,22 +383,68 @@ foreach kind $kinds {
                 set nearest $spare
             }
         }
-        if {[microns $best] > $reach_target($kind)} { incr beyond }
+        if {[microns $best] > $target} { incr beyond }
         if {$best > $worst} {
             set worst $best
             set worst_register $register
             set worst_spare $nearest
         }
     }
-    set reach [microns $worst]
+    list [microns $worst] $beyond $worst_register $worst_spare
+}
+
+set all_registers [concat {*}[dict values $registers]]
+set worst_reach 0.0
+set consumed {}
+set verdict_width [expr {[dict size $used] ? 8 : 4}]
+puts "reach"
+foreach kind $kinds {
+    set served $all_registers
+    if {$kind in {dff_pclk dff_tck}} {
+        set clock [dict get $flop_clock $kind]
+        set served [expr {[dict exists $registers $clock] ? [dict get $registers $clock] : {}}]
+    }
+    set candidates [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : {}}]
+    if {![llength $candidates] || ![llength $served]} {
+        puts [format "  %-8s FAIL no spare of this kind for %d registers" $kind [llength $served]]
+        incr faults
+        continue
+    }
+    lassign [farthest $served $candidates $reach_target($kind)] reach beyond worst_register worst_spare
     set verdict [expr {$reach <= $reach_target($kind) ? "ok" : "FAIL"}]
+    set note ""
+    if {[dict size $used]} {
+        set free [lmap spare $candidates { if {[dict exists $used [$spare getName]]} continue; set spare }]
+        if {![llength $free]} {
+            if {$verdict eq "ok"} {
+                set verdict consumed
+                lappend consumed $kind
+            } else {
+                incr faults
+            }
+            puts [format "  %-8s no free spare left, %.1f um of %.0f with the used ones, %s" $kind $reach $reach_target($kind) $verdict]
+            continue
+        }
+        set used_reach $reach
+        lassign [farthest $served $free $reach_target($kind)] reach beyond worst_register worst_spare
+        if {$verdict eq "ok" && $reach > $reach_target($kind)} {
+            set verdict consumed
+            lappend consumed $kind
+        }
+        if {$reach != $used_reach} {
+            set note [format ", %.1f um with the used ones" $used_reach]
+        }
+    }
     if {$verdict eq "FAIL"} { incr faults }
-    if {$reach > $worst_reach} {
+    if {$verdict ne "consumed" && $reach > $worst_reach} {
         set worst_reach $reach
         set worst_kind $kind
     }
-    puts [format "  %-8s %7.1f um of %5.0f %-4s %4d of %4d registers beyond, worst %s to %s" $kind $reach $reach_target($kind) $verdict \
-        $beyond [llength $served] [$worst_register getName] [$worst_spare getName]]
+    puts [format "  %-8s %7.1f um of %5.0f %-*s %4d of %4d registers beyond, worst %s to %s%s" $kind $reach $reach_target($kind) $verdict_width $verdict \
+        $beyond [llength $served] [$worst_register getName] [$worst_spare getName] $note]
+}
+if {[llength $consumed]} {
+    puts "  consumed by the used spares: [join $consumed {, }]"
 }
 
 # WIRE DELAY
@@ -289,7 +470,7 @@ if {$wire_figure eq ""} {
 }
 
 # FIX SITES
-# Spares are handed out in list order, so that two sites never count on the same cell.
+# Spares are handed out in list order, so that two sites never count on the same cell. With a list of used spares each planned spare is reported as used or still free.
 puts "fix sites"
 set taken {}
 foreach {pattern needs} $fix_sites {
@@ -323,16 +504,26 @@ foreach {pattern needs} $fix_sites {
             }
             lappend taken $nearest
             set distance [microns $best]
-            set verdict [expr {$distance <= $reach_target($kind) ? "ok" : "FAIL"}]
-            if {$verdict eq "FAIL"} { incr faults }
+            if {$distance > $reach_target($kind)} {
+                set verdict FAIL
+                incr faults
+            } elseif {[dict size $used]} {
+                set verdict [expr {[dict exists $used [$nearest getName]] ? "used" : "free"}]
+            } else {
+                set verdict ok
+            }
             regexp {^spare_([^_]+)_} [$nearest getName] -> group
             puts [format "  %-32s %-8s group %-4s %-22s %7.1f um %s" [$site getName] $kind $group [$nearest getName] $distance $verdict]
         }
     }
 }
 
+set usage ""
+if {[dict size $used]} {
+    set usage ", [dict size $used] used, [expr {[llength $consumed] ? [join $consumed] : "none"}] consumed"
+}
 if {$faults} {
-    puts "spares: FAIL, $faults faults"
+    puts "spares: FAIL, $faults faults$usage"
     exit 1
 }
-puts "spares: PASS"
+puts "spares: PASS$usage"
