@@ -83,7 +83,7 @@ bench-verilator: $(SIM_DIR)/verilator/maltonic_wfs_tb $(BENCH_RUNS_FILE)
 bist-fault:
 	@mkdir -p $(SIM_DIR)/fault
 	poppy sim $(POPPY_FLAGS) --top wfs_bist_fault_tb $(SIM_RTL) $(FAULT_FILES) $(FAULT_SRAMS) $(KIT_CELLS) \
-	  +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fault/bist_fault.log 2>&1 || true
+	  +stuck_all +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fault/bist_fault.log 2>&1 || true
 	$(call judge_runs,$(SIM_DIR)/fault)
 
 # LISTED RUNS
