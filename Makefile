@@ -206,18 +206,21 @@ picture: $(FINAL).def flow/picture.tcl
 	cp $(LAYOUT_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
-# A clean build from synthesis to GDS, then the sign-off command and the project's own checks. Every part runs, and the target fails if any of them failed.
+# A clean build of release 2.0 from synthesis to GDS and of release 2.1 on its routed database, then the sign-off command and the project's own checks on each. Every part runs, and the target fails if any of them failed.
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 	$(MAKE) route
+	$(MAKE) eco
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Power and supply drop under memory BIST, on the routed design that make signoff left.
+# Power and supply drop under memory BIST, on the routed designs that make signoff left.
 signoff-bist:
 	signoff run signoff/$(TOP)_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_bist
+	signoff run signoff/$(TOP)-eco-bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP)_bist
 
 # BIST WITH A STUCK BIT
 # The bist_stuck run needs the stuck-bit model in template bank 2, which the sign-off bench cannot take, so it runs only here: memory 5 must fail, keep its result across a core reset, and fail again in a second run.

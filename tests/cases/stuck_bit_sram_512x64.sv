@@ -1,3 +1,4 @@
+// 512x64 SRAM model with one bit stuck at 1 in the template bank that +stuck_bank names, or in every bank with +stuck_all.
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -18,7 +19,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic [63:0] A_BIST_BM
 );
   localparam int STUCK_WORD = 300;
-  localparam int STUCK_BIT = 37;    // holds 1 whatever is written
+  localparam int STUCK_BIT = 37;
 
   logic [63:0] cells [512];
   logic [63:0] read_word;
@@ -32,20 +33,25 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   wire [63:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [63:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
-  // With +stuck_bank=N only the bank of that index has the fault, found by its instance name.
-  bit faulty_bank = 1'b1;
+  // FAULTY BANK
+  // Without +stuck_bank or +stuck_all every instance behaves as the kit's model. The bank is
+  // found by its instance name, which the netlists keep as g_bank[N] inside an escaped name.
+  bit faulty_bank = 1'b0;
 
   initial begin
     int    bank;
-    string path = $sformatf("%m");
+    string path;
     string name;
-    if ($value$plusargs("stuck_bank=%d", bank)) begin
+    if ($test$plusargs("stuck_all")) begin
+      faulty_bank = 1'b1;
+      $display("%m: bit %0d of word %0d stuck at 1", STUCK_BIT, STUCK_WORD);
+    end else if ($value$plusargs("stuck_bank=%d", bank)) begin
+      path = $sformatf("%m");
       name = $sformatf("g_bank[%0d]", bank);
-      faulty_bank = 1'b0;
       for (int i = 0; i + name.len() <= path.len(); i++) begin
         if (path.substr(i, i + name.len() - 1) == name) faulty_bank = 1'b1;
       end
-      $display("%s: stuck bit %s", path, faulty_bank ? "present" : "absent");
+      if (faulty_bank) $display("%s: bit %0d of word %0d stuck at 1", path, STUCK_BIT, STUCK_WORD);
     end
   end
 
