@@ -32,6 +32,13 @@ step signoff-function signoff run signoff/maltonic_wfs.toml --only lock,design,b
 # BIST WITH A STUCK BIT
 step bist-stuck make bench-stuck BUILD="$BUILD"
 
+# RELEASE 2.1 BENCH
+# The ECO's design description names its patched sources under build/eco, which eco-bench writes.
+step eco-bench make eco-bench BUILD="$BUILD"
+step eco-bench-old make eco-bench-old BUILD="$BUILD"
+step eco-signoff-bench signoff run signoff/maltonic_wfs-eco.toml --only design,bench \
+  -D build="$BUILD" --out "$BUILD/signoff/ci_eco_bench"
+
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow BUILD="$BUILD"
 step equivalence make equiv BUILD="$BUILD"

@@ -314,14 +314,20 @@ layout from them.
        flat block in func, shift and capture at three corners;
        ``make check-views`` reads every view back
 
-Open findings
--------------
+Release 2.1
+-----------
 
-Release 1.1 left one case open. Its first patch also let ``scan_mode`` clear
-DONE, so that a BIST run made with ``scan_mode`` set, as a test program may
-make it, never reported DONE. That part was withdrawn (run 16_eco), and the
-interface description asked for BIST_STATUS to be read before the scan
-test instead. Release 2.0 has the same function.
+Release 1.1 left one case open (RV-8). Its first patch also let
+``scan_mode`` clear DONE, so that a BIST run made with ``scan_mode`` set, as
+a test program may make it, never reported DONE. That part was withdrawn
+(run 16_eco), and release 2.0 asked for BIST_STATUS to be read before the
+scan test instead. Release 2.1 fixes RV-8 as a metal-only ECO on release
+2.0's spare cells. RV-9 to RV-11 came from a review of the release 2.1
+plan against the requirements and release 2.0's documents, RTL,
+constraints and spare scripts, and the plan was fixed as below. The runs
+``scan_status`` and ``scan_request`` are added to the testbench by
+``eco/tb.patch`` and named by their ``+test=`` plusarg in
+``eco/design.json``, the ECO's sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +345,74 @@ test instead. Release 2.0 has the same function.
        ``test_clk``, ``tck`` held) and reads BIST_STATUS afterwards. DONE is
        still set, and FAIL and the addresses show what the last shift left
        in the result registers, which can be all zero, a pass for a memory
-       that failed. The interface description asks for BIST_STATUS to be
-       read before the scan test, but the block must not report as a run's
-       result what it no longer holds.
+       that failed.
      - medium
-     - Open. Planned as a metal-only ECO in release 2.1 on release 2.0's
-       spare cells, which *Floorplan, power grid and scan*, section Spare
-       cells, names. Until then the test program must read BIST_STATUS
-       before the scan test.
-     - none yet. The fix and its tests are release 2.1's work.
+     - Closed in release 2.1. DONE takes ``trst_n`` and not (``scan_mode``
+       and ``scan_en``) as its asynchronous reset, made of the spares
+       ``spare_tap2_nand2_2`` and ``spare_tap2_and2_1``. A scan shift clears
+       DONE, and FAIL and the addresses then read zero. A run in scan mode
+       with ``scan_en`` low still reports DONE, and DONE survives
+       SCAN_CONFIG written back to 0 and a core reset. The path is constant
+       by case analysis in every mode and takes no timing exception.
+     - bench ``scan_status`` (stuck bit in template bank 2 through the
+       fault-injecting SRAM model that ``+stuck_bank`` selects): DONE, then
+       each combination of ``scan_mode`` and ``scan_en`` with the clocks
+       held, DONE cleared only when both are high; a scan test with DONE
+       set; a run in scan mode after it, whose DONE survives SCAN_CONFIG
+       written back to 0 and a core reset; the IDCODE value. It fails on
+       release 2.0's RTL (``make eco-bench-old``) and final netlist
+       (``make eco-gate-old``).
+   * - RV-9
+     - A BIST request pending across the scan test, or a BIST_START after it
+       without a core reset, reports DONE over shifted results. The last
+       unload can leave the sequencer in RUN past QUIET, where the collars
+       are cleared, with ``armed`` set again three core cycles after scan
+       mode ends. A later BIST_START starts no run, the partial run reaches
+       DONE, and DONE sets with FAIL clear for a memory that failed. If BUSY
+       was set when the scan began, the unload can leave the sequencer in
+       DONE with the request high, and DONE sets within four ``tck`` edges
+       of leaving scan mode. Clearing DONE alone covers neither case.
+     - high
+     - ``bist_req`` takes the same reset as DONE, at no cell cost, so a
+       shift drops a pending request as Test-Logic-Reset does. The
+       interface states that ``tck`` is held during every shift and that
+       ``rst_core_n`` is pulsed after the last shift and before the next
+       BIST_START, and gives the outcome of each case.
+     - bench ``scan_request``: BIST_START in scan mode, a scan test with the
+       run pending, no DONE, BUSY or ABORTED afterwards, not even once the
+       run would have ended; then a core reset and BIST_START, a complete
+       run that reports the stuck bit. It fails on release 2.0's RTL and
+       final netlist as above. BIST_START after a scan test without the
+       core reset is not run, since its outcome is not defined.
+   * - RV-10
+     - Nothing checked the RV-8 wiring on the ECO netlist. Equivalence is
+       proved with ``scan_en`` held at 0, where the new reset equals
+       ``trst_n``, so a spare input left on its tie or put on the wrong net
+       would pass, and the gate-level BIST and chain runs never raise
+       ``scan_en`` with DONE set.
+     - medium
+     - The new runs are sign-off bench runs, so sign-off's gate simulation
+       runs them on the ECO's netlist, and each fails on release 2.0's
+       final netlist as well as its RTL. The specification and the
+       integration notes state that equivalence covers the IDCODE bit and
+       not the reset term.
+     - ``scan_status`` and ``scan_request`` in the ECO's sign-off bench;
+       ``make eco-gate`` on the ECO's final netlist; ``make eco-gate-old``
+       and ``make eco-bench-old``
+   * - RV-11
+     - ``check-spares`` held every ``spare_`` cell to the free rules, so a
+       used spare failed it unless renamed, and a rename reads as cells
+       removed and added in the frozen comparison, against the ECO's target
+       of none.
+     - low
+     - Used spares keep their names. ``check-spares`` takes
+       ``eco/spare_edits.txt`` and holds the used spares to their wiring
+       (unmoved, dont_touch, inputs off the ties, outputs loading the fix),
+       the rest to the free rules, and gives the reach over the free spares
+       left. A fix net that would pass the fanout limit of 8 takes a spare
+       buffer, and the ECO stage checks the limit (no net of release 2.1
+       reached it).
+     - ``check-spares`` in the ECO's tree; ``check-spares-used-bad`` refuses
+       release 2.0's own database with the ECO's list; sign-off's frozen
+       check and goals ``cells_added`` and ``cells_removed`` at 0 in run
+       19_release_2_1

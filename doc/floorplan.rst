@@ -310,28 +310,10 @@ gates and ties  308.6 to 315.0
 First metal-only fix
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is planned as a metal-only ECO on these spares. It is to fix
-RV-8 of the design review and report IDCODE version 3. Neither change is
-made in release 2.0. ``check-spares`` keeps the cells below as its fix sites
-and fails if the nearest free spares of the needed kinds are beyond the
-reach.
-
-- RV-8: ``done_flag`` in the TAP is cleared while a scan shift is under way.
-  Its reset becomes ``trst_n`` and not (``scan_mode`` and ``scan_en``), one
-  NAND2 and one AND2. FAIL and the addresses already read zero while DONE is
-  clear, so no other bit changes. A run in scan mode with ``scan_en`` low
-  still reports DONE, and DONE still survives ``SCAN_CONFIG`` written back to
-  0 and a core reset, as release 1.1 specifies. The new path is constant by
-  case analysis in every mode, so it needs no timing exception. A flag that
-  ``scan_mode`` clears and a new run sets would break the release 1.1 rule
-  for a run in scan mode, and was not taken. After a scan test the BIST
-  sequencer's state is also shifted, so the test program must still pulse
-  ``rst_core_n`` before the next BIST run.
-- IDCODE version 3: bit 28 goes from 0 to 1. Synthesis folded the constant
-  0 into the capture logic of ``data_shift[28]``, whose status term is
-  enabled only when the IDCODE is not selected. One AND2 takes that term and
-  the net that already carries the IDCODE select into the bits that are 1,
-  and drives the capture gate in its place.
+Release 2.1 is a metal-only ECO on these spares. It fixes RV-8 of the design
+review, with RV-9 folded in, and reports IDCODE version 3. It uses the three
+spares that release 2.0 planned for it, all in the TAP groups, ``tap2`` for
+``done_flag`` and ``tap`` for ``data_shift[28]``:
 
 ===========================  ========  =======================  ============
 fix site                     kind      spare                    distance um
@@ -341,20 +323,45 @@ fix site                     kind      spare                    distance um
 ``u_tap.data_shift[28]``     and2      ``spare_tap_and2_1``     76.4
 ===========================  ========  =======================  ============
 
-The distances are run 18_release_2_0's. On that layout the nearest group of
-each site holds its cells, ``tap2`` for ``done_flag`` and ``tap`` for
-``data_shift[28]``, all well inside the reach.
+The distances are run 18_release_2_0's, well inside the reach. The
+connections are listed in ``eco/spare_edits.txt``:
 
-Both fixes were tried on a scratch copy of the first routed layout with
-spares, whose nearest spares were in other groups, and run 18_release_2_0
-did not repeat the trial. The edited netlist passed the equivalence check
-against the RTL with both changes, with ``scan_en`` held low, where the
-unedited one failed on the capture gates of bit 28. A gate-level run read
-IDCODE ``0x3574_6001``, and DONE clear with zero results after a shift.
-Neither the copy nor its runs are part of the repository or of sign-off.
-The ECO that uses a spare must rename it out of the ``spare_`` names,
-because ``check-spares`` holds every cell so named to the rules of a free
-spare.
+- RV-8 and RV-9: ``done_flag`` and ``bist_req`` in the TAP take ``trst_n``
+  and not (``scan_mode`` and ``scan_en``) as their reset.
+  ``spare_tap2_nand2_2`` takes ``net13147``, a buffered copy of
+  ``scan_mode``, and ``net5689``, a buffered copy of ``scan_en``. It drives
+  ``spare_tap2_and2_1``, whose other input is ``net11599``, the ``trst_n``
+  branch that reset both registers, and the output ``eco_request_rst_n``
+  drives ``RESET_B`` of both. FAIL and the addresses already read zero
+  while DONE is clear, so no other status bit needed a change. A flag that
+  ``scan_mode`` clears and a new run sets would have broken release 1.1's
+  rule for a run in scan mode, and was not taken. The request takes the
+  same reset, so a shift also drops a pending run (RV-9), and the core must
+  still be reset after the scan test and before the next BIST_START,
+  because the sequencer's state is shifted too.
+- IDCODE version 3: bit 28 goes from 0 to 1. Synthesis folded the constant
+  0 into the capture logic of ``data_shift[28]``, whose next value comes
+  from ``_47521_``, an o21ai. Its input A2 held ``_23868_``, the status
+  term, through which the 0 reached the register on an IDCODE capture.
+  ``spare_tap_and2_1`` takes ``_23868_`` and ``_23730_``, which is low
+  exactly on an IDCODE capture and already feeds the bits that are 1, and
+  drives A2 in its place, so the o21ai gives 1 then.
+
+No net reached the fanout limit of 8, so no spare buffer was needed. The
+ECO routes eight nets anew (``_23868_``, ``eco_idcode_28``,
+``eco_request_rst_n``, ``eco_scan_shift_n``, ``net11599``,
+``spare_tap2_low_0``, ``spare_tap2_low_1``, ``spare_tap_low_1``), which
+are the new nets and those that lose a pin, the spares' tie nets among them,
+and branches three (``_23730_``,
+``net13147``, ``net5689``), which keep their wire. In run 19_release_2_1 it
+ended with no router or antenna violation and one wiring fault, a Metal1
+loop on net ``_05172_`` that release 2.0's database already had.
+
+The used spares keep their names. With the ECO's list, ``check-spares``
+holds them to their wiring (unmoved, dont_touch, inputs off the ties,
+outputs loading the fix) and every other spare to the free rules, and
+measures each kind's reach over the free spares that are left. *Netlist and
+database checks*, section Used spares, gives the check and its figures.
 
 Clock trees
 -----------
@@ -429,45 +436,52 @@ the outline changes.
 Flow
 ----
 
-====================  ===========================  ==========================================
-database              script                       step
-====================  ===========================  ==========================================
-``2_1_floorplan``     ``flow/floorplan.tcl``       outline, rows, tracks, routing layers
-``2_2_macros``        ``flow/macros.tcl``          macros, halos, channel mouths
-``2_3_pins``          ``flow/pins.tcl``            pins at release 1.1's places
-``2_4_scan_swap``     ``flow/scan_swap.tcl``       scan flip-flops
-``2_5_grid``          ``flow/grid.tcl``            supply nets, grid, edge bars
-``3_1_global``        ``flow/global_place.tcl``    timing-driven global placement
-``3_2_spares``        ``flow/spares.tcl``          spare cell groups, inputs tied
-``3_3_stitched``      ``flow/scan_stitch.tcl``     chains by location
-``3_4_placed``        ``flow/detail_place.tcl``    port buffers, repair, legalisation
-reports               ``flow/timing.tcl``          slow corner with derates and uncertainty
-``4_1_cts``           ``flow/clock_tree.tcl``      clock trees, ``pclk`` root delay
-``4_2_repaired``      ``flow/cts_repair.tcl``      setup and hold in every mode and corner
-``5_1_grt``           ``flow/global_route.tcl``    global route, repair, antennas
-``5_2_route``         ``flow/detail_route.tcl``    detailed route, repair, fill
-``final``             ``flow/final.tcl``           extraction, reports, DEF, netlist, SPEF
-``final.gds``         ``flow/stream_gds.py``       GDS from the DEF and the kit's layouts
-``eco/5_2_route``     ``flow/eco.tcl``             a patch's edits on ``final``, then
-                                                   ``final`` again
-====================  ===========================  ==========================================
+========================  ===========================  ==========================================
+database                  script                       step
+========================  ===========================  ==========================================
+``2_1_floorplan``         ``flow/floorplan.tcl``       outline, rows, tracks, routing layers
+``2_2_macros``            ``flow/macros.tcl``          macros, halos, channel mouths
+``2_3_pins``              ``flow/pins.tcl``            pins at release 1.1's places
+``2_4_scan_swap``         ``flow/scan_swap.tcl``       scan flip-flops
+``2_5_grid``              ``flow/grid.tcl``            supply nets, grid, edge bars
+``3_1_global``            ``flow/global_place.tcl``    timing-driven global placement
+``3_2_spares``            ``flow/spares.tcl``          spare cell groups, inputs tied
+``3_3_stitched``          ``flow/scan_stitch.tcl``     chains by location
+``3_4_placed``            ``flow/detail_place.tcl``    port buffers, repair, legalisation
+reports                   ``flow/timing.tcl``          slow corner with derates and uncertainty
+``4_1_cts``               ``flow/clock_tree.tcl``      clock trees, ``pclk`` root delay
+``4_2_repaired``          ``flow/cts_repair.tcl``      setup and hold in every mode and corner
+``5_1_grt``               ``flow/global_route.tcl``    global route, repair, antennas
+``5_2_route``             ``flow/detail_route.tcl``    detailed route, repair, fill
+``final``                 ``flow/final.tcl``           extraction, reports, DEF, netlist, SPEF
+``final.gds``             ``flow/stream_gds.py``       GDS from the DEF and the kit's layouts
+``eco/eco_connected``     ``flow/eco_connect.tcl``     release 2.1: spare connections on a copy
+                                                       of ``final``
+``eco/eco_scratch.def``   ``flow/eco_route.tcl``       changed nets routed on Metal1 to Metal3,
+                                                       every other wire fixed
+``eco/5_2_route``         ``flow/eco_splice.tcl``      changed nets' wires spliced back, checks
+``eco/final``             ``flow/final.tcl``           as for ``final``, then the GDS
+========================  ===========================  ==========================================
 
 Each stage reads the database before it and writes its own. Make restarts a
 stage only when the content of one of its inputs has changed. The targets
 are ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``views``,
-``picture``, ``ci-flow``, ``equiv`` and ``signoff``. ``make views`` writes
-the GDS, the abstract LEF, the netlist, a Liberty view and SPEF for each of
+``picture``, ``ci-flow``, ``equiv``, ``eco`` and ``signoff``. ``make views``
+writes the GDS, the abstract LEF, the netlist, a Liberty view and SPEF for each of
 the slow, typical and fast corners (each view in a session that holds only
 its corner's libraries) and the constraints of each mode to the hand-off
-folder. ``make signoff`` starts from an empty build, routes, and runs
-sign-off and the project's own checks.
+folder. ``make signoff`` starts from an empty build, routes release 2.0,
+makes the release 2.1 ECO on it, and runs sign-off and the project's own
+checks on both.
 
-The ECO stage reads the edit list that ``flow/eco_diff.py`` writes from the
-two synthesised netlists, connects the new cones and tie cells, removes the
-cells left without a load, takes fill out only around the new cells, locks
-every start cell for legalisation, and reroutes the touched nets
-incrementally before fill is laid again. The specification's section on
-release 1.1 gives the method and the ECO's targets.
+``make eco`` builds release 2.1 in ``build/eco/layout`` from release 2.0's
+``final``, which ``make route`` still builds. The ECO moves no cell, so
+placement and fill stay as they are, and it routes only the nets whose pins
+change, on Metal1 to Metal3, in a scratch design that holds every other
+wire fixed. The specification's section on release 2.1 gives the steps,
+their checks and the ECO's targets. Release 1.1's ECO stage, which placed
+new cells from an edit list of two synthesised netlists, is no longer part
+of the flow.
 
 ``make ci-flow`` reads each mode's constraints on the placed database and
 fails on a name that matches nothing, an unconstrained endpoint, a register

@@ -5,11 +5,71 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 2.0, a new full-layer
-layout of release 1.1's function with spare cells for metal-only ECOs. Its
-figures come from run 18_release_2_0 (``make signoff`` on commit 7e4521e in
-an empty build folder, followed by the views comparison, the BIST power and
-IR run and the abstract comparison) unless a row names another source.
+by the pin edges below. This note describes release 2.1, the first
+metal-only ECO on release 2.0, which is a new full-layer layout of release
+1.1's function with spare cells for such ECOs. Release 2.1 wires three of
+those spares into the TAP in the metal layers alone. Figures that name run
+18_release_2_0 are release 2.0's (``make signoff`` on commit 7e4521e in an
+empty build folder, followed by the views comparison, the BIST power and IR
+run and the abstract comparison), and release 2.1's figures name run
+19_release_2_1.
+
+Changes in release 2.1
+----------------------
+
+- BIST_STATUS across the scan test. A scan shift (``scan_mode`` and
+  ``scan_en`` both high) clears DONE and drops a pending BIST request, as
+  Test-Logic-Reset does, and FAIL and the addresses then read zero. ABORTED
+  is kept. A BIST run made in scan mode with ``scan_en`` low still reports
+  DONE. In release 2.0 DONE stayed set over whatever the scan test left in
+  the result registers, which could read as a pass for a memory that failed
+  (design review RV-8).
+- The scan protocol under Test has two new rules, for this reset and for
+  the BIST sequencer's state, which the scan test also shifts (design review
+  RV-9).
+- The IDCODE reads ``0x3574_6001`` (version 3). Release 2.0 reads
+  ``0x2574_6001``.
+- The layout is release 2.0's routed database with the connections of three
+  spare cells changed (``spare_tap2_nand2_2``, ``spare_tap2_and2_1`` and
+  ``spare_tap_and2_1``), and the wires of the eleven nets whose pins change.
+  No cell is added, removed, moved or resized. The three spares keep their
+  names and now drive the TAP, so a chip-level list of unloaded spare
+  outputs no longer holds them.
+- The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Metal4
+  and above, Via3 and above and every base layer are release 2.0's, and so
+  are the outline, the pins and their order, the clock trees and the power
+  grid. Sign-off's frozen check against release 2.0's routed DEF passed in
+  run 19_release_2_1.
+- The GDS, netlist, SPEF and timing views are release 2.1's own, written
+  from the ECO's database.
+
+In run 19_release_2_1 the ECO added, removed, moved and resized no cell and
+rerouted 11 nets, and sign-off gave a setup slack of +0.622 ns (``func``,
+slow corner) and a hold slack of +0.054 ns, both equal to release 2.0's.
+The new reset term is constant by case analysis in every mode and takes no
+timing exception. Sign-off's equivalence check holds ``scan_en`` at 0, so it
+covers the IDCODE bit and not the reset term. The ECO's bench runs, which
+sign-off also runs on the ECO's netlist, cover that term.
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's views are written from the ECO's final database in
+``build/eco/layout``, in the ECO's own build tree, into
+``build/eco/handoff/``. ``make eco-signoff``, which ``make signoff`` runs
+after release 2.0's sign-off, writes them, reads them back with ``make
+check-views`` and times them against the flat ECO block with ``make
+views-compare``, in func, shift and capture at every corner, each port
+within the tolerance of section Comparison with the flat block.
+
+Abstract against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff`` also compares release 2.1's abstract with release
+2.0's, by ``make lef-compare`` with release 2.0's abstract in
+``build/handoff/`` as the reference. The outline, the pins with their
+direction and use, their port shapes and the pin order must be equal, and
+the obstructions and antenna figures are compared by layer and may differ.
 
 Changes in release 2.0
 ----------------------
@@ -110,11 +170,12 @@ Hand-off files
 --------------
 
 ``make signoff`` builds release 2.0 from the RTL in an empty build folder,
-runs sign-off and the project's own checks on it, and writes the views into
-``build/handoff/``. The views are taken from the final routed database. Each
-corner's Liberty view is written in a session that loads only that corner's
-libraries, and the chain description and the IR result come from the own
-checks that read the same database.
+makes release 2.1 on its routed database, runs sign-off and the project's
+own checks on both, and writes release 2.0's views into ``build/handoff/``
+and release 2.1's into ``build/eco/handoff/``. The views are taken from the
+final routed database. Each corner's Liberty view is written in a session
+that loads only that corner's libraries, and the chain description and the
+IR result come from the own checks that read the same database.
 
 ===================================  ==================================================
 file                                 content
@@ -338,7 +399,8 @@ late) acting on the block's arcs, as in the comparison below.
 The views take the database named by ``LAYOUT_DIR`` (or ``FINAL``). A
 database outside ``build/layout``, such as that of a later ECO, is taken as
 it stands, with its DEF, GDS, netlist and three SPEF files beside it.
-Release 2.0's views come from the final database in ``build/layout``.
+Release 2.0's views come from the final database in ``build/layout``, and
+release 2.1's from the one in ``build/eco/layout``.
 
 Comparison with the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +534,7 @@ Test
 ----
 
 Test access is through the TAP (IEEE 1149.1, 4-bit instructions, TCK at 20
-MHz). The IDCODE reads ``0x2574_6001``, and its manufacturer field is zero
+MHz). The IDCODE reads ``0x3574_6001``, and its manufacturer field is zero
 and is set at chip level.
 
 ====  ===========  ====  ==============================================
@@ -497,9 +559,9 @@ shows ABORTED, and BIST_START can be loaded again at once. A core reset
 after DONE keeps the results, so the status may be read after it. If BUSY is still set 6,000 core cycles
 after BIST_START, five TCK cycles with TMS high (or ``trst_n``) clear the
 request, and BIST_START then starts a fresh run. The TAP must not pass
-through Test-Logic-Reset between BIST_START and reading the status. The scan
-test overwrites the results while DONE stays set, so the status must also be
-read before it (design review RV-8, open, to be fixed in release 2.1).
+through Test-Logic-Reset between BIST_START and reading the status. The
+first scan shift clears DONE, so a run's results must be read before the
+scan test if they are wanted.
 
 Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``, non-inverting,
 with ``scan_en`` shared. The protocol is:
@@ -510,8 +572,14 @@ with ``scan_en`` shared. The protocol is:
   capture zero,
 - drive ``clk_core`` and ``pclk`` together from the 25 MHz ``test_clk`` and
   hold ``rst_core_n`` and ``presetn`` high,
-- shift with ``scan_en`` high and capture with it low,
-- leave with SCAN_CONFIG loaded with 0, Test-Logic-Reset or ``trst_n``.
+- shift with ``scan_en`` high and capture with it low, holding ``tck``
+  during every shift, so that ``scan_en`` is low whenever ``tck`` runs in
+  scan mode, also while SCAN_CONFIG is loaded,
+- leave with SCAN_CONFIG loaded with 0, Test-Logic-Reset or ``trst_n``,
+- pulse ``rst_core_n`` after the last shift and before the next BIST_START,
+  because the scan test leaves the BIST sequencer in a shifted state.
+  Without that reset the outcome of BIST_START is not defined, and a
+  partial run can report DONE over wrong results.
 
 The chains in run 18_release_2_0 are these. They hold 4,436 flip-flops,
 among them the 86 spare flip-flops on ``clk_core`` and ``pclk``.
@@ -553,8 +621,10 @@ Known limitations
   without cell delays.
 - The Liberty views leave out the arcs listed under Timing views, among them
   ``scan_en`` in the test modes.
-- The scan test overwrites the BIST result registers while DONE stays set,
-  so BIST_STATUS must be read before it. This is design review RV-8, open
-  in release 2.0 and planned for the metal-only release 2.1.
+- Sign-off's equivalence check holds ``scan_en`` at 0, so on release 2.1
+  it proves the IDCODE bit and not the new reset of DONE and the BIST
+  request. That term is covered by the ECO's bench runs on its netlist.
+- The scan test clears the BIST status, and BIST_START after a scan test
+  has no defined outcome unless ``rst_core_n`` was pulsed in between.
 - Only ``OFFSETS`` = 9 is built. Other values are parameters of the RTL that
   no layout has used.

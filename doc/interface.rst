@@ -1,9 +1,10 @@
 Maltonic-WFS interface
 ======================
 
-This is what the block shows at its ports and registers. The function behind
-it is in the specification, whose formulas this document
-refers to by section.
+This is what the block shows at its ports and registers in release 2.1,
+with release 2.0's differences noted where they occur. The function behind
+it is in the specification, whose formulas this document refers to by
+section.
 
 Ports
 -----
@@ -158,11 +159,21 @@ BIST request against traffic                   no new slot; frame dropped; start
 BIST_START during a run                        no effect
 ``rst_core_n`` while BUSY is set               ABORTED and BUSY cleared, or DONE if the TAP had taken done
 ``rst_core_n`` while DONE is set               DONE and the results are kept
-scan shift or capture while DONE is set        DONE stays set; FAIL and the addresses show what the scan test left
+scan shift while DONE is set                   DONE cleared at once; FAIL and the addresses read zero
+scan shift while BUSY is set                   request dropped at once; BUSY clears, and neither DONE nor
+                                               ABORTED sets before the next BIST_START
+scan shift while ABORTED is set                ABORTED stays set
+BIST run in scan mode, ``scan_en`` low         DONE is reported as usual; SCAN_CONFIG written back to 0
+                                               and a core reset keep it
+BIST_START after a scan test and core reset    a complete run; DONE with its results
+BIST_START after a scan test, no core reset    not defined, and not allowed; a partial run from
+                                               the shifted state can report DONE over wrong results
 BIST_START while ``rst_core_n`` is low         BUSY until the core leaves reset, then ABORTED
 Test-Logic-Reset while BUSY is set             request and status cleared; a started run finishes unreported
 BIST against APB and mirror traffic            unaffected
 =============================================  =========================================================
+
+A scan shift here means ``scan_mode`` and ``scan_en`` both high.
 
 TAP
 ---
@@ -174,15 +185,16 @@ select BYPASS.
 ====  ===========  ====  ========================================================
 code  instruction  DR    function
 ====  ===========  ====  ========================================================
-0001  IDCODE       32    ``0x2574_6001``: version 2, part 0x5746, manufacturer 0
+0001  IDCODE       32    ``0x3574_6001``: version 3, part 0x5746, manufacturer 0
 0100  BIST_START   1     bypass bit; Update-IR sets the BIST request
 0101  BIST_STATUS  123   captures the results, see below
 0110  SCAN_CONFIG  1     bit 0 is ``scan_mode``; captured and updated as usual
 1111  BYPASS       1     bypass
 ====  ===========  ====  ========================================================
 
-The manufacturer field is zero and is set at integration. Releases 1.0 and
-1.1 read ``0x1574_6001`` (version 1).
+The manufacturer field is zero and is set at integration. Release 2.0 reads
+``0x2574_6001`` (version 2), and releases 1.0 and 1.1 read ``0x1574_6001``
+(version 1).
 
 Update-IR of BIST_START sets the BIST request, which BUSY shows. The request
 is a level that the core synchronises, and the core starts a run only on a
@@ -200,15 +212,16 @@ bits       meaning
 =========  =====================================================================
 
 At most one of DONE, BUSY and ABORTED is set. Each flag changes on a rising
-edge of ``tck`` as follows.
+edge of ``tck`` as follows, except that ``trst_n`` and a scan shift clear
+them at once, without a ``tck`` edge.
 
 =======  ==========================================  ==================================================
 flag     set                                         cleared
 =======  ==========================================  ==================================================
 BUSY     Update-IR of BIST_START                     when DONE or ABORTED sets, in Test-Logic-Reset,
-                                                     by ``trst_n``
+                                                     by ``trst_n``, by a scan shift
 DONE     the core reports the run done while BUSY    Update-IR of BIST_START, in Test-Logic-Reset,
-                                                     by ``trst_n``
+                                                     by ``trst_n``, by a scan shift
 ABORTED  the core refuses the request while BUSY     Update-IR of BIST_START, in Test-Logic-Reset,
                                                      by ``trst_n``
 =======  ==========================================  ==================================================
@@ -256,11 +269,24 @@ its first compare. Release 1.0 cleared the results with ``rst_core_n`` and
 left DONE set, so a failing run read as a pass after a core reset.
 
 The result registers are scan flip-flops, and the scan test does not keep
-them. After shifting and capture DONE is still set, and FAIL and the
-addresses hold whatever the test left there, which can be all zero for a
-memory that failed. BIST_STATUS must therefore be read before the scan
-test. This is design review finding RV-8, open in this release and to be
-fixed in release 2.1.
+them. A scan shift therefore resets DONE and the request, as Test-Logic-Reset
+does. DONE clears, and with it FAIL and the addresses, and a pending request
+is dropped, so that BIST_STATUS never shows shifted results as those of a
+run. A scan shift does not clear ABORTED. With ``scan_en`` low the flags are
+left as they are, so a BIST run made in scan mode with ``scan_en`` low ends
+in DONE, and that DONE survives SCAN_CONFIG written back to 0 and a core
+reset. Release 2.0 kept DONE set through the scan test over whatever results
+the test had left, which could read as a pass for a memory that failed
+(design review RV-8).
+
+The scan test also shifts the state of the core's BIST sequencer. A run
+requested after it without a core reset can start from that state, past the
+point where the collars clear their results or already done, and DONE can
+then set over results that belong to no complete run (RV-9). The scan
+procedure under Test procedures therefore pulses ``rst_core_n`` before the
+next BIST_START, and without that pulse the outcome of BIST_START is not
+defined. It also holds ``tck`` during every shift, so that the reset of DONE
+and the request never ends near a ``tck`` edge.
 
 FAIL and the addresses read zero unless DONE is set. Memories 0 to 2 are the
 band buffers, 3 to 10 the template banks 0 to 7, and 11 the noise state.
@@ -281,10 +307,13 @@ Test procedures
   and ``clk_core`` runs.
 - Recovery with ``trst_n``: pulse ``trst_n`` low, then load BIST_START. It
   has the same effect on the BIST status as Test-Logic-Reset.
-- Scan: read BIST_STATUS first if a BIST run came before, since the scan
-  test overwrites the results. Then load SCAN_CONFIG with 1, and shift and
-  capture with ``test_clk`` on ``clk_core`` and ``pclk`` together and
-  ``scan_en`` as usual. The chain description lists the order and the
-  lockup latches.
+- Scan: read BIST_STATUS first if a BIST run came before, since the first
+  shift clears DONE. Then load SCAN_CONFIG with 1, and shift and capture with
+  ``test_clk`` on ``clk_core`` and ``pclk`` together and ``scan_en`` as
+  usual. ``tck`` is held during every shift, and ``scan_en`` is low whenever
+  ``tck`` runs in scan mode, so also while SCAN_CONFIG is loaded. The chain
+  description lists the order and the lockup latches.
+- After a scan test: pulse ``rst_core_n`` after the last shift and before the
+  next BIST_START. A BIST_START without that reset is not allowed.
 - After a BIST run or a core reset: one frame with CTRL.CAPTURE and
   CTRL.CLEAR set, then clear both.

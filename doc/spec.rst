@@ -409,9 +409,18 @@ the next ``BIST_START`` starts a complete run without ``trst_n``.
 Test-Logic-Reset clears the request and the status as ``trst_n`` does. The
 status bits and their timing are given in the interface description, section TAP.
 
-The result registers are in the scan chains, so a scan test overwrites them
-while DONE stays set, and BIST_STATUS must be read before it (design review,
-RV-8).
+The result registers are in the scan chains, and a scan test overwrites
+them. Since release 2.1 the TAP's DONE flag and BIST request therefore take
+``trst_n`` and not (``scan_mode`` and ``scan_en``) as their asynchronous
+reset. A scan shift clears DONE, so FAIL and the addresses read zero, and
+drops a pending request, as Test-Logic-Reset does. ABORTED keeps ``trst_n``
+alone and is not changed by a scan shift. A run in scan mode with
+``scan_en`` low still reports DONE, and that DONE survives ``SCAN_CONFIG``
+written back to 0 and a core reset, as release 1.1 specifies. The scan test
+also leaves the sequencer in a shifted state, so the core must be reset
+between the last shift and the next ``BIST_START`` (design review RV-8 and
+RV-9). The interface description gives the outcome of each case and the
+scan procedure.
 
 Scan
 ----
@@ -583,8 +592,7 @@ since no cell of this layout is frozen.
 
 The layout carries spare cells, so that later changes can be made as
 metal-only ECOs on release 2.0's routed database. The first of them is
-planned as release 2.1, which is to fix RV-8 of the design review and
-report IDCODE version 3.
+release 2.1, below.
 
 Spare cells
 ~~~~~~~~~~~
@@ -619,3 +627,102 @@ at the slow corner, about 1.2 ps a micron, so a wire of the full 350 um adds
 about 0.43 ns. The ``clk_core`` and ``pclk`` spare
 flip-flops are in the scan chains, and the ``tck`` ones are not, like the
 TAP's own.
+
+Release 2.1 holds the spares that it uses to their wiring instead of the
+spare rules (section Release 2.1).
+
+Release 2.1
+-----------
+
+Release 2.1 is the block's first metal-only revision. It is release 2.0's
+routed database with the connections of three spare cells changed, and with
+the wires and vias that serve them. No cell is added, removed, moved or
+resized, so release 2.0's base layers are used as they are. The release
+changes two things:
+
+- RV-8, with RV-9 folded in: ``u_tap.done_flag`` (DONE) and
+  ``u_tap.bist_req`` (BUSY, the request) take ``trst_n`` and not
+  (``scan_mode`` and ``scan_en``) as their asynchronous reset, as section
+  Memory BIST describes. The term takes one spare NAND2 and one spare AND2
+  from the TAP's groups.
+- IDCODE version 3: ``0x3574_6001``, bit 28 from 0 to 1, through one spare
+  AND2 on the capture of ``data_shift[28]``.
+
+*Floorplan, power grid and scan*, section First metal-only fix, gives the
+spares and the nets.
+
+The new reset path is constant by case analysis in every mode, since
+``scan_mode`` is held at 0 in ``func`` and ``mbist`` and ``scan_en`` is held
+in ``shift`` and ``capture``. It therefore takes no timing exception, and
+sign-off's crossings check passed with no new entry. ``tck`` is held during
+every shift, as the interface description requires (section Test
+procedures), so the reset never ends near a ``tck`` edge.
+
+As for release 1.1, the released sources stay as they are. ``rtl/`` and
+``tb/`` are release 2.0's (IDCODE ``0x2574_6001``), and ``make route``
+still builds release 2.0. The RTL and testbench changes are patches in
+``eco/`` that ``make`` applies to a copy, and the patched copy is
+synthesised for sign-off's equivalence check. ``make eco`` then builds
+release 2.1 from release 2.0's routed database in three steps:
+
+- Connect. A copy of the routed database takes the connections that
+  ``eco/spare_edits.txt`` lists. Each edit moves one pin off its net onto
+  the named net, so the spare inputs leave their tie nets. The spares'
+  dont_touch is lifted for the edit only and set again. A net that loses a
+  pin, or is new, is routed whole and must hold no wire on Metal4 or above.
+  A net that only gains pins keeps its wire and gets a branch. The step
+  fails on a net over the fanout limit of 8, which would need a spare
+  buffer, and counts the start's own wiring faults. No net of this release
+  reached the limit.
+- Route. A scratch design is read from the connected DEF, with the wire of
+  every other net turned into special wiring, which the router takes as
+  fixed. The changed nets are held to Metal1 to Metal3 and routed, global
+  then detailed route, with no timing and no antenna repair. A branch net
+  keeps its wire on the higher layers (``_23730_`` keeps its Metal4 wire).
+- Splice. The changed nets' wires are read back from the scratch DEF into
+  the connected database. Every shape that a net had must still be
+  covered, and no new shape may lie on Metal4 or above or on Via3 or above.
+  The router's check, the wiring check and the antenna check then run on the
+  whole design, and the step fails on any router or antenna violation and on
+  more wiring faults than the start had.
+
+The flow's final stage then extracts the design and writes its DEF, netlist
+and SPEF, and the GDS is merged from the DEF, as for release 2.0.
+
+The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Metal4 and
+above, Via3 and above, and every base layer are release 2.0's. Sign-off's
+frozen check holds the design to release 2.0's routed DEF, keeping the base
+layers, ports, pins, pin order, outline and clock tree, and the layers
+Metal4, Metal5, TopMetal1, TopMetal2, Via3, Via4, TopVia1 and TopVia2.
+
+Sign-off's equivalence check holds ``scan_en`` at 0, where the new reset
+equals ``trst_n``. It covers the IDCODE bit and not the reset term. The
+reset term is covered by the ECO's bench runs ``scan_status`` and
+``scan_request``, which are part of the ECO's sign-off bench and so run on
+the RTL and, in sign-off's gate simulation, on the ECO's netlist. ``make
+eco-gate`` runs them on the ECO's final netlist, and ``make eco-bench-old``
+and ``make eco-gate-old`` show them failing on release 2.0's RTL and final
+netlist. The design review lists what each run covers.
+
+``check-spares`` takes ``eco/spare_edits.txt`` in the ECO's tree. The used
+spares are held to their wiring (unmoved, dont_touch, inputs off the ties,
+outputs loading the fix) and the rest to the free rules, and the reach is
+given over the free spares left (design review RV-11).
+
+The ECO has its own targets, beside every limit of release 2.0:
+
+=============  =========  ==============  =========================================
+figure         bound      run             reason
+                          19_release_2_1
+=============  =========  ==============  =========================================
+cells added    0          0               the fix uses spare cells only
+cells removed  0          0               used spares keep their names
+cells moved    0          0               the base layers are release 2.0's
+cells resized  0          0               the base layers are release 2.0's
+nets rerouted  11         11              the nets whose pins change in
+                                          ``eco/spare_edits.txt``, eight routed
+                                          anew and three branched
+=============  =========  ==============  =========================================
+
+In the same run sign-off gave a setup slack of +0.622 ns (``func``, slow
+corner) and a hold slack of +0.054 ns, both equal to release 2.0's.
