@@ -24,16 +24,16 @@ maltonic_wfs-eco,bench_bist_end_ns,68432
 maltonic_wfs-eco,bench_bist_start_ns,23632
 maltonic_wfs-eco,bench_passthrough_cycles,2
 maltonic_wfs-eco,bench_subaperture_cycles,64
-maltonic_wfs-eco,cell_area_um2,567758
+maltonic_wfs-eco,cell_area_um2,587385
 maltonic_wfs-eco,core_area_um2,4.00799e+06
 maltonic_wfs-eco,die_area_um2,4.35905e+06
-maltonic_wfs-eco,excepted_endpoints,1988
+maltonic_wfs-eco,excepted_endpoints,2012
 maltonic_wfs-eco,exceptions,19
-maltonic_wfs-eco,hold_slack_ns,0.034968
+maltonic_wfs-eco,hold_slack_ns,0.053901
 maltonic_wfs-eco,max_delays_ns,118.695
 maltonic_wfs-eco,period_ns,8.695
-maltonic_wfs-eco,power_mw,39.6219
-maltonic_wfs-eco,setup_slack_ns,0.610298
-maltonic_wfs-eco,synth_cells,28344
-maltonic_wfs-eco,timed_endpoints,54308
-maltonic_wfs-eco,wire_length_um,3.38715e+06
+maltonic_wfs-eco,power_mw,41.1317
+maltonic_wfs-eco,setup_slack_ns,0.621968
+maltonic_wfs-eco,synth_cells,28104
+maltonic_wfs-eco,timed_endpoints,55190
+maltonic_wfs-eco,wire_length_um,3.41338e+06
