@@ -36,6 +36,7 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 18 (inverter tree)       GDS             +0.625      0        +0.031      7         --      598,346       52.5%
 18 (buffer tree)         sign-off        +0.668 s    0 s      +0.069 s    3         0      590,052       52.3%
 18_release_2_0           sign-off        +0.622 s    0 s      +0.054 s    15        0      587,385       52.2%
+19_release_2_1           ECO sign-off    +0.622 s    0 s      +0.054 s    0 +       0      587,385       52.2%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's incremental route stored no congestion marker of its own.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own.
