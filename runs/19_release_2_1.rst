@@ -119,7 +119,24 @@ func, shift and capture at three corners. ``make views-compare``,
 ``make lef-compare`` with release 1.1's abstract and ``make signoff-bist``
 on release 2.0 and ``make signoff-bist`` on release 2.1 followed on the same
 build and passed. The record's figures were committed as ca15b9a
-(runs/signoff.csv alone).
+(runs/signoff.csv alone). On that commit, in the same build, ``signoff run
+--release`` with its own output folder took 20 minutes on release 2.1's
+configuration:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS maltonic_wfs-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and then 15 minutes on release 2.0's:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS maltonic_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI passed from a clean clone of commit ca15b9a with ``HOME`` set to an
+empty folder and no other environment, 13 steps in 4 minutes.
 
 Before and after
 ----------------
