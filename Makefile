@@ -145,16 +145,20 @@ equiv: $(CHECKED).odb
 	$(call run_equivalence,$(EQUIV_DIR),$(CHECKED).v,$(EQUIV_DIR).log)
 
 # EARLY SIGN-OFF
-# Sign-off's constraint checks run on the placed DEF in every mode and corner.
-early: $(CHECKED).odb
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(CHECKED).def
+# Sign-off's constraint checks run on the placed DEF in every mode and corner, at each grade.
+early: $(CHECKED).odb $(BUILD)/design_130.json
+	status=0; \
+	for config in $(GRADES); do \
+	  signoff run signoff/$$config.toml -D build=$(BUILD) --early $(CHECKED).def --out $(BUILD)/signoff/early_$$config || status=1; \
+	done; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # The abstract and the constraints come first, since each timing view is written from a mode's constraints in a session that has only one corner's libraries. The func view serves mbist as well, and shift and capture get views of their own. The chain description and the IR result are written by their own checks.
 VIEW_MODES := func shift capture
 VIEW_FILES := $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v scan_chains.txt ir_drop.txt $(VIEW_FILES) \
-  $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+  $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef) $(foreach mode,$(MODES) func_130 mbist_130,$(TOP)_$(mode).sdc) ir_drop_130.txt
 
 # The flow's own layout is brought up to date first. A database in another folder, such as an ECO's, is taken as it stands, because no stage here built it, and it must hold its DEF, GDS, netlist and parasitics beside it.
 VIEW_SOURCES := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
@@ -205,22 +209,36 @@ picture: $(FINAL).def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(FINAL).def,$(LAYOUT_DIR)/layout.png,$(LAYOUT_DIR)/picture.log)
 	cp $(LAYOUT_DIR)/layout.png doc/layout.png
 
+# THE 130 MHZ GRADE'S DESIGN DESCRIPTION
+# It is design.json with the core clock at the 130 MHz grade's period, so that sign-off's bench, gate-level runs and power workload run at that grade. It is written into the build folder, never committed.
+GRADE_130_PERIOD := 7.692
+$(BUILD)/design_130.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  [c.update(period_ns=$(GRADE_130_PERIOD), target_ns=$(GRADE_130_PERIOD)) for c in d["clocks"] if c["port"] == "clk_core"]; \
+	  json.dump(d, open("$@", "w"), indent=2)'
+
 # SIGN-OFF
-# A clean build of release 2.0 from synthesis to GDS and of release 2.1 on its routed database, then the sign-off command and the project's own checks on each. Every part runs, and the target fails if any of them failed.
+# A clean build of release 3.0 from synthesis to GDS, then the sign-off command at each grade, the 115 MHz grade first, and the project's own checks. Every part runs, and the target fails if any of them failed.
+GRADES := $(TOP) $(TOP)_130
+
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
-	$(MAKE) route
-	$(MAKE) eco
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(BUILD)/design_130.json
+	$(MAKE) route $(BUILD)/design_130.json
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(GRADES); do \
+	  signoff run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Power and supply drop under memory BIST, on the routed designs that make signoff left.
-signoff-bist:
-	signoff run signoff/$(TOP)_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_bist
-	signoff run signoff/$(TOP)-eco-bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(ECO_DIR)/signoff/$(TOP)_bist
+# Power and supply drop under memory BIST at each grade, on the routed design that make signoff left.
+signoff-bist: $(BUILD)/design_130.json
+	status=0; \
+	for config in $(GRADES); do \
+	  signoff run signoff/$${config}_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$${config}_bist || status=1; \
+	done; \
+	exit $$status
 
 # BIST WITH A STUCK BIT
 # The bist_stuck run needs the stuck-bit model in template bank 2, which the sign-off bench cannot take, so it runs only here: memory 5 must fail, keep its result across a core reset, and fail again in a second run.

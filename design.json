@@ -52,7 +52,9 @@
       "+test=tap +seed=6",
       "+test=resets +seed=7",
       "+test=scan +seed=8",
-      "+test=bist_status +seed=9"
+      "+test=bist_status +seed=9",
+      "+test=scan_status +seed=11 +stuck_bank=2",
+      "+test=scan_request +seed=12 +stuck_bank=2"
     ]
   },
   "spec": "doc/spec.rst",

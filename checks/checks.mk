@@ -148,8 +148,12 @@ CHECKS += check-ir-handoff
 BAD_CHECKS += check-ir-handoff-bad
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 
+SIGNOFF_REPORT_130 ?= $(BUILD)/signoff/$(TOP)_130/report.json
+
+# Each grade's drop is handed off, since the block's share of the chip's budget differs between them.
 check-ir-handoff:
 	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT) $(HANDOFF_DIR)/ir_drop.txt signoff/$(TOP).limits.toml
+	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT_130) $(HANDOFF_DIR)/ir_drop_130.txt signoff/$(TOP)_130.limits.toml
 
 check-ir-handoff-bad:
 	$(call refuse,tclsh checks/ir_handoff.tcl tests/cases/ir_missing_figure.json $(CHECKS_DIR)/ir_drop_bad.txt signoff/$(TOP).limits.toml > $(CHECKS_DIR)/ir_bad.log 2>&1,$(CHECKS_DIR)/ir_bad.log,has no ir_drop)

@@ -32,14 +32,13 @@ step signoff-function signoff run signoff/maltonic_wfs.toml --only lock,design,b
 # BIST WITH A STUCK BIT
 step bist-stuck make bench-stuck BUILD="$BUILD"
 
-# RELEASE 2.1 BENCH
-# The ECO's design description names its patched sources under build/eco, which eco-bench writes.
-step eco-bench make eco-bench BUILD="$BUILD"
-step eco-bench-old make eco-bench-old BUILD="$BUILD"
-step eco-signoff-bench signoff run signoff/maltonic_wfs-eco.toml --only design,bench \
-  -D build="$BUILD" --out "$BUILD/signoff/ci_eco_bench"
+# THE 130 MHZ GRADE'S BENCH
+# The bench again with the core clock at 7.692 ns, as the 130 MHz grade's sign-off runs it.
+step signoff-function-130 bash -c "make '$BUILD/design_130.json' BUILD='$BUILD' && \
+  signoff run signoff/maltonic_wfs_130.toml --only design,bench -D build='$BUILD' --out '$BUILD/signoff/ci_function_130'"
 
 # FLOW THROUGH PLACEMENT
+# The layout is built at the 130 MHz grade.
 step flow make ci-flow BUILD="$BUILD"
 step equivalence make equiv BUILD="$BUILD"
 step early-signoff make early BUILD="$BUILD"

@@ -4,22 +4,7 @@ set mode $::env(CHECK_MODE)
 set skew_limit 0.6
 
 # TIMING SET-UP
-read_sdc constraints/$mode.sdc
-source $rc_values
-apply_case
-# Sign-off's extraction of the routed design is used where the make file names it.
-set spef [file rootname $source].spef
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    set spef $::env(CHECK_SPEF)
-}
-if {[file exists $spef]} {
-    read_spef $spef
-    set wires "wires extracted in $spef"
-} else {
-    estimate_parasitics -placement
-    set wires "wires estimated from the placement"
-}
-set_propagated_clock [all_clocks]
+set wires [time_check_design [dict get $mode_sdc $mode]]
 
 # TREE
 # A register clock net with hundreds of sinks means that no tree has been built. Skew is still measured there, but it says nothing about the tree, so the check fails.

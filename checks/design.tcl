@@ -22,3 +22,23 @@ proc apply_case {} {
         uplevel #0 source $::env(CHECK_CASE)
     }
 }
+
+# Reads the constraints, lets a test case act, and times the design with propagated clocks on sign-off's extraction of the routed design where the make file names it, else on the flow's own beside the database, else on wires estimated from the placement. Returns which.
+proc time_check_design {sdc} {
+    read_sdc $sdc
+    source $::rc_values
+    apply_case
+    set spef [file rootname $::source].spef
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        set spef $::env(CHECK_SPEF)
+    }
+    if {[file exists $spef]} {
+        read_spef $spef
+        set wires "wires extracted in $spef"
+    } else {
+        estimate_parasitics -placement
+        set wires "wires estimated from the placement"
+    }
+    set_propagated_clock [all_clocks]
+    return $wires
+}

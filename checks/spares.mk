@@ -3,7 +3,7 @@
 CHECKS += check-spares
 BAD_CHECKS += check-spares-bad check-spares-used-bad
 
-# The ECO's tree is checked with its list of used spares, whose places are held to the database that the ECO started from.
+# A metal-only ECO's tree is checked with its list of used spares, whose places are held to the database that the ECO started from.
 SPARE_EDITS := eco/spare_edits.txt
 ifdef ECO_TREE
 CHECK_SPARE_EDITS ?= $(SPARE_EDITS)
@@ -26,13 +26,14 @@ check-spares-bad:
 	$(need_spare_inputs)
 	$(call refuse,CHECK_CASE=tests/cases/spare_group_removed.tcl CHECK_SCRATCH=$(CHECKS_DIR)/spares_bad $(spare_inputs) CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_bad.log),$(CHECKS_DIR)/spares_bad.log,um of .* FAIL)
 
-# Release 2.0's own database, checked with the ECO's list, still has the listed spares' inputs on their ties and their outputs open.
+# Release 2.1's list of used spares, held to a database whose spares of those names are free: their inputs are still on their ties and their outputs open.
+SPARE_EDITS_BAD := tests/cases/spare_edits_release_2_1.txt
 spares_start = $(or $(CHECK_START_DB),$(CHECK_DB))
 
 check-spares-used-bad:
 	$(call need,$(spares_start),database)
-	$(call need,$(SPARE_EDITS),list of used spares)
-	$(call refuse,CHECK_SPARE_EDITS=$(SPARE_EDITS) CHECK_START_DB=$(spares_start) CHECK_SCRATCH=$(CHECKS_DIR)/spares_used_bad CHECK_SOURCE=$(spares_start) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_used_bad.log),$(CHECKS_DIR)/spares_used_bad.log,FAIL used spare_)
+	$(call need,$(SPARE_EDITS_BAD),list of used spares)
+	$(call refuse,CHECK_SPARE_EDITS=$(SPARE_EDITS_BAD) CHECK_START_DB=$(spares_start) CHECK_SCRATCH=$(CHECKS_DIR)/spares_used_bad CHECK_SOURCE=$(spares_start) $(call run_check_layout,checks/spares.tcl,$(CHECKS_DIR)/spares_used_bad.log),$(CHECKS_DIR)/spares_used_bad.log,FAIL used spare_)
 
 .PHONY: check-spares check-spares-bad check-spares-used-bad
 checks: check-spares

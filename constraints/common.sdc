@@ -1,5 +1,8 @@
 # CLOCK PERIODS
-set core_period 8.695
+# The core period is the 115 MHz grade's unless a grade's own constraints set it before sourcing these.
+if {![info exists core_period]} {
+    set core_period 8.695
+}
 set apb_period 20.0
 set tap_period 50.0
 set test_period 40.0

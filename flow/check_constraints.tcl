@@ -7,7 +7,7 @@ set failures 0
 # Every name in the mode's constraints must match something in the stitched design.
 read_db [file join $build $::env(CHECK_STAGE).odb]
 set messages ""
-with_output_to_variable messages { read_sdc constraints/$mode.sdc }
+with_output_to_variable messages { read_sdc [dict get $mode_sdc $mode] }
 foreach line [split $messages \n] {
     if {[regexp {not found|does nothing|matches nothing} $line]} {
         puts "FAIL $mode: $line"

@@ -27,7 +27,7 @@ proc open_scenes {name} {
         foreach corner {slow fast} {
             define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
         }
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode [dict get $::mode_sdc $mode]
     }
     set_mode func
 }

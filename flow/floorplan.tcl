@@ -24,20 +24,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # OUTLINE
-# The core is sized for the cell area after scan, the clock tree and repair, so that utilisation lands on its target at the end of the flow.
-# The die is the 3:2 outline, so the core takes the shape that is left once the margins are added: its height solves (1.5 (h + 2 my) - 2 mx) h = core area.
+# The outline is release 2.1's, which every later grade keeps so that it takes the same place on the chip: the die is the 3:2 outline of the core rows and sites that the settings give, with the margins around them. The utilisation that the synthesized cells give it, once grown by the allowance for scan, the tree and repair, is printed for the floorplan check.
 set row_height 3.78
 set site_width 0.48
-set core_area [expr {($macro_area + $layout_growth * $cell_area) / $core_utilisation}]
-set linear [expr {$die_aspect * 2 * $margin_y - 2 * $margin_x}]
-set height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
-set rows [expr {int(round($height / $row_height))}]
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {int(round(($die_aspect * $die_height - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set planned [expr {($macro_area + $layout_growth * $cell_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, planned utilisation %.3f" $cell_area $macro_area $core_width $core_height $die_width $die_height $planned]
 
 # The macro columns, the band buffers and the noise state macro must fit with their halos and a band of rows on each side.
 set bank_height [microns [[[ord::get_db] findMaster $template_bank] getHeight]]

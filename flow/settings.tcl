@@ -24,7 +24,9 @@ set corner_libs(typ) [concat [file join $platform lib sg13g2_stdcell_typ_1p20V_2
 # DESIGN
 set top maltonic_wfs
 set threads 4
-set func_sdc constraints/func.sdc
+# The layout is built and repaired at the 130 MHz grade, the faster of the two grades that it is signed off at. Each mode's constraints for that grade:
+set mode_sdc [dict create func constraints/func_130.sdc mbist constraints/mbist_130.sdc shift constraints/shift.sdc capture constraints/capture.sdc]
+set func_sdc [dict get $mode_sdc func]
 
 # SYNTHESIS
 # Pad cells are barred so that no input pad stands in for a buffer. The bus holder is no logic cell, and clock gates come only from the RTL.
@@ -35,6 +37,8 @@ set kept_cells {sg13g2_slgcp_1 sg13g2_mux2_1}
 set core_utilisation 0.52
 set layout_growth 1.32                ;# scan, clock tree and repair on top of the synthesized area, as measured at the first route
 set die_aspect 1.5                    ;# width over height, of the die
+set core_rows 421                     ;# release 2.1's core, 2,518.6 x 1,591.4 um, in a die of 2,557.0 x 1,704.8 um
+set core_sites 5247
 set site CoreSite
 set margin_x 19.2                     ;# 40 sites
 set margin_y 56.7                     ;# 15 rows, room for the ring and its bars
@@ -115,9 +119,13 @@ set cts_max_skew 0.3
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set pclk_delay_cell sg13g2_buf_4
 set pclk_tolerance 0.05
+set sram_lead 0.35                    ;# aimed lead of a macro's clock pins over its read-data registers, at the slow corner
+set sram_lead_limit 0.5               ;# the most that the specification lets a macro's clock lead its registers
+set sram_lead_reach 400.0             ;# farthest tree buffer, Manhattan, that may drive a macro's clock buffer
+set sram_lead_buffer sg13g2_buf_4     ;# the buffer that drives a macro's two clock pins
 
 # TIMING REPAIR
-set setup_margin 0.0
+set setup_margin 0.1                  ;# the routed design read 0.2 ns below its global route at 130 MHz (run 20)
 set hold_margin 0.1                   ;# hold into the SRAM inputs moves by this much once the routes are in
 set hold_buffer_percent 8
 set port_buffer_cell sg13g2_buf_4
@@ -132,4 +140,4 @@ set routed_hold_margin 0.08                ;# the fast corner takes 0.88 of the 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # HAND-OFF VIEWS
-set handoff_modes {func mbist shift capture}
+set handoff_modes {func mbist shift capture func_130 mbist_130}   ;# constraints of both grades, each from constraints/MODE.sdc

@@ -132,6 +132,7 @@ module maltonic_wfs
     .trst_n         (trst_n),
     .tms            (tms),
     .tdi            (tdi),
+    .scan_en        (scan_en),
     .tdo            (tdo),
     .tdo_en         (tdo_en),
     .bist_req       (bist_req),

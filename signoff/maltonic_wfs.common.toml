@@ -1,21 +1,24 @@
-include = "signoff/maltonic_wfs.limits.toml"
+# THE SHARED PART
+# Both grades sign off the same build: the 115 MHz grade under signoff/maltonic_wfs.toml and the 130 MHz grade under signoff/maltonic_wfs_130.toml. Each of those includes its grade's limits, this file and its own modes.
+[vars]
+build = "build"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[files]
+synth = "$build/synth/maltonic_wfs.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+# MACROS
+# Template banks take a model that injects a stuck bit in the bank that +stuck_bank names, and equals the kit's model without it. The bench's scan_status and scan_request runs use it.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tests/cases/stuck_bit_sram_512x64.sv"]
 
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # SCAN
 [[inserted]]

@@ -1,20 +1,20 @@
-include = "signoff/maltonic_wfs.common.toml"
+# 115 MHz GRADE
+include = ["signoff/maltonic_wfs.limits.toml", "signoff/maltonic_wfs.common.toml"]
 design = "design.json"
 
-[vars]
-build = "build"
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
 
-[files]
-synth = "$build/synth/maltonic_wfs.v"
-def = "$build/layout/final.def"
-gds = "$build/layout/final.gds"
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]

@@ -738,6 +738,7 @@ module maltonic_wfs_tb;
     `include "wfs_bist_collision.svh"
     `include "wfs_bist_recovery.svh"
     `include "wfs_bist_status.svh"
+    `include "wfs_scan_test.svh"
 
     // TESTS
     // Every test starts from a capture and clear frame of the current image, whose control
@@ -1295,6 +1296,8 @@ module maltonic_wfs_tb;
       "scan":     sequences.run_scan_mode();
       "bist_status": sequences.run_bist_status();
       "bist_stuck":  sequences.run_bist_stuck();
+      "scan_status":  sequences.run_scan_status();
+      "scan_request": sequences.run_scan_request();
       default:    report_error($sformatf("no test named %s", test_name));
     endcase
     sequences.finish_run();

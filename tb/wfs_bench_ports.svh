@@ -1,23 +1,50 @@
 // CLOCKS
+// Each clock keeps its own grid of edges while it is held, so that edges measured before a
+// hold still predict those after it. A hold stops the clock low, and it starts again with a
+// whole high phase.
 real  period_ns = 8.695;
-logic clk_core = 1'b0;
-logic pclk = 1'b0;
+logic core_clock = 1'b0;
+logic apb_clock = 1'b0;
+logic test_clock = 1'b0;
 logic tck = 1'b0;
+bit   clocks_held = 1'b0;     // clk_core and pclk
+bit   tck_held = 1'b0;
+bit   core_phase = 1'b0;
+bit   apb_phase = 1'b0;
+bit   tck_phase = 1'b0;
+event tck_slot;               // every rising edge of tck's grid, held or not
+
+// In a scan test the tester drives clk_core and pclk from one test clock.
+wire  clk_core = core_clock | test_clock;
+wire  pclk = apb_clock | test_clock;
 
 initial begin
   void'($value$plusargs("period_ns=%f", period_ns));
-  forever #(period_ns / 2.0 * 1ns) clk_core = ~clk_core;
+  forever begin
+    #(period_ns / 2.0 * 1ns);
+    core_phase = ~core_phase;
+    core_clock = core_phase & ~clocks_held;
+  end
 end
 
 // odd start offsets keep the edges of the three clocks drifting against each other
 initial begin
   #(3.3ns);
-  forever #(10ns) pclk = ~pclk;
+  forever begin
+    #(10ns);
+    apb_phase = ~apb_phase;
+    apb_clock = apb_phase & ~clocks_held;
+  end
 end
 
 initial begin
   #(7.1ns);
-  forever #(25ns) tck = ~tck;
+  forever begin
+    #(25ns);
+    tck_phase = ~tck_phase;
+    tck = tck_phase & ~tck_held;
+    if (tck_phase) -> tck_slot;
+  end
 end
 
 // PORTS

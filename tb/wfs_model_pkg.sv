@@ -459,6 +459,13 @@ package wfs_model_pkg;
       status_aborted = 1'b1;
     endfunction
 
+    // A scan shift clears DONE and drops a pending request, as Test-Logic-Reset does, and
+    // leaves ABORTED as it was.
+    function void scan_shift();
+      status_busy = 1'b0;
+      status_done = 1'b0;
+    endfunction
+
     // FAIL and the addresses read zero unless DONE is set.
     function bit [122:0] bist_status();
       if (status_done) return {status_aborted, status_address, status_fail, status_busy, 1'b1};

@@ -11,7 +11,8 @@ typedef enum logic [3:0] {
   CORE_RELEASE,
   TAP_STEP,
   TAP_RESET,
-  TAP_RELEASE
+  TAP_RELEASE,
+  SCAN_TEST
 } port_action_t;
 
 typedef struct packed {
@@ -28,6 +29,8 @@ typedef struct packed {
   bit [1:0]     mark;          // TAP_STEP: 1 keeps the edge as update time, 2 as capture time
   bit           release_core;  // TAP_STEP: release rst_core_n on the first falling clk_core edge after tms is set
   int           delay_ps;      // CORE_RESET: from the falling clk_core edge, 0 for a quarter period
+  bit           scan_enable;   // SCAN_TEST: scan_en while the clocks are held
+  int           shift_cycles;  // SCAN_TEST: test clock cycles in each shift, 0 for none
 } port_command_t;
 
 port_command_t port_commands [$];
@@ -47,6 +50,8 @@ longint        core_reset_cycle = 0;
 longint        core_release_cycle = 0;
 realtime       core_reset_time = 0.0;
 realtime       core_release_time = 0.0;
+realtime       scan_end_time = 0.0;
+longint unsigned scan_pattern = 64'h2545_F491_4F6C_DD1D;
 
 task automatic agent_apb(port_command_t command);
   int waited = 0;
@@ -118,6 +123,48 @@ task automatic agent_tap(port_command_t command);
   if (tdo_en !== command.shifting) report_error($sformatf("tdo_en is %b, expected %b", tdo_en, command.shifting));
 endtask
 
+// SCAN TEST
+// tck and the functional clocks stop low before scan_en rises. A shift, one capture cycle
+// and another shift then run on the test clock. scan_en falls 20 ns before a rising edge of
+// tck's grid, and every clock starts again at once, so that edge is the TAP's first one
+// after the scan test.
+task automatic test_clock_cycles(int count);
+  repeat (count) begin
+    scan_pattern ^= scan_pattern << 13;
+    scan_pattern ^= scan_pattern >> 7;
+    scan_pattern ^= scan_pattern << 17;
+    scan_in = scan_pattern[7:0];
+    #(20ns);
+    test_clock = 1'b1;
+    #(20ns);
+    test_clock = 1'b0;
+  end
+endtask
+
+task automatic agent_scan_test(port_command_t command);
+  clocks_held = 1'b1;
+  tck_held = 1'b1;
+  wait (!core_clock && !apb_clock && !tck);
+  #(20ns);
+  scan_en = command.scan_enable;
+  if (command.shift_cycles > 0) begin
+    test_clock_cycles(command.shift_cycles);
+    scan_en = 1'b0;
+    test_clock_cycles(1);
+    scan_en = 1'b1;
+    test_clock_cycles(command.shift_cycles);
+  end else begin
+    #(200ns);
+  end
+  @(tck_slot);
+  #(30ns);
+  scan_en = 1'b0;
+  scan_in = '0;
+  scan_end_time = $realtime;
+  clocks_held = 1'b0;
+  tck_held = 1'b0;
+endtask
+
 initial begin : port_agent
   port_command_t command;
   forever begin
@@ -167,6 +214,7 @@ initial begin : port_agent
         tms = 1'b0;
         @(posedge tck);
       end
+      SCAN_TEST: agent_scan_test(command);
       default: ;
     endcase
     port_done++;
