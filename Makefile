@@ -89,7 +89,7 @@ $(eval $(call stage,3_2_spares,spares,$(LAYOUT_DIR)/3_1_global.odb))
 $(eval $(call stage,3_3_stitched,scan_stitch,$(LAYOUT_DIR)/3_2_spares.odb))
 $(eval $(call stage,3_4_placed,detail_place,$(LAYOUT_DIR)/3_3_stitched.odb))
 
-$(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_4_placed.odb $(SDC_FILES)))
+$(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_4_placed.odb flow/sram_lead.tcl $(SDC_FILES)))
 $(eval $(call stage,4_2_repaired,cts_repair,$(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILES)))
 $(eval $(call stage,5_1_grt,global_route,$(LAYOUT_DIR)/4_2_repaired.odb $(SDC_FILES)))
 $(eval $(call stage,5_2_route,detail_route,$(LAYOUT_DIR)/5_1_grt.odb $(SDC_FILES)))

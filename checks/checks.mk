@@ -130,6 +130,20 @@ check-skew:
 	  $(call layout_check,clock_skew.tcl,$(CHECKS_DIR)/skew_$$mode.log,CHECK_MODE=$$mode CHECK_SPEF=$(CHECK_SPEF)) || failed=1; \
 	done; test $$failed -eq 0
 
+# SRAM CLOCK LEAD
+CHECKS += check-sram-lead
+BAD_CHECKS += check-sram-lead-bad
+
+check-sram-lead:
+	$(call need,$(CHECK_DB),database)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,sram_lead.tcl,$(CHECKS_DIR)/sram_lead.log,CHECK_SPEF=$(CHECK_SPEF))
+
+# One template bank is clocked from the clock port, ahead of the whole tree.
+check-sram-lead-bad:
+	$(call need,$(CHECK_DB),database)
+	$(call refuse,CHECK_CASE=tests/cases/sram_lead_root.tcl CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/sram_lead.tcl,$(CHECKS_DIR)/sram_lead_bad.log),$(CHECKS_DIR)/sram_lead_bad.log,g_bank.3.*over)
+
 # The macros are removed, a clock tree is built with one flip-flop held back by two delay cells, and hold buffers are added beyond the limit.
 check-util-bad:
 	$(call need,$(CHECK_DB),database)

@@ -1,0 +1,109 @@
+# Moves each macro's clock pins to an earlier buffer of the clock's tree, so that the macro clocks its read ahead of the registers that take the read data.
+
+# Slow-corner arrival of a rising clock edge at a pin, in ns.
+proc lead_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# The macro's read-data registers: those that its wrapper names rdata, beside the macro.
+proc lead_capture_pins {macro_name clock} {
+    set prefix [string range $macro_name 0 end-[string length memory]]rdata
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string first $prefix [get_full_name [$pin instance]]] == 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc lead_mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
+    set block [ord::get_db_block]
+    set clock_pins {A_CLK A_BIST_CLK}
+    set count 0
+
+    # Tree buffers of the clock that can take one more load.
+    set buffers {}
+    foreach inst [$block getInsts] {
+        # The database escapes the brackets in a name, as a pattern for get_pins needs them.
+        set pattern [$inst getName]
+        set name [string map {\\[ [ \\] ]} $pattern]
+        if {![string match clkbuf_*_$clock $name]} continue
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getITerms]] - 1 >= 8} continue
+        lappend buffers [list $inst $net [lead_arrival [get_pins $name/X]]]
+    }
+    if {![llength $buffers]} { error "sram lead: no tree buffer of $clock can take a load" }
+
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    if {![llength $macros]} { error "sram lead: the design has no macro" }
+    foreach inst $macros {
+        # The database escapes the brackets in a name, as a pattern for get_pins needs them.
+        set pattern [$inst getName]
+        set name [string map {\\[ [ \\] ]} $pattern]
+        set captures [lead_capture_pins $name $clock]
+        if {![llength $captures]} { error "sram lead: $name has no read-data registers" }
+        set capture_mean [lead_mean [lmap pin $captures { lead_arrival $pin }]]
+        set target [expr {$capture_mean - $lead}]
+        set iterms [lmap pin $clock_pins { $inst findITerm $pin }]
+        lassign [[lindex $iterms 0] getAvgXY] ok x y
+        set old_net [[lindex $iterms 0] getNet]
+
+        # The macro gets a buffer of its own at its clock pins, so that the tree buffer above takes one small load and its other sinks keep their time.
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] sram_clock_$count]
+        set site [dbu 0.48]
+        $driver setLocation [expr {$x / $site * $site}] [expr {$y / $site * $site}]
+        $driver setPlacementStatus PLACED
+        set local [odb::dbNet_create $block sram_clock_$count]
+        $local setSigType CLOCK
+        [$driver findITerm X] connect $local
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $local
+        }
+        incr count
+
+        # Candidates are rated by their arrival, the buffer's own delay and a wire allowance of 0.1 ns a millimetre, and tried in that order until one gives a lead near the aim and under the limit.
+        set ranked {}
+        foreach entry $buffers {
+            lassign $entry buffer net arrival
+            lassign [[$buffer findITerm X] getAvgXY] ok bx by
+            set distance [expr {[microns [expr {abs($bx - $x) + abs($by - $y)}]]}]
+            if {$distance > $reach} continue
+            set expected [expr {$arrival + $buffer_delay + 0.0001 * $distance}]
+            if {$capture_mean - $expected > $limit - 0.05} continue
+            lappend ranked [list [expr {abs($expected - $target)}] $buffer $net $distance]
+        }
+        if {![llength $ranked]} { error "sram lead: no tree buffer within $reach um of $name arrives in time" }
+        set best {}
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+            lassign $candidate gap buffer net distance
+            set input [$driver findITerm A]
+            if {[$input getNet] ne "NULL"} { $input disconnect }
+            $input connect $net
+            estimate_parasitics -placement
+            set actual [expr {$capture_mean - [lead_arrival [get_pins $pattern/A_CLK]]}]
+            if {$actual <= $limit - 0.1 && ($best eq "" || abs($actual - $lead) < abs([lindex $best 0] - $lead))} {
+                set best [list $actual $net $distance]
+            }
+            if {abs($actual - $lead) <= 0.05} break
+        }
+        if {$best eq ""} { error "sram lead: no tried tree buffer keeps $name under [expr {$limit - 0.1}] ns" }
+        lassign $best actual net distance
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect $net
+        set index [lsearch -index 1 $buffers $net]
+        set buffers [lreplace $buffers $index $index]
+        estimate_parasitics -placement
+        set arrival [lead_arrival [get_pins $pattern/A_CLK]]
+        set actual [expr {$capture_mean - $arrival}]
+        puts [format "sram lead: %s from %s to %s through [$driver getName] (%.0f um), clock %.3f ns, read registers %.3f ns, lead %.3f ns" \
+            $name [$old_net getName] [$net getName] $distance $arrival $capture_mean $actual]
+        if {$actual > $limit} { error [format "sram lead: %s leads by %.3f ns, over %.3f" $name $actual $limit] }
+    }
+}
