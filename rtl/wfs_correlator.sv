@@ -146,8 +146,15 @@ module wfs_correlator
 
   // DELAY LINES
   // The template leads the window by nine values, so the window waits ten cycles, one of
-  // them for the template port's return register.
-  logic [WINDOW_DELAY:1][PIXEL_BITS-1:0]    window_delay;
+  // them for the template port's return register. The last of the ten is the pixel operand
+  // of every product, and it is held in one copy for each group of three offsets: a single
+  // register drove the operand recoding of all nine products through a buffer tree that
+  // took about 1 ns of the 130 MHz grade's period.
+  localparam int OPERAND_GROUP = 3;
+  localparam int OPERAND_COPIES = (OFFSETS + OPERAND_GROUP - 1) / OPERAND_GROUP;
+
+  logic [WINDOW_DELAY-1:1][PIXEL_BITS-1:0]  window_delay;
+  logic [OPERAND_COPIES-1:0][PIXEL_BITS-1:0] window_operand;
   logic [WINDOW_DELAY:1]                    interior_delay;
   logic [TAPS-1:0][TEMPLATE_BITS-1:0]       template_taps;
   logic [1:0]                               template_lane;
@@ -155,7 +162,8 @@ module wfs_correlator
   assign template_lane = phase + 2'd1;
 
   always_ff @(posedge clk) begin
-    window_delay <= {window_delay[WINDOW_DELAY-1:1], win_pixel};
+    window_delay <= {window_delay[WINDOW_DELAY-2:1], win_pixel};
+    window_operand <= {OPERAND_COPIES{window_delay[WINDOW_DELAY-1]}};
     template_taps <= {template_taps[TAPS-2:0], corr_tb_data[16 * template_lane +: 16]};
   end
 
@@ -213,7 +221,7 @@ module wfs_correlator
     localparam int TAP = shift_tap(offset);
 
     always_ff @(posedge product_clk)
-      products[offset] <= window_delay[WINDOW_DELAY] * template_taps[TAP];
+      products[offset] <= window_operand[offset / OPERAND_GROUP] * template_taps[TAP];
 
     always_ff @(posedge sum_clk)
       sum_values[offset] <= product_first ? SUM_BITS'(products[offset])

@@ -195,13 +195,17 @@ module wfs_template_updater
   // is cleared rather than the gain, so that the neighbouring slot's pixel on the tap never
   // reaches the product.
   assign difference = source_inside ? {1'b0, source_pixel, 4'd0} - {1'b0, template_value} : 17'd0;
-  assign product = $signed({1'b0, value_gain}) * $signed(difference);
 
   // RESULT
+  // The stage holds the difference and the gain, and the product is formed after it, with
+  // the sum: the value's lane select, the difference and the product did not fit in one
+  // period of the 130 MHz grade. The gain is staged with its difference, since the next
+  // update may take a new gain on the cycle that stages the last value.
   logic                     stage_valid;
   logic [1:0]               stage_lane;
   logic [TEMPLATE_BITS-1:0] stage_template;
-  logic signed [25:0]       stage_product;
+  logic [16:0]              stage_difference;
+  logic [8:0]               stage_gain;
   logic [TEMPLATE_BITS-1:0] result;
   logic [2:0][TEMPLATE_BITS-1:0] result_pack;
 
@@ -216,11 +220,13 @@ module wfs_template_updater
     if (value_active) begin
       stage_lane <= value[1:0];
       stage_template <= template_value;
-      stage_product <= product;
+      stage_difference <= difference;
+      stage_gain <= value_gain;
     end
   end
 
-  assign result = stage_template + 16'(stage_product >>> 8);
+  assign product = $signed({1'b0, stage_gain}) * $signed(stage_difference);
+  assign result = stage_template + 16'(product >>> 8);
 
   always_ff @(posedge clk) begin
     if (stage_valid && stage_lane != 2'd3)
