@@ -32,8 +32,8 @@ set_keep_registers
 read_rtl -top $top -parameter OFFSETS=$offsets {*}$rtl_files
 read_sdc -read_dir /opt/signoff $func_sdc
 
-# Data paths are built against a late derate 5% above the layout's. Without it the placed design kept 0.09 ns of setup slack instead of 0.48 ns, for the same cell area.
-set_timing_derate -late -cell_delay 1.10
+# Data paths are built against a late derate 15% above the layout's. At 10% above, synthesis built the correlator's and the updater's products and the peak fit's sums with ripple carries that its estimate let pass, and routing at 130 MHz missed by up to 0.16 ns; at 20% above the routed design kept about 0.1 ns, for 1% more cell area.
+set_timing_derate -late -cell_delay 1.20
 
 # Clock gates that the RTL instantiates stay, also where an enable is constant.
 foreach cell $kept_cells {
