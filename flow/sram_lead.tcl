@@ -54,7 +54,7 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         set old_net [[lindex $iterms 0] getNet]
 
         # The macro gets a buffer of its own at its clock pins, so that the tree buffer above takes one small load and its other sinks keep their time.
-        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] sram_clock_$count]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] sram_clock_buffer_$count]
         set site [dbu 0.48]
         $driver setLocation [expr {$x / $site * $site}] [expr {$y / $site * $site}]
         $driver setPlacementStatus PLACED
