@@ -252,5 +252,6 @@ clean-layout:
 FORCE:
 -include checks/checks.mk
 -include checks/spares.mk
+-include checks/template_readback.mk
 include checks/lef.mk
 include eco/eco.mk
