@@ -24,6 +24,30 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# LONG WIRES ON SMALL DRIVERS
+# Setup repair can leave a small buffer or inverter driving a long wire where design repair sees no slew to mend: on the scan_mode register's fanout, which case analysis holds constant in every mode, a buf_1 drove 1.5 mm and sign-off read 2.5 to 2.75 ns at its far inverters against the 2.51 ns limit. Every such driver whose pins span more than the reach below takes the four-times size of its cell.
+set long_wire_drivers 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_[12]$} $master -> family]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $long_wire_span} continue
+    $inst swapMaster [[ord::get_db] findMaster ${family}_4]
+    incr long_wire_drivers
+}
+puts "long wires: $long_wire_drivers small drivers upsized"
 buffer_bare_inputs
 detailed_placement
 check_placement

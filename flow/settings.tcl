@@ -132,6 +132,7 @@ set port_buffer_cell sg13g2_buf_4
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set long_wire_span 600.0              ;# um of pin span above which a size 1 or 2 buffer or inverter is upsized
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 

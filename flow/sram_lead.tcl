@@ -17,6 +17,21 @@ proc lead_capture_pins {macro_name clock} {
     return $pins
 }
 
+# A tree buffer whose only sink was a macro now drives nothing. It goes with its net, and so does the buffer before it if that one is left idle in turn. Returns the names of the buffers removed.
+proc lead_remove_idle {net} {
+    set removed {}
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match clkbuf_* [$driver getName]]} break
+        set input [[$driver findITerm A] getNet]
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    return $removed
+}
+
 proc lead_mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -35,7 +50,7 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         if {![string match clkbuf_*_$clock $name]} continue
         set net [[$inst findITerm X] getNet]
         if {[llength [$net getITerms]] - 1 >= 8} continue
-        lappend buffers [list $inst $net [lead_arrival [get_pins $name/X]]]
+        lappend buffers [list $inst $net [lead_arrival [get_pins $name/X]] $name]
     }
     if {![llength $buffers]} { error "sram lead: no tree buffer of $clock can take a load" }
 
@@ -52,6 +67,7 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         set iterms [lmap pin $clock_pins { $inst findITerm $pin }]
         lassign [[lindex $iterms 0] getAvgXY] ok x y
         set old_net [[lindex $iterms 0] getNet]
+        set old_name [$old_net getName]
 
         # The macro gets a buffer of its own at its clock pins, so that the tree buffer above takes one small load and its other sinks keep their time.
         set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] sram_clock_buffer_$count]
@@ -99,11 +115,19 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         $input connect $net
         set index [lsearch -index 1 $buffers $net]
         set buffers [lreplace $buffers $index $index]
+        set removed [lead_remove_idle $old_net]
+        if {[llength $removed]} {
+            puts "sram lead: [join $removed { }] left without a load and removed"
+        }
+        foreach gone $removed {
+            set index [lsearch -index 3 $buffers $gone]
+            if {$index >= 0} { set buffers [lreplace $buffers $index $index] }
+        }
         estimate_parasitics -placement
         set arrival [lead_arrival [get_pins $pattern/A_CLK]]
         set actual [expr {$capture_mean - $arrival}]
         puts [format "sram lead: %s from %s to %s through [$driver getName] (%.0f um), clock %.3f ns, read registers %.3f ns, lead %.3f ns" \
-            $name [$old_net getName] [$net getName] $distance $arrival $capture_mean $actual]
+            $name $old_name [$net getName] $distance $arrival $capture_mean $actual]
         if {$actual > $limit} { error [format "sram lead: %s leads by %.3f ns, over %.3f" $name $actual $limit] }
     }
 }
