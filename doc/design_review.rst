@@ -416,3 +416,103 @@ constraints and spare scripts, and the plan was fixed as below. The runs
        release 2.0's own database with the ECO's list; sign-off's frozen
        check and goals ``cells_added`` and ``cells_removed`` at 0 in run
        19_release_2_1
+
+Release 3.0
+-----------
+
+RV-12 to RV-17 came from a review of the plan for the 130 MHz grade against
+the requirements, release 2.1's sign-off reports and its area. Release 2.1's
+runs ``scan_status`` and ``scan_request`` are now part of the testbench and
+of design.json. Figures name run 20_release_3_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-12
+     - Register-based fixes of the correlator overrun the outline's area
+       headroom: a second multiply stage (360 flip-flops, 22,860 um2) and
+       carry-save accumulation (306 flip-flops, 19,430 um2) together reach
+       53.3% of the core before any upsizing, where utilisation is held to
+       52% within one point.
+     - medium
+     - The classes were fixed in logic first. The correlator multiply takes
+       new registers (24 flip-flops, three copies of its pixel operand). The
+       updater's stage register moved in front of its product and now holds
+       26 bits of difference and gain where synthesis had kept the 16
+       product bits that are read, so it adds 10 flip-flops: two classes
+       take registers, against the plan's one, 34 flip-flops and about
+       2,160 um2 in all. The rest met after synthesis at 130 MHz.
+     - ``check-util`` at placement and after routing, with its area table
+       by class: 51.96% after placement, 52.60% after routing
+       (601,606 um2 of standard cells, release 2.1 587,385 um2); the
+       specification's section Size gives the routed classes
+   * - RV-13
+     - Carry-save accumulation cannot be "no cycle added": the peak fit
+       reads ``sum_values`` directly in its peak scan and fit operands, and
+       each read would need a 34-bit carry-propagate add.
+     - medium
+     - Carry-save accumulation was not used. The accumulate class met as a
+       plain adder after synthesis at 130 MHz, with no cycle added.
+     - sign-off ``slack`` at 130 MHz, with the peak fit endpoints timed on
+       sign-off's slow extraction in func: ``u_divider.divisor``
+       +0.442 ns, ``held_denominator`` +0.540 ns, ``held_numerator``
+       +1.151 ns, ``peak_x`` +0.951 ns, ``best_sum`` +0.917 ns, and
+       ``sum_values`` itself +1.012 ns; sign-off's own WNS at 130 MHz is
+       +0.184 ns, at a template read
+   * - RV-14
+     - The updater's added cycle was counted on the latency path and missed
+       on the write schedule: word w is written in cycle 21 + 4w from data
+       registered two cycles before, so one added product stage fits with
+       no cycle to spare and a moved ``WRITE_ARM`` breaks the locked
+       ``TEMPLATE_WRITTEN`` of 164.
+     - low
+     - No stage was added. The stage register now holds the difference and
+       the gain, and the product is formed after it with the sum, in the
+       cycle that formed the sum; ``WRITE_ARM`` and every write cycle are
+       unchanged.
+     - bench ``resets`` (the template-edge and invalid-flag cases, with
+       ``template_edge(TEMPLATE_WRITTEN + 4, 0)``) at both grades on the RTL
+       and, in sign-off's gate simulation, on the final netlist;
+       ``check-template-readback``: 4,096 words of 256 updated templates
+       read back from the banks after the workload run at 7.692 ns, equal to
+       the model's on the RTL and on the final netlist;
+       ``check-template-readback-bad`` refuses the product with the unstaged
+       gain
+   * - RV-15
+     - Added cycles meet the updater's phase-locked start: a third cycle
+       before ``peak_valid`` starts the updater at 86 instead of 82 and moves
+       every template write by 4 cycles, which the locked testbench refuses.
+     - medium
+     - No cycle was added before ``peak_valid``, and the peak scan was
+       fixed in logic (by synthesis at 130 MHz). The specification gives the
+       cycle budget.
+     - bench ``resets`` invalid-flag and template-edge cases on the RTL and
+       the final netlist at both grades; band latency 964 cycles and
+       ``peak_valid`` timing unchanged (sign-off's bench figures)
+   * - RV-16
+     - The IR share that the integration notes give the chip changes with
+       the grade: about 0.32% of the chip's 2% at 115 MHz, about 0.38% at
+       130 MHz, so a chip grid kept at 1.68% totals more than 2%.
+     - low
+     - The integration notes give each grade's share, and a swap of the
+       130 MHz grade is conditional on the chip grid's share that is left.
+     - sign-off ``ir`` at 130 MHz; ``check-ir-handoff`` writes
+       ``ir_drop.txt`` and ``ir_drop_130.txt``: 0.261% at 42.5 mW at
+       115 MHz and 0.295% at 47.9 mW at 130 MHz (estimates), shares of
+       0.33% and 0.37% of the chip's 2% (integration notes, section
+       Supplies)
+   * - RV-17
+     - Counting slips in the plan: 83 endpoints fail at 7.692 ns, not 80,
+       and mbist takes the func constraints, so its worst path is the
+       correlator multiply, not the template read.
+     - low
+     - Text corrected in the specification's section Release 3.0, which
+       gives 83, and the mbist constraints are the func ones at each grade.
+     - text; sign-off ``slack`` reports func and mbist with the same worst
+       path at each grade

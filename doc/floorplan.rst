@@ -41,6 +41,12 @@ and the die 2,557.0 x 1,704.8 um (4,359,000 um2, aspect 1.4999, within one
 site of 3:2). The core itself is no longer 3:2 but 1.58, because the north
 and south margins are three times the east and west ones.
 
+Release 3.0 keeps this outline, so that the 130 MHz grade takes release
+2.1's place on the chip. The floorplan no longer derives the core but takes
+its 421 rows and 5,247 sites from the settings, and prints the utilisation
+that the synthesized area gives with the 1.32 allowance. The floorplan
+check still holds that figure to 52% within one point.
+
 The first outline made the core 3:2 (2,455.2 x 1,636.7 um), which left the
 die at 2,493.6 x 1,750.1 um, an aspect of 1.425. The floorplan check now
 holds the die to 3:2 within one site of width and refuses the die of
@@ -323,8 +329,9 @@ fix site                     kind      spare                    distance um
 ``u_tap.data_shift[28]``     and2      ``spare_tap_and2_1``     76.4
 ===========================  ========  =======================  ============
 
-The distances are run 18_release_2_0's, well inside the reach. The
-connections are listed in ``eco/spare_edits.txt``:
+The distances are run 18_release_2_0's, well inside the reach. Release
+2.1 listed the connections in ``eco/spare_edits.txt``, which release 3.0
+keeps as ``tests/cases/spare_edits_release_2_1.txt``:
 
 - RV-8 and RV-9: ``done_flag`` and ``bist_req`` in the TAP take ``trst_n``
   and not (``scan_mode`` and ``scan_en``) as their reset.
@@ -389,14 +396,79 @@ tree            registers  levels  arrival at the slow corner
 ``tck``         144        7       1.131 to 1.142 ns
 ==============  =========  ======  ============================
 
-The plan allows a macro to lead its launch and capture registers by at most
-0.3 ns. The flow's reports give no arrival at the SRAM clock pins, so in run
+Release 2.0's plan allowed a macro to lead its launch and capture registers
+by at most 0.3 ns, and release 3.0's allows 0.5 ns (section SRAM clock lead
+below). The flow's reports give no arrival at the SRAM clock pins, so in run
 18_release_2_0 we measured it once, by a timing query on sign-off's slow
 extraction in func. The largest lead of an SRAM clock pin over the earliest
 of the registers that drive its address and data or take its output is
 0.279 ns (band buffer 1), and the noise state and band buffer 2 follow at
 0.268 and 0.244 ns. Against the mean arrival of all ``clk_core`` registers
 (1.761 ns), band buffer 1 and the noise state lead by 0.317 and 0.307 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At 130 MHz the 512-word banks leave 0.45 to 0.7 ns of the period for the
+wire and the capture register's setup after the uncertainty. The tree
+builder clocks a macro as one more sink, at about the time of its read
+registers, and in the first 130 MHz run (run 20_release_3_0, 20a) a template
+bank's clock pin arrived 0.15 ns after its read register's. The read then
+missed by the macro's clock-to-output alone. Release 3.0 therefore clocks
+every macro ahead of its read registers:
+
+- After the tree is built, each macro's two clock pins (``A_CLK`` and
+  ``A_BIST_CLK``) leave their leaf net for a net of their own, driven by a
+  ``sg13g2_buf_4`` (``sram_clock_buffer_0`` to ``_11``) placed at the pins.
+- That buffer's input goes to the tree buffer whose output arrival, with
+  0.12 ns for the new buffer and 0.1 ns a millimetre of wire, comes nearest
+  0.35 ns before the mean clock arrival of the macro's read-data registers.
+  The tree buffer must lie within 400 um and have room for one more load
+  under the fanout limit of 8. Up to eight candidates are tried on the
+  placement's wires, and the one nearest the aim that keeps the lead under
+  0.4 ns is kept.
+- A leaf buffer whose only sink was the macro then drives nothing. It is
+  removed with its net, and so is the buffer before it if that one is left
+  idle in turn (13 buffers in run 20_release_3_0).
+- A first version hung the macro's pins on the tree buffer directly. Its two
+  pins then took two loads (sign-off counted fanout 9 on two buffers), and
+  their large capacitance slowed the buffer's other sinks.
+
+The lead costs the macro's inputs as much as the read gains. Their setup
+slack was +1.875 ns at 115 MHz (``A_WEN``), so they keep about 0.4 ns at
+130 MHz after the lead, and their hold improves by the same amount.
+``check-sram-lead`` measures every macro's lead on sign-off's slow-corner
+extraction in func mode, as the mean arrival of its read-data registers
+less the arrival at ``A_CLK``, and fails on a lead over 0.5 ns. In the
+closing run of 20_release_3_0:
+
+================  ============  ==================  ========
+macro             clock pin ns  read registers ns   lead ns
+================  ============  ==================  ========
+band buffer 0     1.704         1.917               0.212
+band buffer 1     1.557         1.869               0.312
+band buffer 2     1.549         1.864               0.315
+noise state       1.494         1.872               0.378
+template bank 0   1.526         1.865               0.339
+template bank 1   1.518         1.857               0.339
+template bank 2   1.534         1.946               0.412
+template bank 3   1.706         1.946               0.241
+template bank 4   1.507         1.838               0.331
+template bank 5   1.585         1.850               0.264
+template bank 6   1.518         1.937               0.419
+template bank 7   1.585         1.929               0.345
+================  ============  ==================  ========
+
+The read registers' figure is the mean of their clock arrivals, at the slow
+corner in func, on sign-off's extraction of the routed design. The lead
+spans 0.212 to 0.419 ns, under the 0.5 ns limit. The template reads then
+keep +0.184 ns at 130 MHz, the worst of the design, and the template
+banks' inputs +1.912 ns.
+
+What else moved against release 2.1: the macros, their orientations, the
+pins, the power grid and its feed points, the spare groups' places and the
+outline are release 2.1's. Every standard cell is placed anew from the new
+netlist, and the twelve macro clock buffers are new.
 
 Hold repair added 0.98% of the cell area in run 18_release_2_0 (470 repair
 buffers and 54 other delay cells, 5,741 um2), most of it on SRAM inputs.
@@ -415,7 +487,12 @@ Global routing uses Metal1 to Metal5 for signals, with its capacity cut by
 with the stock cuts for this kit (0.65 and 0.5 on the lower two layers)
 overflowed at the mouth of the west lower bank channel and where the mirror
 bus crosses the correlator, with free tracks under every edge. Setup and hold
-are repaired again on the global routes, and antennas are repaired with
+are repaired again on the global routes. After that repair every size 1 or 2
+buffer or inverter whose pins span more than 600 um is upsized to size 4,
+because the ``scan_mode`` register's fanout, which case analysis holds
+constant in every mode, gets no slew repair in the flow and sign-off once
+read 2.64 ns on it against the 2.51 ns limit (run 20_release_3_0, 773
+drivers). Antennas are repaired with
 ``sg13g2_antennanp`` diodes at a 10% margin.
 
 Detailed routing is followed by repair on extracted wires with a hold margin
@@ -449,13 +526,14 @@ database                  script                       step
 ``3_3_stitched``          ``flow/scan_stitch.tcl``     chains by location
 ``3_4_placed``            ``flow/detail_place.tcl``    port buffers, repair, legalisation
 reports                   ``flow/timing.tcl``          slow corner with derates and uncertainty
-``4_1_cts``               ``flow/clock_tree.tcl``      clock trees, ``pclk`` root delay
+``4_1_cts``               ``flow/clock_tree.tcl``      clock trees, ``pclk`` root delay, SRAM
+                                                       clock lead (``flow/sram_lead.tcl``)
 ``4_2_repaired``          ``flow/cts_repair.tcl``      setup and hold in every mode and corner
 ``5_1_grt``               ``flow/global_route.tcl``    global route, repair, antennas
 ``5_2_route``             ``flow/detail_route.tcl``    detailed route, repair, fill
 ``final``                 ``flow/final.tcl``           extraction, reports, DEF, netlist, SPEF
 ``final.gds``             ``flow/stream_gds.py``       GDS from the DEF and the kit's layouts
-``eco/eco_connected``     ``flow/eco_connect.tcl``     release 2.1: spare connections on a copy
+``eco/eco_connected``     ``flow/eco_connect.tcl``     metal-only ECO: spare connections on a copy
                                                        of ``final``
 ``eco/eco_scratch.def``   ``flow/eco_route.tcl``       changed nets routed on Metal1 to Metal3,
                                                        every other wire fixed
@@ -470,18 +548,22 @@ are ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``views``,
 writes the GDS, the abstract LEF, the netlist, a Liberty view and SPEF for each of
 the slow, typical and fast corners (each view in a session that holds only
 its corner's libraries) and the constraints of each mode to the hand-off
-folder. ``make signoff`` starts from an empty build, routes release 2.0,
-makes the release 2.1 ECO on it, and runs sign-off and the project's own
-checks on both.
+folder, the constraints of both grades among them. ``make signoff`` starts
+from an empty build, routes release 3.0, and runs sign-off at 115 MHz and
+at 130 MHz and the project's own checks.
 
-``make eco`` builds release 2.1 in ``build/eco/layout`` from release 2.0's
-``final``, which ``make route`` still builds. The ECO moves no cell, so
-placement and fill stay as they are, and it routes only the nets whose pins
-change, on Metal1 to Metal3, in a scratch design that holds every other
-wire fixed. The specification's section on release 2.1 gives the steps,
-their checks and the ECO's targets. Release 1.1's ECO stage, which placed
-new cells from an edit list of two synthesised netlists, is no longer part
-of the flow.
+The flow builds and repairs the layout under the 130 MHz grade's
+constraints (``constraints/func_130.sdc`` and ``mbist_130.sdc``), the
+faster of the two. Repair after the tree and on the global routes aims for
+0.1 ns of setup slack, because the routed design read up to 0.2 ns below
+its global route at 130 MHz.
+
+``make eco`` keeps the metal-only ECO stage that built release 2.1 from
+release 2.0's ``final``. It moves no cell and routes only the nets whose
+pins change, on Metal1 to Metal3, in a scratch design that holds every
+other wire fixed. The specification's section on release 2.1 gives the
+steps and their checks. A later fix on release 3.0 brings its own patches,
+edit list and configuration.
 
 ``make ci-flow`` reads each mode's constraints on the placed database and
 fails on a name that matches nothing, an unconstrained endpoint, a register

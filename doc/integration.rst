@@ -5,14 +5,71 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 2.1, the first
-metal-only ECO on release 2.0, which is a new full-layer layout of release
-1.1's function with spare cells for such ECOs. Release 2.1 wires three of
-those spares into the TAP in the metal layers alone. Figures that name run
-18_release_2_0 are release 2.0's (``make signoff`` on commit 7e4521e in an
-empty build folder, followed by the views comparison, the BIST power and IR
-run and the abstract comparison), and release 2.1's figures name run
-19_release_2_1.
+by the pin edges below. This note describes release 3.0, a new full-layer
+layout of release 2.1's function that is signed off at two speed grades,
+115 MHz and 130 MHz, on one layout with release 2.1's outline and pins.
+Figures that name run 20_release_3_0 are release 3.0's (``make signoff`` on
+commit 02d0d4e in an empty build folder, followed by the views comparison,
+the BIST power and IR runs and the abstract comparison). Figures that name
+run 18_release_2_0 or 19_release_2_1 are those releases', and hold for
+release 3.0 where the text says so.
+
+Release 3.0 and its grades
+--------------------------
+
+=======  =========  =================================  ==================================
+grade    period     constraints in the hand-off        sign-off
+=======  =========  =================================  ==================================
+115 MHz  8.695 ns   ``maltonic_wfs_func.sdc``,         ``signoff/maltonic_wfs.toml``
+                    ``maltonic_wfs_mbist.sdc``
+130 MHz  7.692 ns   ``maltonic_wfs_func_130.sdc``,     ``signoff/maltonic_wfs_130.toml``
+                    ``maltonic_wfs_mbist_130.sdc``
+=======  =========  =================================  ==================================
+
+Both grades share ``maltonic_wfs_shift.sdc`` and ``maltonic_wfs_capture.sdc``,
+every port budget that is given in ns, the drivers and loads and the
+uncertainty. In func and mbist the 130 MHz grade differs only in the core
+period, and with it the budget of the idle scan ports (40% of the period)
+and the bound on the crossings into ``clk_core`` (one period). The block is
+one layout, so the GDS, abstract, netlist, SPEF and Liberty views serve both
+grades. The Liberty views hold delay and check arcs, which do not depend on
+the period.
+
+- The IDCODE reads ``0x4574_6001`` (version 4) at either grade. Release 2.1
+  reads ``0x3574_6001``.
+- Ports, registers, reset and test procedures and every cycle count are
+  release 2.1's. The scan-shift reset of DONE and of the BIST request is
+  now part of the RTL, with the same behaviour.
+- The abstract compares equal to release 2.1's in the outline, the pins,
+  their direction, use, port shapes and order, and the obstructions; only
+  antenna figures differ (section Abstract against release 2.1).
+- The supply taps are at release 2.1's points. The block's share of the
+  chip's IR budget depends on the grade (section Supplies).
+
+To swap the 130 MHz grade in for release 2.1, integration must:
+
+- take release 3.0's GDS, netlist, SPEF and Liberty views in place of
+  release 2.1's; the abstract's pins and outline are unchanged, so floorplan
+  and routing at the top stay valid, but antenna checks at the top must use
+  release 3.0's figures;
+- time the block with the 130 MHz constraints in func and mbist, drive
+  ``clk_core`` at 7.692 ns, and hold the chip's own budgets at the block's
+  ports as for 115 MHz (they are given in ns and do not change);
+- leave the chip grid no more than the share of the 2% that the 130 MHz
+  grade leaves it (section Supplies), which is smaller than at 115 MHz;
+- expect IDCODE version 4 in the test program.
+
+Abstract against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lef-compare`` with release 2.1's abstract (built from commit
+ca15b9a) as the reference holds the outline, the pins with their direction
+and use, their 506 port shapes and the pin order equal, and compares the
+obstructions and antenna figures by layer. In run 20_release_3_0 every item
+was equal but the antenna figures, which differ on 401 of 438 pins, since
+every standard cell is placed and routed anew. A chip-level antenna check
+must therefore read release 3.0's abstract; floorplan, pin access and
+routing at the top stay valid.
 
 Changes in release 2.1
 ----------------------
@@ -174,10 +231,9 @@ Changes in release 1.1
 Hand-off files
 --------------
 
-``make signoff`` builds release 2.0 from the RTL in an empty build folder,
-makes release 2.1 on its routed database, runs sign-off and the project's
-own checks on both, and writes release 2.0's views into ``build/handoff/``
-and release 2.1's into ``build/eco/handoff/``. The views are taken from the
+``make signoff`` builds release 3.0 from the RTL in an empty build folder,
+runs sign-off at both grades and the project's own checks, and writes the
+views into ``build/handoff/``. The views are taken from the
 final routed database. Each corner's Liberty view is written in a session
 that loads only that corner's libraries, and the chain description and the
 IR result come from the own checks that read the same database.
@@ -194,9 +250,12 @@ maltonic_wfs_{slow,typ,fast}.lib     Liberty timing views of func and mbist, thr
 maltonic_wfs_shift_{corner}.lib      Liberty timing views of shift, three corners
 maltonic_wfs_capture_{corner}.lib    Liberty timing views of capture, three corners
 maltonic_wfs_{slow,typ,fast}.spef    parasitics of the three corners
-maltonic_wfs_{mode}.sdc              constraints of func, mbist, shift and capture
+maltonic_wfs_{mode}.sdc              constraints of func, mbist, shift and capture at
+                                     115 MHz
+maltonic_wfs_{func,mbist}_130.sdc    constraints of func and mbist at 130 MHz
 scan_chains.txt                      chain description: order, clocks, lockup latches
-ir_drop.txt                          static IR drop at the peak workload
+ir_drop.txt                          static IR drop at the peak workload, 115 MHz
+ir_drop_130.txt                      static IR drop at the peak workload, 130 MHz
 ===================================  ==================================================
 
 ``make check-views`` reads every view back in a fresh session. It checks that
@@ -231,7 +290,8 @@ bars over its north and south edges. The chip's TopMetal2 taps land on those
 bars at the points below, three on the north edge (at a sixth, a half and
 five sixths of the die's width) and two on the south edge (a quarter and
 three quarters). The sign-off IR check feeds the grid at exactly these
-points. The outline is that of release 1.1, so the points are too.
+points. The outline is that of release 1.1, so the points are too, in every
+release since.
 
 ====  ==============================================================
 rail  tap centres, um from the die's lower-left corner
@@ -244,13 +304,35 @@ VSS   (426.2, 1660.1), (1278.5, 1660.1), (2130.7, 1660.1),
 
 The requirement allows 2% static drop per rail at 1.25 times the power of
 the peak workload. Static drop scales with current, so the block is held to
-1.6% at the workload's own power. In run 18_release_2_0 sign-off measured
-0.25% on VDD and 0.24% on VSS at 41.1 mW (an estimate at the typical
-corner), so the block uses about 0.32% at 1.25 times that power, and the
-rest of the 2% is the chip grid's share. During a BIST run (``make
-signoff-bist``, the window of the TAP run in which all twelve macros are
-tested) the block drew 110.4 mW (an estimate) and dropped 0.34% on VDD and
-0.32% on VSS.
+1.6% at the workload's own power. The peak workload's power scales with the
+core clock, so the block's share of the chip's 2% depends on the grade:
+
+=======  =================  ==============  ====================  ===============
+grade    power, peak        drop VDD, VSS   block's share at      chip grid's
+         (estimate)                         1.25 x peak power     share of the 2%
+=======  =================  ==============  ====================  ===============
+115 MHz  42.5 mW            0.260%, 0.261%  0.33%                 1.67%
+130 MHz  47.9 mW            0.293%, 0.295%  0.37%                 1.63%
+=======  =================  ==============  ====================  ===============
+
+The drops are sign-off's ``ir`` check in run 20_release_3_0, with the supply
+fed at the taps above. ``ir_drop.txt`` and ``ir_drop_130.txt`` in the
+hand-off hold each grade's figures. Release 2.1 dropped 0.25% and 0.24% at
+41.1 mW, a share of about 0.32%.
+
+The chip grid's share is what is left of the 2% on the worse rail. A chip
+built for release 2.1 with 1.68% left to its grid takes the 115 MHz grade
+as it is, but must leave its grid no more than the 130 MHz grade's share
+before it takes that grade. Both power figures are estimates at the typical
+corner. During a BIST run (``make signoff-bist``, the window of the TAP run
+in which all twelve macros are tested) the figures were:
+
+=======  ==========  ==============
+grade    power       drop VDD, VSS
+=======  ==========  ==============
+115 MHz  111.5 mW    0.349%, 0.332%
+130 MHz  125.7 mW    0.394%, 0.374%
+=======  ==========  ==============
 
 The GDS holds no metal fill, and the kit's density rules were not run on the
 block. Fill and density are left to chip assembly.

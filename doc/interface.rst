@@ -1,8 +1,10 @@
 Maltonic-WFS interface
 ======================
 
-This is what the block shows at its ports and registers in release 2.1,
-with release 2.0's differences noted where they occur. The function behind
+This is what the block shows at its ports and registers in release 3.0,
+with earlier releases' differences noted where they occur. Release 3.0
+shows exactly release 2.1's ports, registers and cycle timing, at either
+grade, and differs only in its IDCODE version. The function behind
 it is in the specification, whose formulas this document refers to by
 section.
 
@@ -12,7 +14,7 @@ Ports
 =====================  ===  ==============  =====  ======================================
 port                   dir  width           clock  meaning
 =====================  ===  ==============  =====  ======================================
-clk_core               in   1                      core clock, 115 MHz
+clk_core               in   1                      core clock, 115 or 130 MHz by grade
 rst_core_n             in   1               async  core reset, active low
 pix_valid              in   1               core   pixel present
 pix_frame_start        in   1               core   first pixel of a frame, with pix_valid
@@ -185,15 +187,16 @@ select BYPASS.
 ====  ===========  ====  ========================================================
 code  instruction  DR    function
 ====  ===========  ====  ========================================================
-0001  IDCODE       32    ``0x3574_6001``: version 3, part 0x5746, manufacturer 0
+0001  IDCODE       32    ``0x4574_6001``: version 4, part 0x5746, manufacturer 0
 0100  BIST_START   1     bypass bit; Update-IR sets the BIST request
 0101  BIST_STATUS  123   captures the results, see below
 0110  SCAN_CONFIG  1     bit 0 is ``scan_mode``; captured and updated as usual
 1111  BYPASS       1     bypass
 ====  ===========  ====  ========================================================
 
-The manufacturer field is zero and is set at integration. Release 2.0 reads
-``0x2574_6001`` (version 2), and releases 1.0 and 1.1 read ``0x1574_6001``
+The manufacturer field is zero and is set at integration. Both grades of
+release 3.0 read version 4. Release 2.1 reads ``0x3574_6001`` (version 3),
+release 2.0 ``0x2574_6001`` (version 2), and releases 1.0 and 1.1 read ``0x1574_6001``
 (version 1).
 
 Update-IR of BIST_START sets the BIST request, which BUSY shows. The request

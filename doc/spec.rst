@@ -10,7 +10,8 @@ one 64-bit record per subaperture goes to the reconstructor. The slice also
 carries the reconstructor's 136-bit mirror-command bus across the block in
 exactly two core cycles.
 
-The block is one flat level, ``maltonic_wfs``, in IHP SG13G2 at 115 MHz with
+The block is one flat level, ``maltonic_wfs``, in IHP SG13G2 at 115 MHz, and
+since release 3.0 also at 130 MHz (section Release 3.0), with
 twelve single-port SRAM macros, full scan in eight chains, March C- memory
 BIST and an IEEE 1149.1 TAP. What the ports and registers show is given in
 the interface description, which is the document to
@@ -459,7 +460,8 @@ Clocks and modes
 =========  ===========  ========  ==========================================
 clock      port         period    domain
 =========  ===========  ========  ==========================================
-clk_core   clk_core     8.695 ns  pixels, slots, macros, mirror bus, BIST
+clk_core   clk_core     8.695 ns  pixels, slots, macros, mirror bus, BIST;
+                        7.692 ns  in the 130 MHz grade
 pclk       pclk         20 ns     APB register file
 tck        tck          50 ns     TAP
 test_clk   clk_core,    40 ns     scan shift and capture; one tester source
@@ -494,37 +496,36 @@ The plan estimated about 31,000 standard cells. With ``OFFSETS`` at its
 largest value of 9, the block needs fewer logic cells than that, and the
 routed layout holds more cells in all, because scan, the clock trees, port
 buffers and repair add buffers and tie cells. We keep the function as
-specified and neither pad nor cut it to meet the estimate. Release 2.0's
-synthesized netlist holds 28,159 cells, of which sign-off's size check counts
-26,680 as logic cells, buffers and ties aside. The routed layout of run
-18_release_2_0, counted by the utilisation check, holds these cells, the
+specified and neither pad nor cut it to meet the estimate. Release 3.0's
+synthesized netlist holds 28,841 cells, of which sign-off's size check counts
+27,480 as logic cells, buffers and ties aside. The routed layout of run
+20_release_3_0, counted by the utilisation check, holds these cells, the
 spares apart from the function's:
 
 ===============  ======  ==========
 class            cells   area um2
 ===============  ======  ==========
-flip-flops        4,495     283,611
+flip-flops        4,529     285,813
 latches               3          87
 clock gates           3          93
-logic gates      18,886     187,277
-buffers and      10,775      73,939
+logic gates      19,265     191,582
+buffers and      11,136      80,489
 inverters
-clock buffers       892      15,687
-delay cells         232       3,614
-tie cells         1,456      10,567
-antenna diodes        1           5
-function         36,743     574,880
+clock buffers       878      16,609
+delay cells         252       3,847
+tie cells         1,458      10,582
+function         37,524     589,101
 spare cells         690      11,503
 spare ties          138       1,002
-all              37,571     587,385
+all              38,352     601,606
 ===============  ======  ==========
 
-Of the 4,495 flip-flops, 4,350 are scan flip-flops in the chains, and the
-TAP's 145 stay plain. The 92 spare flip-flops are counted with the
-spare cells, and 86 of them (80 on ``clk_core``, 6 on ``pclk``) are in the
-chains as well. With the twelve macros' 1,506,549 um2 the standard cells
-cover 52.24% of the core. Release 1.1 held 36,173 cells, all of them the
-function's.
+Of the 4,529 flip-flops, 4,384 are scan flip-flops in the chains, and the
+TAP's 145 stay plain. The 92 spare flip-flops are counted with the spare
+cells, and 86 of them (80 on ``clk_core``, 6 on ``pclk``) are in the chains
+as well. With the twelve macros' 1,506,549 um2 the standard cells cover
+52.60% of the core. Release 2.1 held 37,571 cells in 587,385 um2 (52.24%),
+with 4,495 flip-flops of the function.
 
 Release 1.1
 -----------
@@ -726,3 +727,114 @@ nets rerouted  11         11              the nets whose pins change in
 
 In the same run sign-off gave a setup slack of +0.622 ns (``func``, slow
 corner) and a hold slack of +0.054 ns, both equal to release 2.0's.
+
+Release 3.0
+-----------
+
+Release 3.0 is a full-layer revision with release 2.1's function for a
+faster speed grade. One layout is signed off at two grades:
+
+=======  =========  ==================================  ==========================================
+grade    period     sign-off configuration              constraints
+=======  =========  ==================================  ==========================================
+115 MHz  8.695 ns   ``signoff/maltonic_wfs.toml``       ``constraints/func.sdc``, ``mbist.sdc``
+130 MHz  7.692 ns   ``signoff/maltonic_wfs_130.toml``   ``constraints/func_130.sdc``,
+                                                        ``mbist_130.sdc``
+=======  =========  ==================================  ==========================================
+
+The two grades share the shift and capture constraints, every port budget
+given in ns, the drivers and loads, 250 ps of setup and 50 ps of hold
+uncertainty and 5% on-chip variation. The 130 MHz files set the core period
+and source the 115 MHz ones. A frame of 16,384 cycles takes 126 us at
+130 MHz, against 142 us at 115 MHz. The layout is built and repaired at
+130 MHz, and the 115 MHz grade is the same layout at the longer period.
+
+The function is release 2.1's, with the scan-shift reset term of the TAP's
+DONE flag and request now written in ``wfs_tap`` and the IDCODE at version 4
+(``0x4574_6001``). The outline, the macro places and orientations, every
+pin place and the power grid are release 2.1's, so that the abstract
+compares equal but for its antenna figures.
+
+Budgets at 7.692 ns
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  ========  ========  ======================================
+path                                   115 MHz   130 MHz   how
+=====================================  ========  ========  ======================================
+register to register, after            8.445 ns  7.442 ns  period less 0.25 ns
+uncertainty
+pixel inputs, internal                 5.395 ns  4.392 ns  period less the 3.3 ns budget
+slope outputs, internal                4.495 ns  3.492 ns  period less the 4.2 ns budget
+mirror inputs and outputs, internal    4.945 ns  3.942 ns  period less the 3.75 ns budget
+scan ports in func, budget             3.478 ns  3.077 ns  40% of the period
+crossings into ``clk_core``            8.695 ns  7.692 ns  one destination period
+template read, after the macro         1.70 to   0.70 to   period less 6.74 to 6.99 ns of
+                                       1.96 ns   0.95 ns   derated read, before the lead
+=====================================  ========  ========  ======================================
+
+Every figure but the first is before uncertainty, and all are before setup
+and the clock's skew. Release 2.1's layout met
+8.695 ns with +0.622 ns, so the period falls by 1.003 ns and 83 endpoints of
+that layout would fail at 7.692 ns, 61 of them template reads.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+No cycle is added anywhere, so the slot, the band latency, the pass-through,
+the BIST count and every event time of the testbench's model are release
+2.1's. The changes are:
+
+- Correlator. The pixel operand of the nine products is held in three
+  copies of 12 bits, one for each group of three offsets, where one register
+  drove the operand recoding of all nine through a buffer tree of about
+  1 ns. That takes 24 flip-flops.
+- Template updater. The stage register holds the 17-bit difference and the
+  9-bit gain in place of the product, and the product is formed after it,
+  with the 16-bit sum, in the cycle that already forms the sum. The gain is
+  staged because a new update may load a new gain on the cycle that stages
+  the last value of the one before. Synthesis had kept only the 16 product
+  bits that the sum reads, so the stage grows by 10 flip-flops. The write
+  schedule is unchanged (``WRITE_ARM`` stays 18).
+- The plan lets one class take new registers, and two do: 34 flip-flops in
+  all (4,495 to 4,529), about 2,160 um2 of the 30,400 um2 that the outline
+  leaves up to 53% utilisation.
+- SRAM clock lead. Each macro's clock pins are driven by a buffer of their
+  own from an earlier point of the tree, so that the macro clocks its read
+  0.2 to 0.45 ns ahead of its read-data registers (limit 0.5 ns). *Floorplan,
+  power grid and scan*, section SRAM clock lead, gives the procedure and the
+  measured leads.
+- Synthesis builds data paths against a late derate 15% above the layout's,
+  in place of 5%, so that it chooses fast carry structures on the products
+  and sums that the estimate had let pass with ripple carries.
+
+The accumulate, noise smoothing, peak fit and peak scan classes met after
+synthesis at the 130 MHz constraints with no change of the RTL. Carry-save
+accumulation, which would need a resolve cycle and about 306 flip-flops
+(design review RV-13), was not needed.
+
+Release 3.0's targets
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ====================  ============================
+figure                      bound                 run 20_release_3_0
+==========================  ====================  ============================
+setup slack, 130 MHz        0 ns or better        +0.184 ns (template read)
+setup slack, 115 MHz        0 ns or better        +1.187 ns
+hold slack, both grades     0 ns or better        +0.059 ns (fast corner)
+SRAM clock lead             at most 0.5 ns        0.212 to 0.419 ns
+IR drop at peak, 130 MHz    1.6% a rail           0.295% (47.9 mW, estimate)
+outline                     release 2.1's         2,557.0 x 1,704.8 um
+abstract                    release 2.1's but     equal but antenna figures
+                            antenna figures
+utilisation                 52%, within 1         52.60%
+added registers             one class, within     34 in two classes (24, 10),
+                            30,400 um2            about 2,160 um2
+cycle figures               release 2.1's         64, 964, 2, BIST 5,325
+                                                  (5,356 at 130 MHz)
+model event times           unchanged             unchanged
+==========================  ====================  ============================
+
+Every limit of release 2.1 holds as well, at both grades. The chains hold
+558 to 559 flip-flops with three lockup latches, skew stays within 0.26 ns
+a domain, and hold buffers take 0.96% of the cell area.
+

@@ -37,6 +37,13 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 18 (buffer tree)         sign-off        +0.668 s    0 s      +0.069 s    3         0      590,052       52.3%
 18_release_2_0           sign-off        +0.622 s    0 s      +0.054 s    15        0      587,385       52.2%
 19_release_2_1           ECO sign-off    +0.622 s    0 s      +0.054 s    0 +       0      587,385       52.2%
+20a (130 MHz)            GDS             -0.174      -0.317   +0.059      --        0      590,959       52.3%
+20b (130 MHz)            sign-off        -0.017 s    -0.02 s  +0.057 s    --        0      590,244       52.3%
+20c (130 MHz)            GDS             -0.164      -0.731   +0.071      --        0      592,616       52.4%
+20d (130 MHz)            sign-off        +0.034 s    0 s      +0.063 s    --        0      596,390       52.5%
+20e (130 MHz)            sign-off        +0.108 s    0 s      +0.062 s    --        0      595,956       52.5%
+20_release_3_0 (130)     sign-off        +0.184 s    0 s      +0.059 s    7         0      601,606       52.6%
+20_release_3_0 (115)     sign-off        +1.187 s    0 s      +0.059 s    7         0      601,606       52.6%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e are layouts of release 3.0 at 130 MHz; run 20_release_3_0 is signed off at both grades on one layout. --: not kept for that run.
