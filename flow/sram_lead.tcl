@@ -66,8 +66,15 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         set target [expr {$capture_mean - $lead}]
         set iterms [lmap pin $clock_pins { $inst findITerm $pin }]
         lassign [[lindex $iterms 0] getAvgXY] ok x y
-        set old_net [[lindex $iterms 0] getNet]
-        set old_name [$old_net getName]
+        set old_name [[[lindex $iterms 0] getNet] getName]
+        # Each clock pin's net before the move: a tree buffer that fed only this macro's pins is left idle on it.
+        set old_nets {}
+        foreach iterm $iterms {
+            set old_net [$iterm getNet]
+            if {$old_net ne "NULL" && [lsearch -exact $old_nets [$old_net getName]] < 0} {
+                lappend old_nets [$old_net getName]
+            }
+        }
 
         # The macro gets a buffer of its own at its clock pins, so that the tree buffer above takes one small load and its other sinks keep their time.
         set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] sram_clock_buffer_$count]
@@ -115,7 +122,12 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         $input connect $net
         set index [lsearch -index 1 $buffers $net]
         set buffers [lreplace $buffers $index $index]
-        set removed [lead_remove_idle $old_net]
+        set removed {}
+        foreach old_net $old_nets {
+            # An earlier removal may have taken this net already.
+            set net_left [$block findNet $old_net]
+            if {$net_left ne "NULL"} { lappend removed {*}[lead_remove_idle $net_left] }
+        }
         if {[llength $removed]} {
             puts "sram lead: [join $removed { }] left without a load and removed"
         }
