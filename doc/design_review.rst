@@ -449,8 +449,8 @@ of design.json. Figures name run 20_release_3_0.
        take registers, against the plan's one, 34 flip-flops and about
        2,160 um2 in all. The rest met after synthesis at 130 MHz.
      - ``check-util`` at placement and after routing, with its area table
-       by class: 51.96% after placement, 52.60% after routing
-       (601,606 um2 of standard cells, release 2.1 587,385 um2); the
+       by class: 51.96% after placement, 52.57% after routing
+       (600,438 um2 of standard cells, release 2.1 587,385 um2); the
        specification's section Size gives the routed classes
    * - RV-13
      - Carry-save accumulation cannot be "no cycle added": the peak fit
@@ -461,10 +461,10 @@ of design.json. Figures name run 20_release_3_0.
        plain adder after synthesis at 130 MHz, with no cycle added.
      - sign-off ``slack`` at 130 MHz, with the peak fit endpoints timed on
        sign-off's slow extraction in func: ``u_divider.divisor``
-       +0.442 ns, ``held_denominator`` +0.540 ns, ``held_numerator``
-       +1.151 ns, ``peak_x`` +0.951 ns, ``best_sum`` +0.917 ns, and
-       ``sum_values`` itself +1.012 ns; sign-off's own WNS at 130 MHz is
-       +0.184 ns, at a template read
+       +0.341 ns, ``held_denominator`` +0.444 ns, ``held_numerator``
+       +1.019 ns, ``peak_x`` +0.855 ns, ``best_sum`` +0.795 ns, and
+       ``sum_values`` itself +0.922 ns; sign-off's own WNS at 130 MHz is
+       +0.173 ns, at a template read
    * - RV-14
      - The updater's added cycle was counted on the latency path and missed
        on the write schedule: word w is written in cycle 21 + 4w from data
@@ -503,9 +503,9 @@ of design.json. Figures name run 20_release_3_0.
      - The integration notes give each grade's share, and a swap of the
        130 MHz grade is conditional on the chip grid's share that is left.
      - sign-off ``ir`` at 130 MHz; ``check-ir-handoff`` writes
-       ``ir_drop.txt`` and ``ir_drop_130.txt``: 0.261% at 42.5 mW at
-       115 MHz and 0.295% at 47.9 mW at 130 MHz (estimates), shares of
-       0.33% and 0.37% of the chip's 2% (integration notes, section
+       ``ir_drop.txt`` and ``ir_drop_130.txt``: 0.260% at 42.5 mW at
+       115 MHz and 0.293% at 47.9 mW at 130 MHz (estimates), shares of
+       0.32% and 0.37% of the chip's 2% (integration notes, section
        Supplies)
    * - RV-17
      - Counting slips in the plan: 83 endpoints fail at 7.692 ns, not 80,

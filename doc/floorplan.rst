@@ -427,9 +427,13 @@ every macro ahead of its read registers:
   under the fanout limit of 8. Up to eight candidates are tried on the
   placement's wires, and the one nearest the aim that keeps the lead under
   0.4 ns is kept.
-- A leaf buffer whose only sink was the macro then drives nothing. It is
-  removed with its net, and so is the buffer before it if that one is left
-  idle in turn (13 buffers in run 20_release_3_0).
+- A leaf buffer whose only sinks were the macro's clock pins then drives
+  nothing. The old nets of both pins are searched, since ``A_CLK`` and
+  ``A_BIST_CLK`` may sit on different leaves. Such a buffer is removed with
+  its net, and so is the buffer before it if that one is left idle in turn
+  (14 buffers in run 20_release_3_0). A first version searched only
+  ``A_CLK``'s old net and left three buffers driving nets with no load and
+  no wire, which the hand-off read-back refused.
 - A first version hung the macro's pins on the tree buffer directly. Its two
   pins then took two loads (sign-off counted fanout 9 on two buffers), and
   their large capacitance slowed the buffer's other sinks.
@@ -445,25 +449,26 @@ closing run of 20_release_3_0:
 ================  ============  ==================  ========
 macro             clock pin ns  read registers ns   lead ns
 ================  ============  ==================  ========
-band buffer 0     1.704         1.917               0.212
-band buffer 1     1.557         1.869               0.312
-band buffer 2     1.549         1.864               0.315
-noise state       1.494         1.872               0.378
-template bank 0   1.526         1.865               0.339
-template bank 1   1.518         1.857               0.339
-template bank 2   1.534         1.946               0.412
-template bank 3   1.706         1.946               0.241
-template bank 4   1.507         1.838               0.331
-template bank 5   1.585         1.850               0.264
-template bank 6   1.518         1.937               0.419
-template bank 7   1.585         1.929               0.345
+band buffer 0     1.709         1.916               0.208
+band buffer 1     1.544         1.863               0.318
+band buffer 2     1.532         1.850               0.318
+noise state       1.475         1.852               0.377
+template bank 0   1.516         1.858               0.342
+template bank 1   1.505         1.850               0.345
+template bank 2   1.521         1.927               0.406
+template bank 3   1.695         1.937               0.242
+template bank 4   1.496         1.823               0.328
+template bank 5   1.585         1.830               0.245
+template bank 6   1.483         1.918               0.434
+template bank 7   1.569         1.911               0.342
 ================  ============  ==================  ========
 
 The read registers' figure is the mean of their clock arrivals, at the slow
 corner in func, on sign-off's extraction of the routed design. The lead
-spans 0.212 to 0.419 ns, under the 0.5 ns limit. The template reads then
-keep +0.184 ns at 130 MHz, the worst of the design, and the template
-banks' inputs +1.912 ns.
+spans 0.208 to 0.434 ns, under the 0.5 ns limit. The template reads then
+keep +0.173 ns at 130 MHz, the worst of the design, and the macros' inputs
+at least +1.314 ns (template bank 2's ``A_REN``), by a timing query on
+sign-off's slow extraction in func at 130 MHz.
 
 What else moved against release 2.1: the macros, their orientations, the
 pins, the power grid and its feed points, the spare groups' places and the

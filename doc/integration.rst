@@ -9,7 +9,7 @@ by the pin edges below. This note describes release 3.0, a new full-layer
 layout of release 2.1's function that is signed off at two speed grades,
 115 MHz and 130 MHz, on one layout with release 2.1's outline and pins.
 Figures that name run 20_release_3_0 are release 3.0's (``make signoff`` on
-commit 02d0d4e in an empty build folder, followed by the views comparison,
+commit 4ec74e4 in an empty build folder, followed by the views comparison,
 the BIST power and IR runs and the abstract comparison). Figures that name
 run 18_release_2_0 or 19_release_2_1 are those releases', and hold for
 release 3.0 where the text says so.
@@ -66,7 +66,7 @@ Abstract against release 2.1
 ca15b9a) as the reference holds the outline, the pins with their direction
 and use, their 506 port shapes and the pin order equal, and compares the
 obstructions and antenna figures by layer. In run 20_release_3_0 every item
-was equal but the antenna figures, which differ on 401 of 438 pins, since
+was equal but the antenna figures, which differ on 387 of 438 pins, since
 every standard cell is placed and routed anew. A chip-level antenna check
 must therefore read release 3.0's abstract; floorplan, pin access and
 routing at the top stay valid.
@@ -311,8 +311,8 @@ core clock, so the block's share of the chip's 2% depends on the grade:
 grade    power, peak        drop VDD, VSS   block's share at      chip grid's
          (estimate)                         1.25 x peak power     share of the 2%
 =======  =================  ==============  ====================  ===============
-115 MHz  42.5 mW            0.260%, 0.261%  0.33%                 1.67%
-130 MHz  47.9 mW            0.293%, 0.295%  0.37%                 1.63%
+115 MHz  42.5 mW            0.260%, 0.243%  0.32%                 1.68%
+130 MHz  47.9 mW            0.293%, 0.274%  0.37%                 1.63%
 =======  =================  ==============  ====================  ===============
 
 The drops are sign-off's ``ir`` check in run 20_release_3_0, with the supply
@@ -330,8 +330,8 @@ in which all twelve macros are tested) the figures were:
 =======  ==========  ==============
 grade    power       drop VDD, VSS
 =======  ==========  ==============
-115 MHz  111.5 mW    0.349%, 0.332%
-130 MHz  125.7 mW    0.394%, 0.374%
+115 MHz  111.5 mW    0.348%, 0.313%
+130 MHz  125.7 mW    0.393%, 0.354%
 =======  ==========  ==============
 
 The GDS holds no metal fill, and the kit's density rules were not run on the

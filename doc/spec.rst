@@ -505,26 +505,27 @@ spares apart from the function's:
 ===============  ======  ==========
 class            cells   area um2
 ===============  ======  ==========
-flip-flops        4,529     285,813
+flip-flops        4,529     285,723
 latches               3          87
 clock gates           3          93
-logic gates      19,265     191,582
-buffers and      11,136      80,489
+logic gates      19,257     191,544
+buffers and      11,039      79,781
 inverters
-clock buffers       878      16,609
-delay cells         252       3,847
+clock buffers       875      16,587
+delay cells         230       3,520
 tie cells         1,458      10,582
-function         37,524     589,101
+antenna diodes        3          16
+function         37,397     587,933
 spare cells         690      11,503
 spare ties          138       1,002
-all              38,352     601,606
+all              38,225     600,438
 ===============  ======  ==========
 
 Of the 4,529 flip-flops, 4,384 are scan flip-flops in the chains, and the
 TAP's 145 stay plain. The 92 spare flip-flops are counted with the spare
 cells, and 86 of them (80 on ``clk_core``, 6 on ``pclk``) are in the chains
 as well. With the twelve macros' 1,506,549 um2 the standard cells cover
-52.60% of the core. Release 2.1 held 37,571 cells in 587,385 um2 (52.24%),
+52.57% of the core. Release 2.1 held 37,571 cells in 587,385 um2 (52.24%),
 with 4,495 flip-flops of the function.
 
 Release 1.1
@@ -818,15 +819,15 @@ Release 3.0's targets
 ==========================  ====================  ============================
 figure                      bound                 run 20_release_3_0
 ==========================  ====================  ============================
-setup slack, 130 MHz        0 ns or better        +0.184 ns (template read)
-setup slack, 115 MHz        0 ns or better        +1.187 ns
-hold slack, both grades     0 ns or better        +0.059 ns (fast corner)
-SRAM clock lead             at most 0.5 ns        0.212 to 0.419 ns
-IR drop at peak, 130 MHz    1.6% a rail           0.295% (47.9 mW, estimate)
+setup slack, 130 MHz        0 ns or better        +0.173 ns (template read)
+setup slack, 115 MHz        0 ns or better        +1.176 ns
+hold slack, both grades     0 ns or better        +0.047 ns (fast corner)
+SRAM clock lead             at most 0.5 ns        0.208 to 0.434 ns
+IR drop at peak, 130 MHz    1.6% a rail           0.293% (47.9 mW, estimate)
 outline                     release 2.1's         2,557.0 x 1,704.8 um
 abstract                    release 2.1's but     equal but antenna figures
                             antenna figures
-utilisation                 52%, within 1         52.60%
+utilisation                 52%, within 1         52.57%
 added registers             one class, within     34 in two classes (24, 10),
                             30,400 um2            about 2,160 um2
 cycle figures               release 2.1's         64, 964, 2, BIST 5,325
@@ -835,6 +836,6 @@ model event times           unchanged             unchanged
 ==========================  ====================  ============================
 
 Every limit of release 2.1 holds as well, at both grades. The chains hold
-558 to 559 flip-flops with three lockup latches, skew stays within 0.26 ns
-a domain, and hold buffers take 0.96% of the cell area.
+558 to 559 flip-flops with three lockup latches, skew stays within 0.27 ns
+a domain, and hold buffers take 0.86% of the cell area.
 

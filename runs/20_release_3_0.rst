@@ -5,8 +5,8 @@ Release 3.0 is a full-layer revision of release 2.1's function for a
 130 MHz speed grade (7.692 ns), in release 2.1's outline and with its pins,
 signed off on one layout at 115 MHz and at 130 MHz. The layout is built and
 repaired at 130 MHz from the first run. The runs below were made in the
-working tree on commits aeb803b to ef09e81 and in scratch copies of it, and
-then from a clean clone. Every run is OFFSETS = 9 on four threads, and a
+working tree on commits aeb803b to 4ec74e4 and in scratch copies of it, and
+then from clean clones. Every run is OFFSETS = 9 on four threads, and a
 whole layout run took about two and a half minutes.
 
 Where 7.692 ns failed
@@ -58,6 +58,7 @@ run    change                                           routed     hold ns      
 20g    second design repair on the global routes        +0.127 s   +0.062 s     --
 20h    the same with scan_mode's case analysis lifted   +0.105 s   +0.059 s     --
 20i    small drivers of long wires upsized              +0.184 s   +0.059 s     601,606
+20j    idle buffers removed on both clock pins' nets    +0.173 s   +0.047 s     600,438
 =====  ===============================================  =========  ===========  ==========
 
 - 20b. The correlator's pixel operand, one register for nine products, was
@@ -110,8 +111,18 @@ run    change                                           routed     hold ns      
 - 20i. Every size 1 or 2 buffer or inverter whose pins span more than
   600 um takes size 4 after the timing repairs on the global routes (773
   drivers). Sign-off's electrical check is clean, setup +0.184 ns at
-  130 MHz and +1.187 ns at 115 MHz, hold +0.059 ns. This is the release
-  layout (02d0d4e).
+  130 MHz and +1.187 ns at 115 MHz, hold +0.059 ns. This layout (02d0d4e)
+  passed sign-off at both grades, but its hand-off failed the read-back
+  (first closing run below).
+- 20j. The lead stage now collects the old nets of both clock pins of a
+  macro before it moves them, and removes idle buffers on each. A macro
+  whose ``A_BIST_CLK`` sat on another leaf than its ``A_CLK`` had left that
+  leaf's buffer driving nothing. 14 buffers are removed in all, and no
+  clock net is left without a load. Every stage before the tree is
+  unchanged; from the tree on, repair and routing find a slightly
+  different layout. Sign-off: setup +0.173 ns at 130 MHz (template bank 7's
+  read) and +1.176 ns at 115 MHz, hold +0.047 ns, electrical clean. This is
+  the release layout (4ec74e4).
 
 Classes of the plan
 -------------------
@@ -145,10 +156,10 @@ count are release 2.1's, and no event time of the testbench's model moved.
 Closing runs
 ------------
 
-We cloned commit 02d0d4e into an empty folder beside the locked limits and
-ran ``make signoff SIGNOFF_FLAGS=--record`` with only ``PATH`` and ``HOME``
-(an empty folder) in the environment. It took 67 minutes on four threads.
-The final DEF is byte for byte the working tree's (20i).
+We cloned commit 02d0d4e (20i) into an empty folder beside the locked limits
+and ran ``make signoff SIGNOFF_FLAGS=--record`` with only ``PATH`` and
+``HOME`` (an empty folder) in the environment. It took 67 minutes on four
+threads, and the final DEF was byte for byte the working tree's.
 
 .. code-block:: text
 
@@ -158,16 +169,33 @@ The final DEF is byte for byte the working tree's (20i).
    views: FAIL, 3 faults
 
 Every other own check passed and every bad input was refused, so ``make
-signoff`` ended with status 2 on check-views. The three nets belong to leaf
-buffers that fed only the ``A_BIST_CLK`` pin of the noise state and of
+signoff`` ended with status 2 on check-views. The three nets belonged to
+leaf buffers that fed only the ``A_BIST_CLK`` pin of the noise state and of
 template banks 4 and 5, whose ``A_CLK`` sat on another leaf; the lead stage
-removes idle buffers on ``A_CLK``'s old net alone. This is a listed miss of
-release 3.0 (README). ``make views-compare`` (within 8 ps), ``make
-lef-compare`` against release 2.1's abstract (equal but antenna figures, 401
-of 438 pins), ``make check-lef-compare-bad`` and ``make signoff-bist`` at
-both grades followed and passed. The record was committed as 08b52e0, and
-``signoff run --release`` on it with its own output folders passed at
-130 MHz and 115 MHz (30 passed each, record 21 of 21, 16 and 17 minutes).
+removed idle buffers on ``A_CLK``'s old net alone. The record of that run
+(08b52e0) and its release runs (30 passed at each grade) stand in the
+history; run 20j fixed the lead stage.
+
+The second closing run took commit 4ec74e4 (20j) the same way, in a new
+clone with an empty build folder, on a freshly installed machine with the
+same tool versions. It took 64 minutes, and the final DEF is byte for byte
+the working tree's (md5 4dde7adb).
+
+.. code-block:: text
+
+   SIGNOFF PASS maltonic_wfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS maltonic_wfs_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   views: PASS
+   sram lead: PASS
+
+Every own check passed and refused its bad case, and ``make signoff`` ended
+with status 0. ``make views-compare`` (within 8 ps), ``make lef-compare``
+against release 2.1's abstract (rebuilt from commit ca15b9a; equal but
+antenna figures, 387 of 438 pins) and ``make signoff-bist`` at both grades
+followed and passed, in nine minutes. The record was committed as e314610,
+and ``signoff run --release`` on it with its own output folders
+passed at 130 MHz and 115 MHz (30 passed each, record 21 of 21, 17
+minutes each), with the same figures.
 
 Before and after
 ----------------
@@ -177,18 +205,18 @@ Release 2.1's column is run 19_release_2_1. Slack is sign-off's.
 ================================  ====================  ====================
 figure                            release 2.1           release 3.0
 ================================  ====================  ====================
-setup WNS at 115 MHz              +0.622 ns             +1.187 ns
-setup WNS at 130 MHz              (83 endpoints fail)   +0.184 ns
+setup WNS at 115 MHz              +0.622 ns             +1.176 ns
+setup WNS at 130 MHz              (83 endpoints fail)   +0.173 ns
 TNS                               0                     0
-hold WNS, fast                    +0.054 ns             +0.059 ns
-cell area, utilisation            587,385 um2, 52.24%   601,606 um2, 52.60%
+hold WNS, fast                    +0.054 ns             +0.047 ns
+cell area, utilisation            587,385 um2, 52.24%   600,438 um2, 52.57%
 added registers                   --                    34 (24 and 10)
-power, peak (estimate)            41.13 mW              42.47 mW, 47.90 mW
+power, peak (estimate)            41.13 mW              42.48 mW, 47.91 mW
                                                         at 130 MHz
-IR drop, worst rail               0.25%                 0.261%, 0.295% at
+IR drop, worst rail               0.25%                 0.260%, 0.293% at
                                                         130 MHz
-skew ``clk_core``, ``test_clk``   0.222, 0.224 ns       0.256, 0.256 ns
-SRAM clock lead                   up to 0.28 ns         0.212 to 0.419 ns
+skew ``clk_core``, ``test_clk``   0.222, 0.224 ns       0.266, 0.266 ns
+SRAM clock lead                   up to 0.28 ns         0.208 to 0.434 ns
 chains, lockups                   554 to 555, 3         558 to 559, 3
 BIST cycles                       5,322 gates           5,322 gates, 5,356
                                                         RTL at 130 MHz

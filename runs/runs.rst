@@ -42,8 +42,10 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 20c (130 MHz)            GDS             -0.164      -0.731   +0.071      --        0      592,616       52.4%
 20d (130 MHz)            sign-off        +0.034 s    0 s      +0.063 s    --        0      596,390       52.5%
 20e (130 MHz)            sign-off        +0.108 s    0 s      +0.062 s    --        0      595,956       52.5%
-20_release_3_0 (130)     sign-off        +0.184 s    0 s      +0.059 s    7         0      601,606       52.6%
-20_release_3_0 (115)     sign-off        +1.187 s    0 s      +0.059 s    7         0      601,606       52.6%
+20i (130, 115 MHz)       sign-off        +0.184 s    0 s      +0.059 s    7         0      601,606       52.6%
+                                         +1.187 s
+20_release_3_0 (130)     sign-off        +0.173 s    0 s      +0.047 s    11        0      600,438       52.6%
+20_release_3_0 (115)     sign-off        +1.176 s    0 s      +0.047 s    11        0      600,438       52.6%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e are layouts of release 3.0 at 130 MHz; run 20_release_3_0 is signed off at both grades on one layout. --: not kept for that run.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. --: not kept for that run.
