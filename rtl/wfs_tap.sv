@@ -15,7 +15,7 @@ module wfs_tap (
   input  logic [107:0] bist_fail_addr
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h4574_6001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h5574_6001;
   localparam int STATUS_BITS = 123;
 
   // Instructions

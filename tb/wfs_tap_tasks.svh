@@ -6,7 +6,7 @@ localparam bit [3:0] IR_BIST_START = 4'b0100;
 localparam bit [3:0] IR_BIST_STATUS = 4'b0101;
 localparam bit [3:0] IR_SCAN_CONFIG = 4'b0110;
 localparam bit [3:0] IR_BYPASS = 4'b1111;
-localparam bit [31:0] IDCODE_VALUE = 32'h4574_6001;
+localparam bit [31:0] IDCODE_VALUE = 32'h5574_6001;
 localparam int STATUS_BITS = 123;
 
 function void port_queue(port_command_t command);
