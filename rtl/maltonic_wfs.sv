@@ -49,6 +49,7 @@ module maltonic_wfs
 );
 
   logic         scan_mode;
+  logic         test_enable;
   logic         rst_n;
   logic         apb_rst_n;
   logic [1:0]   phase;
@@ -89,6 +90,7 @@ module maltonic_wfs
     .OFFSETS (OFFSETS)
   ) u_apb (
     .pclk              (pclk),
+    .test_enable       (test_enable),
     .presetn           (apb_rst_n),
     .psel              (psel),
     .penable           (penable),
@@ -129,6 +131,7 @@ module maltonic_wfs
 
   wfs_tap u_tap (
     .tck            (tck),
+    .test_enable    (test_enable),
     .trst_n         (trst_n),
     .tms            (tms),
     .tdi            (tdi),
@@ -145,6 +148,7 @@ module maltonic_wfs
 
   wfs_mbist u_mbist (
     .clk            (clk_core),
+    .test_enable    (test_enable),
     .rst_n          (rst_n),
     .scan_mode      (scan_mode),
     .bist_req       (bist_req),
@@ -180,6 +184,7 @@ module maltonic_wfs
 
   wfs_ingest u_ingest (
     .clk             (clk_core),
+    .test_enable     (test_enable),
     .rst_n           (rst_n),
     .pix_valid       (pix_valid),
     .pix_frame_start (pix_frame_start),
@@ -216,6 +221,7 @@ module maltonic_wfs
 
   wfs_scheduler u_scheduler (
     .clk           (clk_core),
+    .test_enable   (test_enable),
     .rst_n         (rst_n),
     .phase         (phase),
     .cfg_staged    (cfg_staged),
@@ -251,6 +257,7 @@ module maltonic_wfs
 
   wfs_band_port u_band_port (
     .clk           (clk_core),
+    .test_enable   (test_enable),
     .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .phase         (phase),
@@ -289,6 +296,7 @@ module maltonic_wfs
 
   wfs_template_port u_template_port (
     .clk          (clk_core),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
     .corr_tb_rd   (corr_tb_rd),
@@ -327,6 +335,7 @@ module maltonic_wfs
     .OFFSETS (OFFSETS)
   ) u_correlator (
     .clk          (clk_core),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
     .phase        (phase),
@@ -368,6 +377,7 @@ module maltonic_wfs
     .OFFSETS (OFFSETS)
   ) u_peak_fit (
     .clk         (clk_core),
+    .test_enable (test_enable),
     .rst_n       (rst_n),
     .sum_valid   (sum_valid),
     .sum_values  (sum_values),
@@ -387,6 +397,7 @@ module maltonic_wfs
   // TEMPLATE UPDATE
   wfs_template_updater u_updater (
     .clk          (clk_core),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .phase        (phase),
     .peak_valid   (peak_valid),
@@ -413,6 +424,7 @@ module maltonic_wfs
 
   wfs_noise_estimator u_noise (
     .clk          (clk_core),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
     .win_valid    (win_valid),
@@ -439,6 +451,7 @@ module maltonic_wfs
 
   wfs_record_out u_record (
     .clk          (clk_core),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .fit_valid    (fit_valid),
     .fit_slope_x  (fit_slope_x),
@@ -455,6 +468,12 @@ module maltonic_wfs
 
   // IDLE FOR BIST
   assign datapath_idle = !corr_busy && ingest_idle && scheduler_idle && noise_idle && record_idle;
+
+  // TEST ENABLE
+  // The one test-enable net of the clock gates added for power: every such gate passes
+  // every edge in shift, and follows its enable in capture, func and mbist, where
+  // scan_mode holds the net at 0 whatever scan_en does.
+  assign test_enable = scan_mode && scan_en;
 
   // Scan is stitched in the layout, which connects scan_en and scan_in there
   assign scan_out = 8'd0;

@@ -5,6 +5,7 @@ module wfs_apb_regs
   parameter int OFFSETS = 9
 ) (
   input  logic        pclk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        presetn,
   input  logic        psel,
   input  logic        penable,

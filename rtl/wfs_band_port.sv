@@ -1,6 +1,7 @@
 // Band buffers shared by ingest, correlator and updater on fixed access phases.
 module wfs_band_port (
   input  logic         clk,
+  input  logic         test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic         rst_n,
   input  logic         scan_mode,
   output logic [1:0]   phase,
@@ -86,6 +87,7 @@ module wfs_band_port (
 
     wfs_sram_256x48 u_sram (
       .clk       (clk),
+      .test_enable (test_enable),
       .scan_mode (scan_mode),
       .men       (enable[m]),
       .wen       (enable[m] && write),

@@ -6,6 +6,7 @@ module wfs_correlator
   parameter int OFFSETS = 9
 ) (
   input  logic        clk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        rst_n,
   input  logic        scan_mode,
   input  logic [1:0]  phase,

@@ -5,6 +5,7 @@ module wfs_divider #(
   parameter int QUOTIENT_BITS = 12
 ) (
   input  logic                        clk,
+  input  logic                        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic                        rst_n,
   input  logic                        start,
   input  logic [NUMERATOR_BITS-1:0]   numerator,    // numerator >> QUOTIENT_BITS must be below denominator

@@ -1,6 +1,7 @@
 // Pixel ingest: frame checks, packing and band buffer writes.
 module wfs_ingest (
   input  logic        clk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        rst_n,
 
   // PIXEL PORT

@@ -1,6 +1,7 @@
 // March C- memory BIST sequencer driving all twelve SRAM macros at once.
 module wfs_mbist (
   input  logic         clk,
+  input  logic         test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic         rst_n,
   input  logic         scan_mode,
   input  logic         bist_req,

@@ -3,6 +3,7 @@ module wfs_noise_estimator
   import wfs_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        rst_n,
   input  logic        scan_mode,
 
@@ -170,6 +171,7 @@ module wfs_noise_estimator
 
   wfs_sram_256x64 u_state (
     .clk       (clk),
+    .test_enable (test_enable),
     .scan_mode (scan_mode),
     .men       (mem_men),
     .wen       (mem_wen),
@@ -233,6 +235,7 @@ module wfs_noise_estimator
     .QUOTIENT_BITS    (16)
   ) u_divider (
     .clk         (clk),
+    .test_enable (test_enable),
     .rst_n       (rst_n),
     .start       (divide_start),
     .numerator   (square),

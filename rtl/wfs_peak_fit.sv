@@ -6,6 +6,7 @@ module wfs_peak_fit
   parameter int OFFSETS = 9
 ) (
   input  logic                             clk,
+  input  logic                             test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic                             rst_n,
 
   // SUMS
@@ -182,6 +183,7 @@ module wfs_peak_fit
     .QUOTIENT_BITS    (FRACTION_BITS)
   ) u_divider (
     .clk         (clk),
+    .test_enable (test_enable),
     .rst_n       (rst_n),
     .start       (divider_start),
     .numerator   ({setup ? numerator : held_numerator, FRACTION_BITS'(0)}),

@@ -3,6 +3,7 @@ module wfs_record_out
   import wfs_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        rst_n,
 
   // PEAK FIT

@@ -1,6 +1,7 @@
 // Template bank SRAM, 512 words of 64 bits, with a registered read port.
 module wfs_sram_512x64 (
   input  logic        clk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        scan_mode,
   input  logic        men,
   input  logic        wen,

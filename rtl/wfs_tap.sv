@@ -1,6 +1,7 @@
 // IEEE 1149.1 TAP controller with IDCODE, BYPASS, BIST and scan configuration.
 module wfs_tap (
   input  logic         tck,
+  input  logic         test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic         trst_n,
   input  logic         tms,
   input  logic         tdi,

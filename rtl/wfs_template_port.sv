@@ -1,6 +1,7 @@
 // Eight template banks shared by the correlator and the template updater.
 module wfs_template_port (
   input  logic         clk,
+  input  logic         test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic         rst_n,
   input  logic         scan_mode,
 
@@ -52,6 +53,7 @@ module wfs_template_port (
 
     wfs_sram_512x64 u_sram (
       .clk       (clk),
+      .test_enable (test_enable),
       .scan_mode (scan_mode),
       .men       (corr_hit || upd_hit),
       .wen       (upd_hit && upd_tb_wr),

@@ -3,6 +3,7 @@ module wfs_template_updater
   import wfs_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
   input  logic        rst_n,
   input  logic [1:0]  phase,
 
