@@ -86,21 +86,22 @@ module wfs_band_port (
     assign enable[m] = access && buffer == 2'(m);
 
     wfs_sram_256x48 u_sram (
-      .clk       (clk),
+      .clk         (clk),
       .test_enable (test_enable),
-      .scan_mode (scan_mode),
-      .men       (enable[m]),
-      .wen       (enable[m] && write),
-      .ren       (enable[m] && !write),
-      .addr      (address),
-      .din       (write_data),
-      .rdata     (bb_rdata[48*m +: 48]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men[m]),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr[7:0]),
-      .bist_din  ({48{bist_din}})
+      .rst_n       (rst_n),
+      .scan_mode   (scan_mode),
+      .men         (enable[m]),
+      .wen         (enable[m] && write),
+      .ren         (enable[m] && !write),
+      .addr        (address),
+      .din         (write_data),
+      .rdata       (bb_rdata[48*m +: 48]),
+      .bist_en     (bist_en),
+      .bist_men    (bist_men[m]),
+      .bist_wen    (bist_wen),
+      .bist_ren    (bist_ren),
+      .bist_addr   (bist_addr[7:0]),
+      .bist_din    ({48{bist_din}})
     );
   end
 
@@ -141,12 +142,33 @@ module wfs_band_port (
   // A correlator word reaches rdata on phase 2 and an updater word on phase 0.
   // The other user's read of the same buffer replaces it two cycles later, so
   // each word is copied into a hold register on its second cycle.
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3 && corr_fresh)
-      corr_hold <= corr_live;
-    if (phase == 2'd1 && upd_fresh)
-      upd_hold <= upd_live;
-  end
+  logic corr_hold_enable;
+  logic upd_hold_enable;
+  logic corr_hold_clk;
+  logic upd_hold_clk;
+
+  assign corr_hold_enable = phase == 2'd3 && corr_fresh;
+  assign upd_hold_enable = phase == 2'd1 && upd_fresh;
+
+  wfs_clock_gate u_corr_hold_gate (
+    .clk         (clk),
+    .enable      (corr_hold_enable),
+    .test_enable (test_enable),
+    .gclk        (corr_hold_clk)
+  );
+
+  wfs_clock_gate u_upd_hold_gate (
+    .clk         (clk),
+    .enable      (upd_hold_enable),
+    .test_enable (test_enable),
+    .gclk        (upd_hold_clk)
+  );
+
+  always_ff @(posedge corr_hold_clk)
+    corr_hold <= corr_live;
+
+  always_ff @(posedge upd_hold_clk)
+    upd_hold <= upd_live;
 
   assign corr_bb_data = phase[1] && corr_fresh ? corr_live : corr_hold;
   assign upd_bb_data = !phase[1] && upd_fresh ? upd_live : upd_hold;

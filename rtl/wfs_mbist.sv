@@ -60,6 +60,8 @@ module wfs_mbist (
   logic        data_next;
   logic        men_small;
   logic        men_large;
+  logic        step_enable;
+  logic        step_clk;
 
   // Compare pipeline
   logic        check_read;
@@ -193,12 +195,36 @@ module wfs_mbist (
   end
 
   // SEQUENCER
-  always_ff @(posedge gclk or negedge rst_n) begin
+  // The march position steps in ENTER and in every RUN cycle but the last, on a
+  // gate of its own below the sequencer gate.
+  assign step_enable = (state == ENTER) | ((state == RUN) & ~run_last);
+
+  wfs_clock_gate u_step_gate (
+    .clk         (gclk),
+    .enable      (step_enable),
+    .test_enable (test_enable),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en <= 1'b0;
       element <= '0;
       second <= 1'b0;
       bist_addr <= '0;
+    end else if (state == ENTER) begin
+      element <= '0;
+      second <= 1'b0;
+      bist_addr <= '0;
+    end else begin
+      element <= element_next;
+      second <= second_next;
+      bist_addr <= address_next;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_din <= 1'b0;
@@ -207,18 +233,12 @@ module wfs_mbist (
     end else begin
       bist_en <= (state == QUIET) | (state == ENTER) | (state == RUN);
       if (state == ENTER) begin
-        element <= '0;
-        second <= 1'b0;
-        bist_addr <= '0;
         bist_wen <= 1'b1;
         bist_ren <= 1'b0;
         bist_din <= 1'b0;
         men_small <= 1'b1;
         men_large <= 1'b1;
       end else if ((state == RUN) && !run_last) begin
-        element <= element_next;
-        second <= second_next;
-        bist_addr <= address_next;
         bist_wen <= write_next;
         bist_ren <= ~write_next;
         bist_din <= data_next;
@@ -232,6 +252,11 @@ module wfs_mbist (
       end
     end
   end
+
+  // A step outside ENTER and RUN moves only the idle macros' BIST pins, which no
+  // output shows, so the step gate is held to the sequencer's own conditions.
+  step_intent : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    active && (step_enable || test_enable) |-> state == ENTER || state == RUN && !run_last);
 
   // The 256-word macros sit out the upper half of every sweep.
   assign bist_men = {men_small, {8{men_large}}, {3{men_small}}};
@@ -263,14 +288,15 @@ module wfs_mbist (
     wfs_mbist_collar #(
       .WIDTH (48)
     ) collar (
-      .clk       (gclk),
-      .clear     (state == QUIET),
-      .check     (check_small),
-      .expected  (expected_compare),
-      .address   (address_compare),
-      .rdata     (bb_rdata[48*buffer +: 48]),
-      .fail      (bist_fail[buffer]),
-      .fail_addr (bist_fail_addr[9*buffer +: 9])
+      .clk         (gclk),
+      .test_enable (test_enable),
+      .clear       (state == QUIET),
+      .check       (check_small),
+      .expected    (expected_compare),
+      .address     (address_compare),
+      .rdata       (bb_rdata[48*buffer +: 48]),
+      .fail        (bist_fail[buffer]),
+      .fail_addr   (bist_fail_addr[9*buffer +: 9])
     );
   end
 
@@ -278,28 +304,30 @@ module wfs_mbist (
     wfs_mbist_collar #(
       .WIDTH (64)
     ) collar (
-      .clk       (gclk),
-      .clear     (state == QUIET),
-      .check     (check_compare),
-      .expected  (expected_compare),
-      .address   (address_compare),
-      .rdata     (tb_rdata[64*bank +: 64]),
-      .fail      (bist_fail[3 + bank]),
-      .fail_addr (bist_fail_addr[9*(3 + bank) +: 9])
+      .clk         (gclk),
+      .test_enable (test_enable),
+      .clear       (state == QUIET),
+      .check       (check_compare),
+      .expected    (expected_compare),
+      .address     (address_compare),
+      .rdata       (tb_rdata[64*bank +: 64]),
+      .fail        (bist_fail[3 + bank]),
+      .fail_addr   (bist_fail_addr[9*(3 + bank) +: 9])
     );
   end
 
   wfs_mbist_collar #(
     .WIDTH (64)
   ) noise_state_collar (
-    .clk       (gclk),
-    .clear     (state == QUIET),
-    .check     (check_small),
-    .expected  (expected_compare),
-    .address   (address_compare),
-    .rdata     (ns_rdata),
-    .fail      (bist_fail[11]),
-    .fail_addr (bist_fail_addr[99 +: 9])
+    .clk         (gclk),
+    .test_enable (test_enable),
+    .clear       (state == QUIET),
+    .check       (check_small),
+    .expected    (expected_compare),
+    .address     (address_compare),
+    .rdata       (ns_rdata),
+    .fail        (bist_fail[11]),
+    .fail_addr   (bist_fail_addr[99 +: 9])
   );
 
 endmodule

@@ -172,6 +172,7 @@ module wfs_noise_estimator
   wfs_sram_256x64 u_state (
     .clk       (clk),
     .test_enable (test_enable),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .men       (mem_men),
     .wen       (mem_wen),

@@ -2,6 +2,7 @@
 module wfs_sram_256x48 (
   input  logic        clk,
   input  logic        test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
+  input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        men,
   input  logic        wen,
@@ -39,9 +40,36 @@ module wfs_sram_256x48 (
     .A_BIST_BM   ('1)
   );
 
-  // The macro output is not controlled by the scan chains, so it is forced to
-  // zero in scan mode to keep the capture register observable.
+  // READ REGISTER
+  // The macro's output changes only on a read, so the read register is clocked
+  // only in the cycle after one. It is forced to zero in scan mode, where the
+  // macro output is not controlled by the chains, to keep capture observable.
+  logic read;
+  logic read_done;
+  logic read_enable;
+  logic read_clk;
+
+  assign read = bist_en ? bist_men && bist_ren : men && ren;
+
   always_ff @(posedge clk)
+    read_done <= read;
+
+  assign read_enable = read_done || scan_mode;
+
+  wfs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
     rdata <= scan_mode ? '0 : macro_dout;
+
+  // POWER INTENT
+  // A read register loaded with no read in between takes the same value again,
+  // which no output shows, so this is the test of the gate.
+  power_intent : assert property (@(posedge clk) disable iff (!rst_n)
+    read_enable || test_enable |-> scan_mode || $past(bist_en ? bist_men && bist_ren : men && ren));
 
 endmodule

@@ -52,21 +52,22 @@ module wfs_template_port (
     assign upd_hit = (upd_tb_rd || upd_tb_wr) && upd_tb_bank == 3'(bank);
 
     wfs_sram_512x64 u_sram (
-      .clk       (clk),
+      .clk         (clk),
       .test_enable (test_enable),
-      .scan_mode (scan_mode),
-      .men       (corr_hit || upd_hit),
-      .wen       (upd_hit && upd_tb_wr),
-      .ren       (corr_hit || (upd_hit && upd_tb_rd)),
-      .addr      (address),
-      .din       (upd_tb_wdata),
-      .rdata     (bank_data[bank]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men[FIRST_MEMORY + bank]),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_data)
+      .rst_n       (rst_n),
+      .scan_mode   (scan_mode),
+      .men         (corr_hit || upd_hit),
+      .wen         (upd_hit && upd_tb_wr),
+      .ren         (corr_hit || (upd_hit && upd_tb_rd)),
+      .addr        (address),
+      .din         (upd_tb_wdata),
+      .rdata       (bank_data[bank]),
+      .bist_en     (bist_en),
+      .bist_men    (bist_men[FIRST_MEMORY + bank]),
+      .bist_wen    (bist_wen),
+      .bist_ren    (bist_ren),
+      .bist_addr   (bist_addr),
+      .bist_din    (bist_data)
     );
   end
 
@@ -94,14 +95,41 @@ module wfs_template_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (corr_pending[1])
-      corr_tb_data <= bank_data[corr_bank_delay[1]];
-    if (upd_pending[1])
-      upd_tb_data <= bank_data[upd_bank_delay[1]];
-  end
+  logic corr_return_enable;
+  logic upd_return_enable;
+  logic corr_return_clk;
+  logic upd_return_clk;
+
+  assign corr_return_enable = corr_pending[1];
+  assign upd_return_enable = upd_pending[1];
+
+  wfs_clock_gate u_corr_return_gate (
+    .clk         (clk),
+    .enable      (corr_return_enable),
+    .test_enable (test_enable),
+    .gclk        (corr_return_clk)
+  );
+
+  wfs_clock_gate u_upd_return_gate (
+    .clk         (clk),
+    .enable      (upd_return_enable),
+    .test_enable (test_enable),
+    .gclk        (upd_return_clk)
+  );
+
+  always_ff @(posedge corr_return_clk)
+    corr_tb_data <= bank_data[corr_bank_delay[1]];
+
+  always_ff @(posedge upd_return_clk)
+    upd_tb_data <= bank_data[upd_bank_delay[1]];
 
   // CHECKS
+  // A return register loaded again between its reader's words may show no change
+  // at the outputs, so each gate is held to its reader's read of two cycles before.
+  corr_return_intent : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    corr_return_enable || test_enable |-> $past(corr_tb_rd, 2));
+  upd_return_intent : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    upd_return_enable || test_enable |-> $past(upd_tb_rd, 2));
   one_reader : assert property (@(posedge clk) disable iff (!rst_n) !(corr_tb_rd && (upd_tb_rd || upd_tb_wr)));
 
 endmodule
