@@ -18,3 +18,9 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# GOALS
+# Release 4.0's power target, 20% below release 3.0's 42.5 mW on the same workload and method (specification, release 4.0).
+[[goal]]
+figure = "power_mw"
+max = 34.0

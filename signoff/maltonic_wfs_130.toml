@@ -19,3 +19,9 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# GOALS
+# Release 4.0's power target, 20% below release 3.0's 47.9 mW on the same workload and method (specification, release 4.0).
+[[goal]]
+figure = "power_mw"
+max = 38.3
