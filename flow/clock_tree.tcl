@@ -28,7 +28,8 @@ puts [format "clock tree: %d buffers at the pclk root, mean arrival %.3f ns agai
 # SRAM CLOCK LEAD
 # The tree builder clocks each macro as one more sink, at about the time of its read-data registers, and the template read then misses the 130 MHz grade's period by the macro's clock-to-output alone. Each macro's clock pins get a buffer of their own, driven from the tree buffer whose output, with that buffer and the wire to the macro, arrives closest to the aimed lead before the mean clock arrival of its read-data registers. The buffer must be within reach and keep the library's fanout limit. The read gains the lead and the macro's inputs lose it, which they can spare (floorplan note).
 source flow/sram_lead.tcl
-lead_macro_clocks clk_core $sram_lead $sram_lead_limit $sram_lead_reach $sram_lead_buffer 0.12
+# The macro's own buffer and its wire to the two clock pins take about 0.23 ns at the slow corner, as measured on the gated tree; with less, the ranking passed over the buffer that clocks a read gate, which gives the aimed lead.
+lead_macro_clocks clk_core $sram_lead $sram_lead_limit $sram_lead_reach $sram_lead_buffer $sram_lead_delay 0.23
 
 detailed_placement
 check_placement

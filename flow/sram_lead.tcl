@@ -32,11 +32,25 @@ proc lead_remove_idle {net} {
     return $removed
 }
 
+# Drives the macro's buffer from a tree net, directly or through the delay buffer.
+proc lead_connect {driver delay net delayed} {
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    set delay_input [$delay findITerm A]
+    if {[$delay_input getNet] ne "NULL"} { $delay_input disconnect }
+    if {$delayed} {
+        $delay_input connect $net
+        $input connect [[$delay findITerm X] getNet]
+    } else {
+        $input connect $net
+    }
+}
+
 proc lead_mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
+proc lead_macro_clocks {clock lead limit reach buffer_master delay_master buffer_delay} {
     set block [ord::get_db_block]
     set clock_pins {A_CLK A_BIST_CLK}
     set count 0
@@ -88,6 +102,14 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
             $iterm disconnect
             $iterm connect $local
         }
+
+        # A tree buffer that clocks a read gate arrives early enough to overshoot the lead. A small buffer in front of the macro's own then takes back about 0.1 ns.
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] sram_clock_delay_$count]
+        $delay setLocation [expr {$x / $site * $site}] [expr {$y / $site * $site}]
+        $delay setPlacementStatus PLACED
+        set delayed_net [odb::dbNet_create $block sram_clock_delay_$count]
+        $delayed_net setSigType CLOCK
+        [$delay findITerm X] connect $delayed_net
         incr count
 
         # Candidates are rated by their arrival, the buffer's own delay and a wire allowance of 0.1 ns a millimetre, and tried in that order until one gives a lead near the aim and under the limit.
@@ -98,28 +120,31 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
             set distance [expr {[microns [expr {abs($bx - $x) + abs($by - $y)}]]}]
             if {$distance > $reach} continue
             set expected [expr {$arrival + $buffer_delay + 0.0001 * $distance}]
-            if {$capture_mean - $expected > $limit - 0.05} continue
+            if {$capture_mean - $expected > $limit} continue
             lappend ranked [list [expr {abs($expected - $target)}] $buffer $net $distance]
         }
         if {![llength $ranked]} { error "sram lead: no tree buffer within $reach um of $name arrives in time" }
         set best {}
         foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
             lassign $candidate gap buffer net distance
-            set input [$driver findITerm A]
-            if {[$input getNet] ne "NULL"} { $input disconnect }
-            $input connect $net
-            estimate_parasitics -placement
-            set actual [expr {$capture_mean - [lead_arrival [get_pins $pattern/A_CLK]]}]
-            if {$actual <= $limit - 0.1 && ($best eq "" || abs($actual - $lead) < abs([lindex $best 0] - $lead))} {
-                set best [list $actual $net $distance]
+            foreach delayed {0 1} {
+                lead_connect $driver $delay $net $delayed
+                estimate_parasitics -placement
+                set actual [expr {$capture_mean - [lead_arrival [get_pins $pattern/A_CLK]]}]
+                if {$actual <= $limit - 0.1 && ($best eq "" || abs($actual - $lead) < abs([lindex $best 0] - $lead))} {
+                    set best [list $actual $net $distance $delayed]
+                }
+                if {$actual <= $limit - 0.1} break
             }
-            if {abs($actual - $lead) <= 0.05} break
+            if {$best ne "" && abs([lindex $best 0] - $lead) <= 0.05} break
         }
         if {$best eq ""} { error "sram lead: no tried tree buffer keeps $name under [expr {$limit - 0.1}] ns" }
-        lassign $best actual net distance
-        set input [$driver findITerm A]
-        $input disconnect
-        $input connect $net
+        lassign $best actual net distance delayed
+        lead_connect $driver $delay $net $delayed
+        if {!$delayed} {
+            odb::dbNet_destroy [$block findNet [$delay getName]]
+            odb::dbInst_destroy $delay
+        }
         set index [lsearch -index 1 $buffers $net]
         set buffers [lreplace $buffers $index $index]
         set removed {}
@@ -138,8 +163,9 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
         estimate_parasitics -placement
         set arrival [lead_arrival [get_pins $pattern/A_CLK]]
         set actual [expr {$capture_mean - $arrival}]
-        puts [format "sram lead: %s from %s to %s through [$driver getName] (%.0f um), clock %.3f ns, read registers %.3f ns, lead %.3f ns" \
-            $name $old_name [$net getName] $distance $arrival $capture_mean $actual]
+        set through [expr {$delayed ? "[$delay getName] and [$driver getName]" : [$driver getName]}]
+        puts [format "sram lead: %s from %s to %s through %s (%.0f um), clock %.3f ns, read registers %.3f ns, lead %.3f ns" \
+            $name $old_name [$net getName] $through $distance $arrival $capture_mean $actual]
         if {$actual > $limit} { error [format "sram lead: %s leads by %.3f ns, over %.3f" $name $actual $limit] }
     }
 }
