@@ -81,15 +81,24 @@ module wfs_template_updater
   logic [1:0] shift_x;
   logic [1:0] shift_y;
   logic [8:0] gain;
+  logic       slot_enable;
+  logic       slot_clk;
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      slot_reg <= peak_ctx;
-      capture <= peak_ctx.cfg.capture;
-      shift_x <= peak_ctx.cfg.capture ? 2'd0 : peak_x;
-      shift_y <= peak_ctx.cfg.capture ? 2'd0 : peak_y;
-      gain <= peak_ctx.cfg.capture ? 9'd256 : peak_ctx.cfg.gain;
-    end
+  assign slot_enable = launch;
+
+  wfs_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_reg <= peak_ctx;
+    capture <= peak_ctx.cfg.capture;
+    shift_x <= peak_ctx.cfg.capture ? 2'd0 : peak_x;
+    shift_y <= peak_ctx.cfg.capture ? 2'd0 : peak_y;
+    gain <= peak_ctx.cfg.capture ? 9'd256 : peak_ctx.cfg.gain;
   end
 
   // WINDOW READS
@@ -97,23 +106,37 @@ module wfs_template_updater
   logic [3:0] window_word;
   logic [3:0] window_column;
   logic [1:0] window_buffer;
+  logic       window_address_enable;
+  logic       window_address_clk;
 
   assign window_request = start || (active && step[1:0] == 2'd3 && step != 6'd63);
   assign window_word = start ? 4'd0 : step[5:2] + 1'b1;
   assign window_column = start ? peak_ctx.index[3:0] : slot_reg.index[3:0];
   assign window_buffer = start ? peak_ctx.buffer : slot_reg.buffer;
 
+  assign window_address_enable = window_request;
+
+  wfs_clock_gate u_window_address_gate (
+    .clk         (clk),
+    .enable      (window_address_enable),
+    .test_enable (test_enable),
+    .gclk        (window_address_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       upd_bb_rd <= 1'b0;
+    else
+      upd_bb_rd <= window_request;
+  end
+
+  always_ff @(posedge window_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       upd_bb_buf <= '0;
       upd_bb_addr <= '0;
     end else begin
-      upd_bb_rd <= window_request;
-      if (window_request) begin
-        upd_bb_buf <= window_buffer;
-        upd_bb_addr <= {window_word[3:1], window_column, window_word[0]};
-      end
+      upd_bb_buf <= window_buffer;
+      upd_bb_addr <= {window_word[3:1], window_column, window_word[0]};
     end
   end
 
@@ -123,14 +146,24 @@ module wfs_template_updater
   logic [47:0]                     window_word_reg;
   logic [1:0]                      pixel_lane;
   logic [TAPS-1:0][PIXEL_BITS-1:0] window_taps;
+  logic                            window_word_enable;
+  logic                            window_word_clk;
 
   assign pixel_lane = phase - 2'd1;
+  assign window_word_enable = active && step[1:0] == 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (active && step[1:0] == 2'd2)
-      window_word_reg <= upd_bb_data;
+  wfs_clock_gate u_window_word_gate (
+    .clk         (clk),
+    .enable      (window_word_enable),
+    .test_enable (test_enable),
+    .gclk        (window_word_clk)
+  );
+
+  always_ff @(posedge window_word_clk)
+    window_word_reg <= upd_bb_data;
+
+  always_ff @(posedge clk)
     window_taps <= {window_taps[TAPS-2:0], window_word_reg[12 * pixel_lane +: 12]};
-  end
 
   // VALUE STREAM
   // Value p meets the window pixel 8*py + px places from it on tap 10 - 8*py - px.
@@ -140,6 +173,8 @@ module wfs_template_updater
   logic [1:0] value_shift_x;
   logic [1:0] value_shift_y;
   logic [8:0] value_gain;
+  logic       value_enable;
+  logic       value_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,13 +190,20 @@ module wfs_template_updater
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active && step == 6'(VALUE_ARM)) begin
-      value_capture <= capture;
-      value_shift_x <= shift_x;
-      value_shift_y <= shift_y;
-      value_gain <= gain;
-    end
+  assign value_enable = active && step == 6'(VALUE_ARM);
+
+  wfs_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (value_enable),
+    .test_enable (test_enable),
+    .gclk        (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value_capture <= capture;
+    value_shift_x <= shift_x;
+    value_shift_y <= shift_y;
+    value_gain <= gain;
   end
 
   // UPDATE
@@ -209,6 +251,10 @@ module wfs_template_updater
   logic [8:0]               stage_gain;
   logic [TEMPLATE_BITS-1:0] result;
   logic [2:0][TEMPLATE_BITS-1:0] result_pack;
+  logic                     stage_enable;
+  logic                     stage_clk;
+  logic                     write_data_enable;
+  logic                     write_data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -217,24 +263,57 @@ module wfs_template_updater
       stage_valid <= value_active;
   end
 
-  always_ff @(posedge clk) begin
-    if (value_active) begin
-      stage_lane <= value[1:0];
-      stage_template <= template_value;
-      stage_difference <= difference;
-      stage_gain <= value_gain;
-    end
+  assign stage_enable = value_active;
+
+  wfs_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_lane <= value[1:0];
+    stage_template <= template_value;
+    stage_difference <= difference;
+    stage_gain <= value_gain;
   end
 
   assign product = $signed({1'b0, stage_gain}) * $signed(stage_difference);
   assign result = stage_template + 16'(product >>> 8);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid && stage_lane != 2'd3)
-      result_pack[stage_lane] <= result;
-    if (stage_valid && stage_lane == 2'd3)
-      upd_tb_wdata <= {result, result_pack};
+  // Lanes 0 to 2 are held until lane 3 completes the write word.
+  for (genvar lane = 0; lane < 3; lane++) begin : g_result
+    logic                     result_enable;
+    logic                     result_clk;
+    logic [TEMPLATE_BITS-1:0] result_lane;
+
+    assign result_enable = stage_valid && stage_lane == 2'(lane);
+
+    wfs_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_enable),
+      .test_enable (test_enable),
+      .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk)
+      result_lane <= result;
+
+    assign result_pack[lane] = result_lane;
   end
+
+  assign write_data_enable = stage_valid && stage_lane == 2'd3;
+
+  wfs_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_enable),
+    .test_enable (test_enable),
+    .gclk        (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk)
+    upd_tb_wdata <= {result, result_pack};
 
   // TEMPLATE ACCESS
   // Stream 0 reads the template words at phase 1 and stream 1 writes them back at phase 2,
@@ -244,14 +323,21 @@ module wfs_template_updater
   logic [1:0][3:0] stream_word;
   logic [1:0][2:0] stream_bank;
   logic [1:0][4:0] stream_base;
+  logic [1:0]      stream_enable;
+  logic [1:0]      stream_clk;
+  logic            template_address_enable;
+  logic            template_address_clk;
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     localparam int ARM = stream == 0 ? READ_ARM : WRITE_ARM;
     localparam logic [1:0] LOAD_PHASE = 2'(stream);
 
-    logic arm;
+    logic       arm;
+    logic [2:0] bank;
+    logic [4:0] base;
 
     assign arm = active && step == 6'(ARM);
+    assign stream_enable[stream] = arm;
     assign stream_go[stream] = stream_active[stream] && phase == LOAD_PHASE;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -268,27 +354,49 @@ module wfs_template_updater
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (arm) begin
-        stream_bank[stream] <= slot_reg.index[2:0];
-        stream_base[stream] <= {slot_reg.index[3], slot_reg.index[7:4]};
-      end
+    // The write stream's gate also clocks upd_ctx, which loads on the same step.
+    wfs_clock_gate u_stream_gate (
+      .clk         (clk),
+      .enable      (stream_enable[stream]),
+      .test_enable (test_enable),
+      .gclk        (stream_clk[stream])
+    );
+
+    always_ff @(posedge stream_clk[stream]) begin
+      bank <= slot_reg.index[2:0];
+      base <= {slot_reg.index[3], slot_reg.index[7:4]};
     end
+
+    assign stream_bank[stream] = bank;
+    assign stream_base[stream] = base;
   end
+
+  assign template_address_enable = stream_go != 2'b00;
+
+  wfs_clock_gate u_template_address_gate (
+    .clk         (clk),
+    .enable      (template_address_enable),
+    .test_enable (test_enable),
+    .gclk        (template_address_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_tb_rd <= 1'b0;
       upd_tb_wr <= 1'b0;
-      upd_tb_bank <= '0;
-      upd_tb_addr <= '0;
     end else begin
       upd_tb_rd <= stream_go[0];
       upd_tb_wr <= stream_go[1];
-      if (stream_go != 2'b00) begin
-        upd_tb_bank <= stream_bank[stream_go[1]];
-        upd_tb_addr <= {stream_base[stream_go[1]], stream_word[stream_go[1]]};
-      end
+    end
+  end
+
+  always_ff @(posedge template_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_tb_bank <= '0;
+      upd_tb_addr <= '0;
+    end else begin
+      upd_tb_bank <= stream_bank[stream_go[1]];
+      upd_tb_addr <= {stream_base[stream_go[1]], stream_word[stream_go[1]]};
     end
   end
 
@@ -305,10 +413,8 @@ module wfs_template_updater
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active && step == 6'(WRITE_ARM))
-      upd_ctx <= slot_reg;
-  end
+  always_ff @(posedge stream_clk[1])
+    upd_ctx <= slot_reg;
 
   assign upd_busy = pending || active || stream_active != 2'b00 || value_active || stage_valid || last_write;
 
@@ -318,5 +424,12 @@ module wfs_template_updater
   reads_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(READ_ARM) |-> !stream_active[0]);
   values_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(VALUE_ARM) |-> !value_active || value == 6'd63);
   writes_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(WRITE_ARM) |-> !stream_active[1]);
+
+  // Power intent of the gates whose extra loads no output would show
+  window_address_loads : assert property (@(posedge clk) disable iff (!rst_n) window_address_enable |=> upd_bb_rd);
+  window_word_loads : assert property (@(posedge clk) disable iff (!rst_n) window_word_enable |-> $past(upd_bb_rd, 2));
+  stage_loads : assert property (@(posedge clk) disable iff (!rst_n) stage_enable |=> stage_valid);
+  result_loads : assert property (@(posedge clk) disable iff (!rst_n) g_result[2].result_enable |-> $past(value_active && value[1:0] == 2'd2));
+  template_address_loads : assert property (@(posedge clk) disable iff (!rst_n) template_address_enable |=> upd_tb_rd || upd_tb_wr);
 
 endmodule
