@@ -54,19 +54,27 @@ module wfs_noise_estimator
   logic        window_start;
   logic [11:0] thresh;
   logic [11:0] readvar;
+  logic        slot_enable;
+  logic        slot_clk;
 
   assign window_start = win_valid && win_first;
   assign thresh = win_first ? win_ctx.cfg.thresh : slot_thresh;
   assign readvar = win_first ? win_ctx.cfg.readvar : slot_readvar;
+  assign slot_enable = window_start;
 
-  always_ff @(posedge clk) begin
-    if (window_start) begin
-      slot_index <= win_ctx.index;
-      slot_clear <= win_ctx.cfg.clear;
-      slot_thresh <= win_ctx.cfg.thresh;
-      slot_readvar <= win_ctx.cfg.readvar;
-      slot_smooth <= win_ctx.cfg.smooth;
-    end
+  wfs_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_index <= win_ctx.index;
+    slot_clear <= win_ctx.cfg.clear;
+    slot_thresh <= win_ctx.cfg.thresh;
+    slot_readvar <= win_ctx.cfg.readvar;
+    slot_smooth <= win_ctx.cfg.smooth;
   end
 
   // WINDOW SUMS
@@ -74,17 +82,26 @@ module wfs_noise_estimator
   logic        above;
   logic [11:0] truncated;
   logic [12:0] noise_term;
+  logic        sums_enable;
+  logic        sums_clk;
 
   assign excess = {1'b0, win_pixel} - {1'b0, thresh};
   assign above = !excess[12] && excess[11:0] != 12'd0;
   assign truncated = above ? excess[11:0] : 12'd0;
   assign noise_term = above ? {1'b0, truncated} + {1'b0, readvar} : 13'd0;
 
-  always_ff @(posedge clk) begin
-    if (win_valid) begin
-      flux <= (win_first ? 18'd0 : flux) + 18'(truncated);
-      variance <= (win_first ? 19'd0 : variance) + 19'(noise_term);
-    end
+  assign sums_enable = win_valid;
+
+  wfs_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (sums_enable),
+    .test_enable (test_enable),
+    .gclk        (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
+    flux <= (win_first ? 18'd0 : flux) + 18'(truncated);
+    variance <= (win_first ? 19'd0 : variance) + 19'(noise_term);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,6 +133,8 @@ module wfs_noise_estimator
   logic        variance_even;
   logic [31:0] flux_smoothed;
   logic [31:0] variance_smoothed;
+  logic        smoothing_enable;
+  logic        smoothing_clk;
 
   assign old_flux = ns_rdata[31:0];
   assign old_variance = ns_rdata[63:32];
@@ -128,23 +147,33 @@ module wfs_noise_estimator
   assign variance_smoothed = old_variance + (variance_target >> slot_smooth) + ~(old_variance >> slot_smooth)
                              + 32'(variance_even);
 
-  always_ff @(posedge clk) begin
-    if (sums_ready) begin
-      if (slot_clear) begin
-        state_next[31:0] <= flux_target;
-        state_next[63:32] <= variance_target;
-      end else begin
-        state_next[31:0] <= flux_smoothed;
-        state_next[63:32] <= variance_smoothed;
-      end
-      weight_index <= slot_index;
-      weight_clear <= slot_clear;
+  assign smoothing_enable = sums_ready;
+
+  wfs_clock_gate u_smoothing_gate (
+    .clk         (clk),
+    .enable      (smoothing_enable),
+    .test_enable (test_enable),
+    .gclk        (smoothing_clk)
+  );
+
+  always_ff @(posedge smoothing_clk) begin
+    if (slot_clear) begin
+      state_next[31:0] <= flux_target;
+      state_next[63:32] <= variance_target;
+    end else begin
+      state_next[31:0] <= flux_smoothed;
+      state_next[63:32] <= variance_smoothed;
     end
+    weight_index <= slot_index;
+    weight_clear <= slot_clear;
   end
 
   // STATE MEMORY
   // The read for a slot goes out right after its first pixel and the write
   // after its last. A write that meets the next slot's read waits one cycle.
+  logic address_enable;
+  logic address_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_men <= 1'b0;
@@ -162,10 +191,19 @@ module wfs_noise_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign address_enable = window_start || write_pending;
+
+  wfs_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (window_start)
       mem_address <= win_ctx.index;
-    else if (write_pending)
+    else
       mem_address <= weight_index;
   end
 
@@ -194,15 +232,25 @@ module wfs_noise_estimator
   logic [24:0] square_sum;
   logic [4:0]  square_steps;
   logic        square_done;
+  logic        square_enable;
+  logic        square_clk;
 
   assign smoothed_flux = state_next[31:8];
   assign smoothed_variance = state_next[63:40];
   assign square_sum = {1'b0, square[47:24]} + (square[0] ? {1'b0, smoothed_flux} : 25'd0);
+  assign square_enable = state_ready || square_steps != 5'd0;
 
-  always_ff @(posedge clk) begin
+  wfs_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_enable),
+    .test_enable (test_enable),
+    .gclk        (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     if (state_ready)
       square <= {24'd0, smoothed_flux};
-    else if (square_steps != 5'd0)
+    else
       square <= {square_sum, square[23:1]};
   end
 
@@ -225,6 +273,8 @@ module wfs_noise_estimator
   logic divider_busy;
   logic divider_done;
   logic [15:0] quotient;
+  logic weight_enable;
+  logic weight_clk;
 
   assign saturated = square[47:16] >= {8'd0, smoothed_variance};
   assign divide_start = square_done && smoothed_variance != 24'd0 && !saturated;
@@ -245,22 +295,42 @@ module wfs_noise_estimator
     .quotient    (quotient)
   );
 
+  // The weight loads in the cycles that set weight_valid, so its gate enable
+  // waits on the 32-bit saturation compare. It is the latest enable in the unit.
+  assign weight_enable = (square_done && !divide_start) || divider_done;
+
+  wfs_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_enable),
+    .test_enable (test_enable),
+    .gclk        (weight_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       weight_valid <= 1'b0;
+    else
+      weight_valid <= weight_enable;
+  end
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n)
       weight <= 16'd0;
-    end else begin
-      weight_valid <= (square_done && !divide_start) || divider_done;
-      if (divider_done)
-        weight <= quotient;
-      else if (square_done && smoothed_variance == 24'd0)
-        weight <= 16'd0;
-      else if (square_done && saturated)
-        weight <= 16'hffff;
-    end
+    else if (divider_done)
+      weight <= quotient;
+    else if (smoothed_variance == 24'd0)
+      weight <= 16'd0;
+    else
+      weight <= 16'hffff;
   end
 
   assign idle = !collecting && !sums_ready && !state_ready && !write_pending && !mem_men
                 && square_steps == 5'd0 && !square_done && !divider_busy && !divider_done && !weight_valid;
+
+  // CHECKS
+  // Power intent of the gates whose extra loads no output would show
+  sums_loads : assert property (@(posedge clk) disable iff (!rst_n) sums_enable |-> win_valid);
+  address_loads : assert property (@(posedge clk) disable iff (!rst_n) address_enable |=> mem_men);
+  square_loads : assert property (@(posedge clk) disable iff (!rst_n) square_enable |=> square_steps != 5'd0 || square_done);
 
 endmodule
