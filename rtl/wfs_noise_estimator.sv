@@ -274,6 +274,7 @@ module wfs_noise_estimator
   logic divider_done;
   logic [15:0] quotient;
   logic weight_enable;
+  logic weight_gate_enable;
   logic weight_clk;
 
   assign saturated = square[47:16] >= {8'd0, smoothed_variance};
@@ -297,11 +298,14 @@ module wfs_noise_estimator
 
   // The weight loads in the cycles that set weight_valid, so its gate enable
   // waits on the 32-bit saturation compare. It is the latest enable in the unit.
+  // The gate also opens during reset, because a reset held low from power-up
+  // gives the simulator no falling edge to act on.
   assign weight_enable = (square_done && !divide_start) || divider_done;
+  assign weight_gate_enable = weight_enable || !rst_n;
 
   wfs_clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (weight_enable),
+    .enable      (weight_gate_enable),
     .test_enable (test_enable),
     .gclk        (weight_clk)
   );

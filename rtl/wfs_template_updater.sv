@@ -114,7 +114,9 @@ module wfs_template_updater
   assign window_column = start ? peak_ctx.index[3:0] : slot_reg.index[3:0];
   assign window_buffer = start ? peak_ctx.buffer : slot_reg.buffer;
 
-  assign window_address_enable = window_request;
+  // The address gates also open during reset, because a reset held low from power-up
+  // gives the simulator no falling edge to act on.
+  assign window_address_enable = window_request || !rst_n;
 
   wfs_clock_gate u_window_address_gate (
     .clk         (clk),
@@ -371,7 +373,7 @@ module wfs_template_updater
     assign stream_base[stream] = base;
   end
 
-  assign template_address_enable = stream_go != 2'b00;
+  assign template_address_enable = stream_go != 2'b00 || !rst_n;
 
   wfs_clock_gate u_template_address_gate (
     .clk         (clk),
