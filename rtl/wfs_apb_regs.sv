@@ -56,6 +56,11 @@ module wfs_apb_regs
   logic        readable;
   logic        write;
   logic [31:0] read_value;
+  logic [2:0]  control;             // clear, capture, enable
+  logic [8:0]  gain;
+  logic [11:0] thresh;
+  logic [11:0] readvar;
+  logic [2:0]  smooth;
   config_t     settings;
   config_t     transfer;            // no reset, held while cfg_request is high
   logic        dirty;
@@ -112,38 +117,114 @@ module wfs_apb_regs
   // comes straight from a register and the access phase needs no wait state.
   // A transfer whose setup phase fell inside the reset gets its response one
   // cycle into the access phase instead of hanging the bus.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = respond || !presetn;
+
+  wfs_clock_gate u_response_gate (
+    .clk         (pclk),
+    .enable      (response_enable),
+    .test_enable (test_enable),
+    .gclk        (response_clk)
+  );
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
     end else begin
       pready <= respond;
       pslverr <= respond & (pwrite ? ~writable : ~readable);
-      if (respond)
-        prdata <= read_value;
     end
   end
 
+  always_ff @(posedge response_clk or negedge presetn) begin
+    if (!presetn)
+      prdata <= '0;
+    else
+      prdata <= read_value;
+  end
+
   // REGISTER FILE
+  // Gain, threshold and read variance each take a gate, and the short control
+  // and smoothing fields keep their load enables. Every gate in front of a
+  // register with an asynchronous reset also opens during that reset, because
+  // a reset held low from power-up gives the simulator no falling edge to act on.
+  logic gain_enable;
+  logic gain_clk;
+  logic thresh_enable;
+  logic thresh_clk;
+  logic readvar_enable;
+  logic readvar_clk;
+
+  assign gain_enable = write && word == ADDR_GAIN || !presetn;
+  assign thresh_enable = write && word == ADDR_THRESH || !presetn;
+  assign readvar_enable = write && word == ADDR_READVAR || !presetn;
+
+  wfs_clock_gate u_gain_gate (
+    .clk         (pclk),
+    .enable      (gain_enable),
+    .test_enable (test_enable),
+    .gclk        (gain_clk)
+  );
+
+  wfs_clock_gate u_thresh_gate (
+    .clk         (pclk),
+    .enable      (thresh_enable),
+    .test_enable (test_enable),
+    .gclk        (thresh_clk)
+  );
+
+  wfs_clock_gate u_readvar_gate (
+    .clk         (pclk),
+    .enable      (readvar_enable),
+    .test_enable (test_enable),
+    .gclk        (readvar_clk)
+  );
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      settings <= CONFIG_DEFAULT;
+      control <= {CONFIG_DEFAULT.clear, CONFIG_DEFAULT.capture, CONFIG_DEFAULT.enable};
+      smooth <= CONFIG_DEFAULT.smooth;
     end else if (write) begin
-      case (word)
-        ADDR_CTRL: begin
-          settings.enable <= pwdata[0];
-          settings.capture <= pwdata[1];
-          settings.clear <= pwdata[2];
-        end
-        ADDR_GAIN:    settings.gain <= pwdata[8] ? 9'd256 : pwdata[8:0];
-        ADDR_THRESH:  settings.thresh <= pwdata[11:0];
-        ADDR_READVAR: settings.readvar <= pwdata[11:0];
-        ADDR_SMOOTH:  settings.smooth <= pwdata[2:0];
-        default: ;
-      endcase
+      if (word == ADDR_CTRL)
+        control <= pwdata[2:0];
+      if (word == ADDR_SMOOTH)
+        smooth <= pwdata[2:0];
     end
   end
+
+  always_ff @(posedge gain_clk or negedge presetn) begin
+    if (!presetn)
+      gain <= CONFIG_DEFAULT.gain;
+    else
+      gain <= pwdata[8] ? 9'd256 : pwdata[8:0];
+  end
+
+  always_ff @(posedge thresh_clk or negedge presetn) begin
+    if (!presetn)
+      thresh <= CONFIG_DEFAULT.thresh;
+    else
+      thresh <= pwdata[11:0];
+  end
+
+  always_ff @(posedge readvar_clk or negedge presetn) begin
+    if (!presetn)
+      readvar <= CONFIG_DEFAULT.readvar;
+    else
+      readvar <= pwdata[11:0];
+  end
+
+  assign settings = '{
+    enable:  control[0],
+    capture: control[1],
+    clear:   control[2],
+    gain:    gain,
+    thresh:  thresh,
+    readvar: readvar,
+    smooth:  smooth
+  };
 
   // APB SIDE SYNCHRONISERS
   wfs_sync #(
@@ -176,23 +257,47 @@ module wfs_apb_regs
   // The transfer register has no reset, so a presetn that drops the request
   // while the core samples leaves the word intact. It cannot be loaded again
   // until four pclk periods after the reset, long after the core has sampled.
-  always_ff @(posedge pclk) begin
-    if (start_transfer)
-      transfer <= settings;
-  end
+  logic transfer_enable;
+  logic transfer_clk;
+
+  assign transfer_enable = start_transfer;
+
+  wfs_clock_gate u_transfer_gate (
+    .clk         (pclk),
+    .enable      (transfer_enable),
+    .test_enable (test_enable),
+    .gclk        (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk)
+    transfer <= settings;
 
   // STATUS RECEIVER
+  logic status_enable;
+  logic status_clk;
+
   assign status_capture = status_request_seen & ~status_ack;
+  assign status_enable = status_capture || !presetn;
+
+  wfs_clock_gate u_status_gate (
+    .clk         (pclk),
+    .enable      (status_enable),
+    .test_enable (test_enable),
+    .gclk        (status_clk)
+  );
 
   always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
+    if (!presetn)
       status_ack <= 1'b0;
-      status <= '0;
-    end else begin
+    else
       status_ack <= status_request_seen;
-      if (status_capture)
-        status <= snapshot;
-    end
+  end
+
+  always_ff @(posedge status_clk or negedge presetn) begin
+    if (!presetn)
+      status <= '0;
+    else
+      status <= snapshot;
   end
 
   // CORE SIDE SYNCHRONISERS
@@ -219,7 +324,18 @@ module wfs_apb_regs
   assign settled = &holdoff;
 
   // CONFIGURATION RECEIVER
+  logic staged_enable;
+  logic staged_clk;
+
   assign take = settled & cfg_request_seen & ~cfg_ack;
+  assign staged_enable = take || !rst_core_n;
+
+  wfs_clock_gate u_staged_gate (
+    .clk         (clk_core),
+    .enable      (staged_enable),
+    .test_enable (test_enable),
+    .gclk        (staged_clk)
+  );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -227,15 +343,19 @@ module wfs_apb_regs
       cfg_received <= 1'b0;
       cfg_asking <= 1'b0;
       cfg_ready <= 1'b0;
-      cfg_staged <= CONFIG_DEFAULT;
     end else begin
       cfg_ack <= take | (cfg_ack & cfg_request_seen);
       cfg_received <= cfg_received | take;
       cfg_asking <= ~cfg_received & ~take;
       cfg_ready <= cfg_ready | take | (settled & ~apb_running_seen);
-      if (take)
-        cfg_staged <= transfer;
     end
+  end
+
+  always_ff @(posedge staged_clk or negedge rst_core_n) begin
+    if (!rst_core_n)
+      cfg_staged <= CONFIG_DEFAULT;
+    else
+      cfg_staged <= transfer;
   end
 
   // STATUS SENDER
@@ -250,15 +370,31 @@ module wfs_apb_regs
       status_request <= 1'b0;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (start_snapshot) begin
-      snapshot.valid <= stat_valid;
-      snapshot.ready <= cfg_received;
-      snapshot.bist <= stat_bist;
-      snapshot.frames <= stat_frames;
-      snapshot.line_errors <= stat_line_errors;
-      snapshot.frame_errors <= stat_frame_errors;
-    end
+  logic snapshot_enable;
+  logic snapshot_clk;
+
+  assign snapshot_enable = start_snapshot;
+
+  wfs_clock_gate u_snapshot_gate (
+    .clk         (clk_core),
+    .enable      (snapshot_enable),
+    .test_enable (test_enable),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot.valid <= stat_valid;
+    snapshot.ready <= cfg_received;
+    snapshot.bist <= stat_bist;
+    snapshot.frames <= stat_frames;
+    snapshot.line_errors <= stat_line_errors;
+    snapshot.frame_errors <= stat_frame_errors;
   end
+
+  // CHECKS
+  // Power intent of the gates whose extra loads no output would show
+  response_loads : assert property (@(posedge pclk) disable iff (!presetn) response_enable |=> pready);
+  staged_loads : assert property (@(posedge clk_core) disable iff (!rst_core_n) staged_enable |=> $rose(cfg_ack));
+  snapshot_loads : assert property (@(posedge clk_core) disable iff (!rst_core_n) snapshot_enable |=> $rose(status_request));
 
 endmodule
