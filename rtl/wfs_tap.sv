@@ -201,10 +201,22 @@ module wfs_tap (
       data_shifted[0] = tdi;
   end
 
-  always_ff @(posedge tck) begin
+  logic data_shift_enable;
+  logic data_shift_clk;
+
+  assign data_shift_enable = state == CAPTURE_DR || state == SHIFT_DR;
+
+  wfs_clock_gate u_data_shift_gate (
+    .clk         (tck),
+    .enable      (data_shift_enable),
+    .test_enable (test_enable),
+    .gclk        (data_shift_clk)
+  );
+
+  always_ff @(posedge data_shift_clk) begin
     if (state == CAPTURE_DR)
       data_shift <= data_capture;
-    else if (state == SHIFT_DR)
+    else
       data_shift <= data_shifted;
   end
 
