@@ -208,22 +208,22 @@ module wfs_noise_estimator
   end
 
   wfs_sram_256x64 u_state (
-    .clk       (clk),
+    .clk         (clk),
     .test_enable (test_enable),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .men       (mem_men),
-    .wen       (mem_wen),
-    .ren       (mem_ren),
-    .addr      (mem_address),
-    .din       (state_next),
-    .rdata     (ns_rdata),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[7:0]),
-    .bist_din  ({64{bist_din}})
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .men         (mem_men),
+    .wen         (mem_wen),
+    .ren         (mem_ren),
+    .addr        (mem_address),
+    .din         (state_next),
+    .rdata       (ns_rdata),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[7:0]),
+    .bist_din    ({64{bist_din}})
   );
 
   // SQUARE OF THE FLUX
