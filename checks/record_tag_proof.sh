@@ -8,11 +8,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # SOURCES
-# The frontend reads no concurrent assertions, so their lines are left out of the copies.
+# The frontend reads no concurrent assertions, so each is left out of the copies, over all its lines.
 sources="wfs_pkg.sv wfs_shift_pkg.sv wfs_clock_gate.sv wfs_sram_256x48.sv wfs_sram_256x64.sv wfs_divider.sv
   wfs_band_port.sv wfs_scheduler.sv wfs_correlator.sv wfs_peak_fit.sv wfs_noise_estimator.sv wfs_record_out.sv"
 for source in $sources; do
-  grep -v ': assert property' "$root/rtl/$source" > "$work/$source"
+  awk '/: assert property/ { skip = 1 } skip { if ($0 ~ /\);[[:space:]]*$/) skip = 0; next } { print }' "$root/rtl/$source" > "$work/$source"
 done
 cp "$root/checks/record_tag_proof.sv" "$work/"
 
@@ -64,10 +64,7 @@ esac
   echo "$engine"
   echo
   echo "[script]"
-  echo "read_slang $defines cells.sv $(echo $sources) record_tag_proof.sv --top record_tag_proof"
-  echo "hierarchy -top record_tag_proof"
-  echo "proc"
-  echo "flatten"
+  echo "read_rtlil design.il"
   echo "cutpoint w:u_scheduler.slot_ctx w:u_scheduler.pending w:u_correlator.sum_values w:u_correlator.win_pixel"
   echo "cutpoint w:u_noise.state_next w:u_noise.square"
   echo "opt_clean"
@@ -76,12 +73,20 @@ esac
   echo "opt_clean"
   echo
   echo "[files]"
-  for source in cells.sv $sources record_tag_proof.sv; do
-    echo "$work/$source"
-  done
+  echo "$work/design.il"
 } > "$work/record_tag.sby"
 
+# CLOCK GATES
+# The engine takes every flip-flop as clocked on each step, so each gate becomes the load enable of the flip-flops below it.
 cd "$work"
+echo "read_slang $defines cells.sv $(echo $sources) record_tag_proof.sv --top record_tag_proof
+hierarchy -top record_tag_proof
+proc
+flatten
+opt_clean" > read.ys
+GATE_SCRIPT=read.ys GATE_OUTPUT=design.il yosys -q -y "$root/checks/gate_enables.py" > gate_enables.log 2>&1 || { tail -20 gate_enables.log; exit 1; }
+grep 'gate enables' gate_enables.log
+
 sby -f record_tag.sby > proof.log 2>&1 || true
 grep -E 'Assert failed|summary: (Elapsed clock|engine|counterexample)|DONE \(' proof.log || tail -20 proof.log
 grep -q 'DONE (PASS' proof.log

@@ -4,6 +4,7 @@ module record_tag_proof
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   // INGEST AND CONFIGURATION
   input  config_t     cfg_staged,
@@ -23,6 +24,11 @@ module record_tag_proof
   // TEMPLATE DATA
   input  logic [63:0] corr_tb_data
 );
+
+  // TEST ENABLE
+  logic test_enable;
+
+  assign test_enable = scan_mode && scan_en;
 
   // RESET FIRST
   logic started = 1'b0;
