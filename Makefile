@@ -253,5 +253,6 @@ FORCE:
 -include checks/checks.mk
 -include checks/spares.mk
 -include checks/template_readback.mk
+-include checks/power.mk
 include checks/lef.mk
 include eco/eco.mk
