@@ -6,11 +6,10 @@ WORKLOAD := +test=workload +seed=1
 WORKLOAD_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # CLOCK GATE DUTY
+# A measurement for the gating table, not a sign-off check, so make signoff leaves it out.
 # A wrapper binds a counter into every wfs_clock_gate and runs the workload on the RTL. The gates, their
 # clocks and the flip-flops behind each are read from the synthesized netlist, and each gate of the one
 # must be in the other.
-CHECKS += gate-duty
-BAD_CHECKS += gate-duty-bad
 DUTY_DIR := $(BUILD)/gate_duty
 DUTY_NETLIST ?= $(NETLIST)
 DUTY_FILES = $(RTL_FILES) $(filter-out $(PACKAGES),$(BENCH_FILES)) checks/gate_duty_tb.sv $(GATE_MODELS)
@@ -31,10 +30,9 @@ gate-duty-bad: gate-duty
 	$(call refuse,$(call gate_duty,$(DUTY_DIR)/gclk_renamed.v,$(DUTY_DIR)/gate_duty_bad.log),$(DUTY_DIR)/gate_duty_bad.log,_renamed clocks no flip-flop)
 
 # POWER ESTIMATE
+# A judgement of a layout stage before routing; sign-off's power check alone signs power off, so make signoff leaves this out.
 # The workload runs on a layout stage's own netlist at each grade's period, and its activity is read
 # into a typical-corner power report of that stage with placement-estimated parasitics.
-CHECKS += power-estimate
-BAD_CHECKS += power-estimate-bad
 POWER_STAGE ?= 3_4_placed
 POWER_DIR = $(BUILD)/power/$(POWER_STAGE)
 POWER_GRADES := 115 130
