@@ -59,6 +59,11 @@ module wfs_correlator
   logic [1:0] request_buffer;
   logic [3:0] request_word;
 
+  logic       read_address_clk;
+  logic       slot_clk;
+  logic       sum_ctx_load;
+  logic       sum_ctx_clk;
+
   assign request = slot_open || (reading && phase == 2'd3);
   assign request_index = slot_open ? slot_ctx.index : slot_reg.index;
   assign request_buffer = slot_open ? slot_ctx.buffer : slot_reg.buffer;
@@ -69,11 +74,7 @@ module wfs_correlator
       reading <= 1'b0;
       read_index <= '0;
       corr_bb_rd <= 1'b0;
-      corr_bb_buf <= '0;
-      corr_bb_addr <= '0;
       corr_tb_rd <= 1'b0;
-      corr_tb_bank <= '0;
-      corr_tb_addr <= '0;
     end else begin
       if (slot_open) begin
         reading <= 1'b1;
@@ -86,23 +87,55 @@ module wfs_correlator
 
       corr_bb_rd <= request;
       corr_tb_rd <= request;
-      if (request) begin
-        corr_bb_buf <= request_buffer;
-        corr_bb_addr <= {request_word[3:1], request_index[3:0], request_word[0]};
-        corr_tb_bank <= request_index[2:0];
-        corr_tb_addr <= {request_index[3], request_index[7:4], request_word};
-      end
     end
   end
 
+  // READ ADDRESSES
+  wfs_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (test_enable),
+    .gclk        (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_bb_buf <= '0;
+      corr_bb_addr <= '0;
+      corr_tb_bank <= '0;
+      corr_tb_addr <= '0;
+    end else begin
+      corr_bb_buf <= request_buffer;
+      corr_bb_addr <= {request_word[3:1], request_index[3:0], request_word[0]};
+      corr_tb_bank <= request_index[2:0];
+      corr_tb_addr <= {request_index[3], request_index[7:4], request_word};
+    end
+  end
+
+  // SLOT CONTEXT
   // The next slot can open before this one's sums are complete, so the context moves on
   // to sum_ctx with the last read.
-  always_ff @(posedge clk) begin
-    if (slot_open)
-      slot_reg <= slot_ctx;
-    if (reading && phase == 2'd3 && read_index == 4'd15)
-      sum_ctx <= slot_reg;
-  end
+  assign sum_ctx_load = reading && phase == 2'd3 && read_index == 4'd15;
+
+  wfs_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_open),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  wfs_clock_gate u_sum_ctx_gate (
+    .clk         (clk),
+    .enable      (sum_ctx_load),
+    .test_enable (test_enable),
+    .gclk        (sum_ctx_clk)
+  );
+
+  always_ff @(posedge slot_clk)
+    slot_reg <= slot_ctx;
+
+  always_ff @(posedge sum_ctx_clk)
+    sum_ctx <= slot_reg;
 
   assign win_ctx = slot_reg;
 
@@ -240,5 +273,11 @@ module wfs_correlator
   end
 
   assign corr_busy = slot_open || slots_in_flight != 2'd0 || fit_busy || upd_busy;
+
+  // CHECKS
+  // An open read address or slot gate changes no output, so each gated clock is held to the
+  // cycles in which its registers load.
+  read_address_gated : assert property (@(posedge read_address_clk) disable iff (!rst_n || test_enable) slot_open || (reading && phase == 2'd3));
+  slot_gated : assert property (@(posedge slot_clk) disable iff (!rst_n || test_enable) slot_open);
 
 endmodule
