@@ -47,20 +47,45 @@ module wfs_divider #(
   end
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  logic divisor_clk;
+  logic remainder_load;
+  logic remainder_clk;
+
+  assign remainder_load = start || busy;
+
+  wfs_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (divisor_clk)
+  );
+
+  wfs_clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (remainder_load),
+    .test_enable (test_enable),
+    .gclk        (remainder_clk)
+  );
+
+  always_ff @(posedge divisor_clk)
+    divisor <= denominator;
+
+  always_ff @(posedge remainder_clk) begin
     if (start) begin
       remainder <= DENOMINATOR_BITS'(numerator >> QUOTIENT_BITS);
       quotient <= numerator[QUOTIENT_BITS-1:0];
-      divisor <= denominator;
-    end else if (busy) begin
-      if (!trial[DENOMINATOR_BITS]) begin
-        remainder <= trial[DENOMINATOR_BITS-1:0];
-        quotient <= {quotient[QUOTIENT_BITS-2:0], 1'b1};
-      end else begin
-        remainder <= {remainder[DENOMINATOR_BITS-2:0], quotient[QUOTIENT_BITS-1]};
-        quotient <= {quotient[QUOTIENT_BITS-2:0], 1'b0};
-      end
+    end else if (!trial[DENOMINATOR_BITS]) begin
+      remainder <= trial[DENOMINATOR_BITS-1:0];
+      quotient <= {quotient[QUOTIENT_BITS-2:0], 1'b1};
+    end else begin
+      remainder <= {remainder[DENOMINATOR_BITS-2:0], quotient[QUOTIENT_BITS-1]};
+      quotient <= {quotient[QUOTIENT_BITS-2:0], 1'b0};
     end
   end
+
+  // CHECKS
+  // An open remainder gate only moves the quotient after done, which no user reads, so its clock
+  // is held to the start and busy cycles.
+  remainder_gated : assert property (@(posedge remainder_clk) disable iff (!rst_n || test_enable) start || busy);
 
 endmodule
