@@ -74,18 +74,42 @@ module wfs_peak_fit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic peak_load;
+  logic peak_clk;
+  logic fit_ctx_clk;
+
+  // The 34-bit compare reaches this gate's enable, which must settle before the clock reaches
+  // the gate, earlier than at the registers.
+  assign peak_load = sum_valid || (scanning && candidate > best_sum);
+
+  wfs_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_load),
+    .test_enable (test_enable),
+    .gclk        (peak_clk)
+  );
+
+  wfs_clock_gate u_fit_ctx_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (test_enable),
+    .gclk        (fit_ctx_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (sum_valid) begin
       best_sum <= sum_values[0];
       peak_x <= '0;
       peak_y <= '0;
-      fit_ctx <= sum_ctx;
-    end else if (scanning && candidate > best_sum) begin
+    end else begin
       best_sum <= candidate;
       peak_x <= candidate_x;
       peak_y <= candidate_y;
     end
   end
+
+  always_ff @(posedge fit_ctx_clk)
+    fit_ctx <= sum_ctx;
 
   assign peak_valid = setup;
 
@@ -150,6 +174,7 @@ module wfs_peak_fit
   logic [DENOMINATOR_BITS-1:0] held_denominator;
   logic [1:0]                  fits_reg;
   logic [1:0]                  negative_reg;
+  logic                        held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -163,10 +188,18 @@ module wfs_peak_fit
       fits_reg[axis] <= fits;
       negative_reg[axis] <= negative;
     end
-    if (second_setup) begin
-      held_numerator <= numerator;
-      held_denominator <= denominator;
-    end
+  end
+
+  wfs_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (second_setup),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_numerator <= numerator;
+    held_denominator <= denominator;
   end
 
   // DIVISION
@@ -201,25 +234,43 @@ module wfs_peak_fit
   end
 
   // SLOPES
-  logic [15:0]      whole;
-  logic [15:0]      fraction;
-  logic [1:0][15:0] slope;
-  logic [1:0]       nofit;
+  logic [15:0] whole;
+  logic [15:0] fraction;
+  logic [15:0] slope;
+  logic        slope_x_load;
+  logic        slope_y_load;
+  logic        slope_x_clk;
+  logic        slope_y_clk;
 
   assign whole = {{2{peak_position[divider_axis][1]}}, peak_position[divider_axis], 12'd0};
   assign fraction = negative_reg[divider_axis] ? -16'(quotient) : 16'(quotient);
+  assign slope = fits_reg[divider_axis] ? whole + fraction : whole;
+  assign slope_x_load = divider_done && !divider_axis;
+  assign slope_y_load = divider_done && divider_axis;
 
-  always_ff @(posedge clk) begin
-    if (divider_done) begin
-      slope[divider_axis] <= fits_reg[divider_axis] ? whole + fraction : whole;
-      nofit[divider_axis] <= !fits_reg[divider_axis];
-    end
+  wfs_clock_gate u_slope_x_gate (
+    .clk         (clk),
+    .enable      (slope_x_load),
+    .test_enable (test_enable),
+    .gclk        (slope_x_clk)
+  );
+
+  wfs_clock_gate u_slope_y_gate (
+    .clk         (clk),
+    .enable      (slope_y_load),
+    .test_enable (test_enable),
+    .gclk        (slope_y_clk)
+  );
+
+  always_ff @(posedge slope_x_clk) begin
+    fit_slope_x <= slope;
+    fit_nofit_x <= !fits_reg[divider_axis];
   end
 
-  assign fit_slope_x = slope[0];
-  assign fit_slope_y = slope[1];
-  assign fit_nofit_x = nofit[0];
-  assign fit_nofit_y = nofit[1];
+  always_ff @(posedge slope_y_clk) begin
+    fit_slope_y <= slope;
+    fit_nofit_y <= !fits_reg[divider_axis];
+  end
 
   // HANDSHAKE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,5 +289,10 @@ module wfs_peak_fit
   // CHECKS
   sums_held : assert property (@(posedge clk) disable iff (!rst_n) scanning || setup || second_setup |-> $stable(sum_values));
   one_slot_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) sum_valid |-> !fit_busy);
+
+  // The context and y slope are read only as fit_valid rises, so an open gate on either changes
+  // no output, and their clocks are held to the load cycles.
+  fit_ctx_gated : assert property (@(posedge fit_ctx_clk) disable iff (!rst_n || test_enable) sum_valid);
+  slope_y_gated : assert property (@(posedge slope_y_clk) disable iff (!rst_n || test_enable) divider_done && divider_axis);
 
 endmodule
