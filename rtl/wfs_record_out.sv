@@ -37,22 +37,38 @@ module wfs_record_out
   logic [15:0] held_weight;
   logic [5:0]  gap;
   logic        emit;
+  logic        held_fit_clk;
+  logic        held_weight_clk;
+  logic        record_clk;
 
   // Both halves arrive once per slot and in slot order, so one register each is enough
-  always_ff @(posedge clk) begin
-    if (fit_valid) begin
-      held_slope_x <= fit_slope_x;
-      held_slope_y <= fit_slope_y;
-      held_nofit_x <= fit_nofit_x;
-      held_nofit_y <= fit_nofit_y;
-      held_index <= fit_ctx.index;
-      held_invalid <= fit_ctx.invalid;
-      held_capture <= fit_ctx.cfg.capture;
-      held_tag <= fit_ctx.tag;
-    end
-    if (weight_valid)
-      held_weight <= weight;
+  wfs_clock_gate u_held_fit_gate (
+    .clk         (clk),
+    .enable      (fit_valid),
+    .test_enable (test_enable),
+    .gclk        (held_fit_clk)
+  );
+
+  wfs_clock_gate u_held_weight_gate (
+    .clk         (clk),
+    .enable      (weight_valid),
+    .test_enable (test_enable),
+    .gclk        (held_weight_clk)
+  );
+
+  always_ff @(posedge held_fit_clk) begin
+    held_slope_x <= fit_slope_x;
+    held_slope_y <= fit_slope_y;
+    held_nofit_x <= fit_nofit_x;
+    held_nofit_y <= fit_nofit_y;
+    held_index <= fit_ctx.index;
+    held_invalid <= fit_ctx.invalid;
+    held_capture <= fit_ctx.cfg.capture;
+    held_tag <= fit_ctx.tag;
   end
+
+  always_ff @(posedge held_weight_clk)
+    held_weight <= weight;
 
   // The fit and weight latencies both vary with the data, so records are
   // spaced by 64 cycles here to keep the port at one record per slot time.
@@ -63,7 +79,6 @@ module wfs_record_out
       fit_waiting <= 1'b0;
       weight_waiting <= 1'b0;
       slope_valid <= 1'b0;
-      slope_record <= 64'd0;
       gap <= 6'd0;
     end else begin
       fit_waiting <= fit_valid || (fit_waiting && !emit);
@@ -73,10 +88,23 @@ module wfs_record_out
         gap <= 6'd63;
       else if (gap != 6'd0)
         gap <= gap - 6'd1;
-      if (emit)
-        slope_record <= {held_tag, held_capture, held_invalid, held_nofit_y, held_nofit_x,
-                         held_index, held_weight, held_slope_y, held_slope_x};
     end
+  end
+
+  // RECORD
+  wfs_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (test_enable),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n)
+      slope_record <= 64'd0;
+    else
+      slope_record <= {held_tag, held_capture, held_invalid, held_nofit_y, held_nofit_x,
+                       held_index, held_weight, held_slope_y, held_slope_x};
   end
 
   assign idle = !fit_waiting && !weight_waiting && !slope_valid;
@@ -84,5 +112,10 @@ module wfs_record_out
   // CHECKS
   fit_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) fit_valid |-> !fit_waiting || emit);
   weight_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) weight_valid |-> !weight_waiting || emit);
+
+  // The fit and weight inputs hold until after the record leaves, so an open holding gate
+  // changes no output, and its clock is held to the valid cycles.
+  held_fit_gated : assert property (@(posedge held_fit_clk) disable iff (!rst_n || test_enable) fit_valid);
+  held_weight_gated : assert property (@(posedge held_weight_clk) disable iff (!rst_n || test_enable) weight_valid);
 
 endmodule
