@@ -121,33 +121,70 @@ module wfs_scheduler
   end
 
   // SLOT CONTEXT
+  logic slot_ctx_clk;
+  logic applied_load;
+  logic applied_clk;
+
+  assign applied_load = open && frame_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       slot_open <= 1'b0;
+    else
+      slot_open <= open;
+  end
+
+  wfs_clock_gate u_slot_ctx_gate (
+    .clk         (clk),
+    .enable      (open),
+    .test_enable (test_enable),
+    .gclk        (slot_ctx_clk)
+  );
+
+  always_ff @(posedge slot_ctx_clk or negedge rst_n) begin
+    if (!rst_n)
       slot_ctx <= '0;
+    else begin
+      slot_ctx.index <= {band, column};
+      slot_ctx.buffer <= slot_buffer;
+      slot_ctx.tag <= frame_first ? frames[3:0] : tag;
+      slot_ctx.invalid <= !(templates_trusted && state_trusted);
+      slot_ctx.cfg <= frame_first ? cfg_staged : applied;
+    end
+  end
+
+  // FRAME SET
+  wfs_clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (applied_load),
+    .test_enable (test_enable),
+    .gclk        (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk or negedge rst_n) begin
+    if (!rst_n) begin
       applied <= CONFIG_DEFAULT;
       tag <= 4'd0;
     end else begin
-      slot_open <= open;
-      if (open) begin
-        slot_ctx.index <= {band, column};
-        slot_ctx.buffer <= slot_buffer;
-        slot_ctx.tag <= frame_first ? frames[3:0] : tag;
-        slot_ctx.invalid <= !(templates_trusted && state_trusted);
-        slot_ctx.cfg <= frame_first ? cfg_staged : applied;
-        if (frame_first) begin
-          applied <= cfg_staged;
-          tag <= frames[3:0];
-        end
-      end
+      applied <= cfg_staged;
+      tag <= frames[3:0];
     end
   end
 
   // FRAME COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frames_clk;
+
+  wfs_clock_gate u_frames_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (test_enable),
+    .gclk        (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
     if (!rst_n)
       frames <= 16'd0;
-    else if (frame_start)
+    else
       frames <= frames + 16'd1;
   end
 
@@ -169,5 +206,10 @@ module wfs_scheduler
 
   assign trusted = templates_trusted && state_trusted;
   assign idle = !slot_open;
+
+  // CHECKS
+  // The correlator reads the context only while slot_open is high, so an open context gate
+  // changes no output, and its clock is held to the opening cycles.
+  slot_ctx_gated : assert property (@(posedge slot_ctx_clk) disable iff (!rst_n || test_enable) open);
 
 endmodule
