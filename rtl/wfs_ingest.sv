@@ -91,48 +91,90 @@ module wfs_ingest (
   assign frame_done = take && pixel_row == 7'd127 && pixel_column == 7'd127;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_frame <= 1'b0;
-      column <= 7'd0;
-      row <= 7'd0;
-    end else begin
-      if (accept)
-        in_frame <= 1'b1;
-      else if (drop || frame_done)
-        in_frame <= 1'b0;
-      if (take) begin
-        column <= pixel_column + 7'd1;
-        if (pixel_column == 7'd127)
-          row <= pixel_row + 7'd1;
-        else
-          row <= pixel_row;
-      end
-    end
-  end
-
-  // ERROR COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_errors <= 8'd0;
-      frame_errors <= 8'd0;
-    end else begin
-      if ((short_line || long_line) && line_errors != 8'hff)
-        line_errors <= line_errors + 8'd1;
-      if (early_start && frame_errors != 8'hff)
-        frame_errors <= frame_errors + 8'd1;
-    end
+    else if (accept)
+      in_frame <= 1'b1;
+    else if (drop || frame_done)
+      in_frame <= 1'b0;
   end
 
   // PACKING
-  always_ff @(posedge clk) begin
-    if (take)
-      pack <= {pixel_data, pack[35:12]};
-    if (word_complete) begin
-      write_data <= {pixel_data, pack};
-      write_address <= {pixel_row[2:0], pixel_column[6:2]};
-      window_last <= pixel_row[2:0] == 3'd7 && pixel_column[2];
-      band_last <= pixel_row[2:0] == 3'd7 && pixel_column[6:2] == 5'd31;
+  logic pack_clk;
+  logic word_clk;
+
+  wfs_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gclk        (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= 7'd0;
+      row <= 7'd0;
+    end else begin
+      column <= pixel_column + 7'd1;
+      if (pixel_column == 7'd127)
+        row <= pixel_row + 7'd1;
+      else
+        row <= pixel_row;
     end
+  end
+
+  always_ff @(posedge pack_clk)
+    pack <= {pixel_data, pack[35:12]};
+
+  wfs_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_complete),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_data <= {pixel_data, pack};
+    write_address <= {pixel_row[2:0], pixel_column[6:2]};
+    window_last <= pixel_row[2:0] == 3'd7 && pixel_column[2];
+    band_last <= pixel_row[2:0] == 3'd7 && pixel_column[6:2] == 5'd31;
+  end
+
+  // ERROR COUNTS
+  logic line_error_count;
+  logic frame_error_count;
+  logic line_errors_clk;
+  logic frame_errors_clk;
+
+  assign line_error_count = (short_line || long_line) && line_errors != 8'hff;
+  assign frame_error_count = early_start && frame_errors != 8'hff;
+
+  wfs_clock_gate u_line_errors_gate (
+    .clk         (clk),
+    .enable      (line_error_count),
+    .test_enable (test_enable),
+    .gclk        (line_errors_clk)
+  );
+
+  wfs_clock_gate u_frame_errors_gate (
+    .clk         (clk),
+    .enable      (frame_error_count),
+    .test_enable (test_enable),
+    .gclk        (frame_errors_clk)
+  );
+
+  always_ff @(posedge line_errors_clk or negedge rst_n) begin
+    if (!rst_n)
+      line_errors <= 8'd0;
+    else
+      line_errors <= line_errors + 8'd1;
+  end
+
+  always_ff @(posedge frame_errors_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_errors <= 8'd0;
+    else
+      frame_errors <= frame_errors + 8'd1;
   end
 
   // HOLDING REGISTER
