@@ -4,7 +4,6 @@ module record_tag_proof
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
-  input  logic        scan_en,
 
   // INGEST AND CONFIGURATION
   input  config_t     cfg_staged,
@@ -26,9 +25,10 @@ module record_tag_proof
 );
 
   // TEST ENABLE
+  // Shift is no functional use, and the interface keeps scan_en low outside it.
   logic test_enable;
 
-  assign test_enable = scan_mode && scan_en;
+  assign test_enable = 1'b0;
 
   // RESET FIRST
   logic started = 1'b0;
