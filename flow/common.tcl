@@ -78,9 +78,10 @@ proc clock_root {iterm} {
     return [list "" $inverted]
 }
 
+# A clock gate is sequential and has a CLK pin too, but no D.
 proc is_flop {inst} {
     set master [$inst getMaster]
-    expr {![$master isBlock] && [$master isSequential] && [$inst findITerm CLK] ne "NULL"}
+    expr {![$master isBlock] && [$master isSequential] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}
 }
 
 # The cell behind a net, past buffers and inverters: a port, a flip-flop, other logic or nothing.

@@ -32,6 +32,22 @@ proc lead_remove_idle {net} {
     return $removed
 }
 
+# Whether a tree buffer hangs from the clock port through buffers alone. A buffer below a clock gate would stop the macro's clock whenever the gate closes, and its net can carry the clock's name too.
+proc lead_ungated {inst clock} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $clock}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[lsearch -exact $::cts_buffers [[$inst getMaster] getName]] < 0} { return 0 }
+    }
+    return 0
+}
+
 proc lead_mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -41,13 +57,13 @@ proc lead_macro_clocks {clock lead limit reach buffer_master buffer_delay} {
     set clock_pins {A_CLK A_BIST_CLK}
     set count 0
 
-    # Tree buffers of the clock that can take one more load.
+    # Tree buffers of the clock, above every clock gate, that can take one more load.
     set buffers {}
     foreach inst [$block getInsts] {
         # The database escapes the brackets in a name, as a pattern for get_pins needs them.
         set pattern [$inst getName]
         set name [string map {\\[ [ \\] ]} $pattern]
-        if {![string match clkbuf_*_$clock $name]} continue
+        if {![string match clkbuf_*_$clock $name] || ![lead_ungated $inst $clock]} continue
         set net [[$inst findITerm X] getNet]
         if {[llength [$net getITerms]] - 1 >= 8} continue
         lappend buffers [list $inst $net [lead_arrival [get_pins $name/X]] $name]
