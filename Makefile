@@ -103,7 +103,7 @@ $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$<,$@,$(FINAL)_gds.log)
 
 # TIMING AFTER PLACEMENT
-$(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_4_placed.odb FORCE
+$(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_4_placed.odb $(SDC_FILES) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(LAYOUT_DIR)/reports/3_5_timing_summary.txt: $(LAYOUT_DIR)/3_5_timing.sha

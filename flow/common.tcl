@@ -128,6 +128,73 @@ proc report_latencies {channel clocks} {
     }
 }
 
+# Enable timing of every clock gate: setup and hold at its GATE pin in each mode, the worse of the slow and fast corners, and the worst gate of each mode and check. The test enable is constant in every mode and has no check.
+proc report_clock_gates {path} {
+    set gates [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} { $inst getName } else continue
+    }]
+    set report [open $path w]
+    puts $report "[llength $gates] clock gates ($::clock_gate_cell), enable checks in ns by mode, each the worse of slow and fast; mbist reads the func constraints"
+    if {![llength $gates]} {
+        close $report
+        return
+    }
+
+    set slacks {}
+    set pins [get_pins [lmap name $gates { set name $name/GATE }]]
+    foreach scene [get_scenes] {
+        regexp {^(.*)_([a-z]+)$} [$scene name] -> mode corner
+        foreach {delay check} {max setup min hold} {
+            foreach end [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count [llength $gates] \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set gate [get_full_name [[$end pin] instance]]
+                set slack [expr {[$end slack] * 1e9}]
+                if {![dict exists $slacks $gate $mode $check] || $slack < [lindex [dict get $slacks $gate $mode $check] 0]} {
+                    dict set slacks $gate $mode $check [list $slack $corner]
+                }
+            }
+        }
+    }
+
+    set line [format "%-60s" gate]
+    foreach mode $::timing_modes {
+        append line [format " %9s %9s" ${mode}_setup ${mode}_hold]
+    }
+    puts $report $line
+    set worst {}
+    foreach name [lsort $gates] {
+        set gate [string map {\\ {}} $name]
+        set line [format "%-60s" $gate]
+        foreach mode $::timing_modes {
+            foreach check {setup hold} {
+                if {![dict exists $slacks $gate $mode $check]} {
+                    append line [format " %9s" -]
+                    continue
+                }
+                lassign [dict get $slacks $gate $mode $check] slack corner
+                append line [format " %9.3f" $slack]
+                if {![dict exists $worst $mode $check] || $slack < [lindex [dict get $worst $mode $check] 0]} {
+                    dict set worst $mode $check [list $slack $corner $gate]
+                }
+            }
+        }
+        puts $report $line
+    }
+
+    puts $report "\nworst by mode"
+    foreach mode $::timing_modes {
+        foreach check {setup hold} {
+            if {[dict exists $worst $mode $check]} {
+                lassign [dict get $worst $mode $check] slack corner gate
+                puts $report [format "%-8s %-6s %9.3f  %-5s %s" $mode $check $slack $corner $gate]
+            } else {
+                puts $report [format "%-8s %-6s %9s" $mode $check unchecked]
+            }
+        }
+    }
+    close $report
+}
+
 proc cell_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {

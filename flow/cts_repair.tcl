@@ -31,5 +31,6 @@ puts $summary [format "\nhold repair added %.0f um2, %.2f%% of %.0f um2 of cells
 close $summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports 4_2_setup_paths.txt]
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports 4_2_hold_paths.txt]
+report_clock_gates [file join $reports 4_2_clock_gates.txt]
 
 save_stage 4_2_repaired

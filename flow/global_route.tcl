@@ -66,5 +66,6 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports 5_1_setup_paths.txt]
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports 5_1_hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 5_1_electrical.txt]
+report_clock_gates [file join $reports 5_1_clock_gates.txt]
 
 save_stage 5_1_grt

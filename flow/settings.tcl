@@ -123,6 +123,7 @@ set sram_lead 0.35                    ;# aimed lead of a macro's clock pins over
 set sram_lead_limit 0.5               ;# the most that the specification lets a macro's clock lead its registers
 set sram_lead_reach 400.0             ;# farthest tree buffer, Manhattan, that may drive a macro's clock buffer
 set sram_lead_buffer sg13g2_buf_4     ;# the buffer that drives a macro's two clock pins
+set clock_gate_cell sg13g2_slgcp_1
 
 # TIMING REPAIR
 set setup_margin 0.1                  ;# the routed design read 0.2 ns below its global route at 130 MHz (run 20)
