@@ -91,7 +91,7 @@ $(eval $(call stage,3_4_placed,detail_place,$(LAYOUT_DIR)/3_3_stitched.odb))
 
 $(eval $(call stage,4_1_cts,clock_tree,$(LAYOUT_DIR)/3_4_placed.odb flow/sram_lead.tcl $(SDC_FILES)))
 $(eval $(call stage,4_2_repaired,cts_repair,$(LAYOUT_DIR)/4_1_cts.odb $(SDC_FILES)))
-$(eval $(call stage,5_1_grt,global_route,$(LAYOUT_DIR)/4_2_repaired.odb $(SDC_FILES)))
+$(eval $(call stage,5_1_grt,global_route,$(LAYOUT_DIR)/4_2_repaired.odb flow/constant_nets.tcl $(SDC_FILES)))
 $(eval $(call stage,5_2_route,detail_route,$(LAYOUT_DIR)/5_1_grt.odb $(SDC_FILES)))
 endif
 $(eval $(call stage,final,final,$(LAYOUT_DIR)/5_2_route.odb $(SDC_FILES)))
@@ -103,7 +103,7 @@ $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$<,$@,$(FINAL)_gds.log)
 
 # TIMING AFTER PLACEMENT
-$(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_4_placed.odb $(SDC_FILES) FORCE
+$(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl flow/constant_nets.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_4_placed.odb $(SDC_FILES) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(LAYOUT_DIR)/reports/3_5_timing_summary.txt: $(LAYOUT_DIR)/3_5_timing.sha

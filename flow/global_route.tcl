@@ -25,29 +25,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-# LONG WIRES ON SMALL DRIVERS
-# Setup repair can leave a small buffer or inverter driving a long wire where design repair sees no slew to mend: on the scan_mode register's fanout, which case analysis holds constant in every mode, a buf_1 drove 1.5 mm and sign-off read 2.5 to 2.75 ns at its far inverters against the 2.51 ns limit. Every such driver whose pins span more than the reach below takes the four-times size of its cell.
-set long_wire_drivers 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_(?:buf|inv))_[12]$} $master -> family]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] ok x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {$span <= $long_wire_span} continue
-    $inst swapMaster [[ord::get_db] findMaster ${family}_4]
-    incr long_wire_drivers
-}
-puts "long wires: $long_wire_drivers small drivers upsized"
+# CONSTANT NETS
+# Nets held constant by case analysis or a tie show no slew, so only the wire-length bound of design repair at placement has cut them. Their drivers are sized here, as slew repair would have done. The bound is not applied again on the routes: there it took 1,466 more buffers, 7,400 um2, for no gain in slack or slew.
+source flow/constant_nets.tcl
+size_constant_drivers $constant_stage_reach
+
 buffer_bare_inputs
 detailed_placement
 check_placement
@@ -69,3 +51,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 report_clock_gates [file join $reports 5_1_clock_gates.txt]
 
 save_stage 5_1_grt
+
+report_constant_nets [file join $reports 5_1_constant_nets.txt] -global_routing

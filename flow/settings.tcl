@@ -81,6 +81,7 @@ set bar_via_step 40.0
 set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1}
 set place_density 0.55
 set place_seed 1
+set max_wire_length 600.0             ;# um a stage of design repair, which alone bounds the nets that case analysis or a tie holds constant
 
 # SPARE CELLS
 # Each group holds every gate below, one spare tie of each kind and the flip-flops of its clock. The grid's pitch and the reach are derived in the floorplan note.
@@ -133,7 +134,7 @@ set port_buffer_cell sg13g2_buf_4
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
-set long_wire_span 600.0              ;# um of pin span above which a size 1 or 2 buffer or inverter is upsized
+set constant_stage_reach 150.0        ;# um, beyond which a size 1 or 2 driver of a constant net takes size 4
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 

@@ -23,3 +23,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 report_design_area > [file join $reports 3_4_area.txt]
 report_clock_gates [file join $reports 3_5_clock_gates.txt]
 
+# CONSTANT NETS
+source flow/constant_nets.tcl
+report_constant_nets [file join $reports 3_5_constant_nets.txt] -placement
