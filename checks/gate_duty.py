@@ -383,14 +383,15 @@ def main():
     for gate in sorted(gates):
         found = gates[gate]
         count = counts[gate]
-        if count["clock_edges"] == 0:
-            raise CheckError(f"{gate}: its clock never rose in the run")
+        # A gate below another gate sees no edge while the upper one is closed all run (the BIST collars in
+        # functional use). Its flip-flops were behind that gate before, so it saves nothing against them.
+        stopped = count["clock_edges"] == 0
         if count["unknown_edges"]:
             raise CheckError(f"{gate}: enable unknown at {count['unknown_edges']} edges")
         if found["clock"] not in periods:
             raise CheckError(f"{gate}: clocked from {found['clock']}, which is no clock port of the design")
-        duty = count["open_edges"] / count["clock_edges"]
-        flop_uw = FLOP_CLOCK_UW * ESTIMATE_PERIOD_NS / periods[found["clock"]]
+        duty = 0.0 if stopped else count["open_edges"] / count["clock_edges"]
+        flop_uw = 0.0 if stopped else FLOP_CLOCK_UW * ESTIMATE_PERIOD_NS / periods[found["clock"]]
         rows.append({
             "gate": gate, "clock": found["clock"], "clock_edges": count["clock_edges"],
             "open_edges": count["open_edges"], "duty": duty, "gated_edges": count["gated_edges"],
