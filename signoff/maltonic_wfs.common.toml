@@ -8,6 +8,13 @@ synth = "$build/synth/maltonic_wfs.v"
 def = "$build/layout/final.def"
 gds = "$build/layout/final.gds"
 
+# EXTRA BENCHES
+# The main testbench never enters the TAP's pause and exit-2 states, so this one walks them against a TAP model of its own.
+[[extra_bench]]
+top = "wfs_tap_pause_tb"
+files = ["tests/cases/wfs_tap_pause_tb.sv"]
+plusargs = ["+seed=1"]
+
 # MACROS
 # Template banks take a model that injects a stuck bit in the bank that +stuck_bank names, and equals the kit's model without it. The bench's scan_status and scan_request runs use it.
 [[macro]]
