@@ -392,9 +392,10 @@ module wfs_apb_regs
   end
 
   // CHECKS
-  // Power intent of the gates whose extra loads no output would show
-  response_loads : assert property (@(posedge pclk) disable iff (!presetn) response_enable |=> pready);
-  staged_loads : assert property (@(posedge clk_core) disable iff (!rst_core_n) staged_enable |=> $rose(cfg_ack));
+  // Power intent of the gates whose extra loads no output would show. The reset term of an
+  // enable is left out, since a check that ends after reset falls would see the load of reset.
+  response_loads : assert property (@(posedge pclk) disable iff (!presetn) response_enable && presetn |=> pready);
+  staged_loads : assert property (@(posedge clk_core) disable iff (!rst_core_n) staged_enable && rst_core_n |=> $rose(cfg_ack));
   snapshot_loads : assert property (@(posedge clk_core) disable iff (!rst_core_n) snapshot_enable |=> $rose(status_request));
 
 endmodule

@@ -427,11 +427,12 @@ module wfs_template_updater
   values_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(VALUE_ARM) |-> !value_active || value == 6'd63);
   writes_apart : assert property (@(posedge clk) disable iff (!rst_n) active && step == 6'(WRITE_ARM) |-> !stream_active[1]);
 
-  // Power intent of the gates whose extra loads no output would show
-  window_address_loads : assert property (@(posedge clk) disable iff (!rst_n) window_address_enable |=> upd_bb_rd);
+  // Power intent of the gates whose extra loads no output would show. The reset term of an
+  // enable is left out, since a check that ends after reset falls would see the load of reset.
+  window_address_loads : assert property (@(posedge clk) disable iff (!rst_n) window_address_enable && rst_n |=> upd_bb_rd);
   window_word_loads : assert property (@(posedge clk) disable iff (!rst_n) window_word_enable |-> $past(upd_bb_rd, 2));
   stage_loads : assert property (@(posedge clk) disable iff (!rst_n) stage_enable |=> stage_valid);
   result_loads : assert property (@(posedge clk) disable iff (!rst_n) g_result[2].result_enable |-> $past(value_active && value[1:0] == 2'd2));
-  template_address_loads : assert property (@(posedge clk) disable iff (!rst_n) template_address_enable |=> upd_tb_rd || upd_tb_wr);
+  template_address_loads : assert property (@(posedge clk) disable iff (!rst_n) template_address_enable && rst_n |=> upd_tb_rd || upd_tb_wr);
 
 endmodule
