@@ -38,10 +38,13 @@ $(BENCH_RUNS_FILE): FORCE
 	  || printf '+test=%s +seed=%s\n' $(subst :, ,$(DEFAULT_RUNS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# judge_runs LOG_DIR: a run passes when its last bench line is BENCH PASS
+# judge_runs LOG_DIR: a run passes when its last bench line is BENCH PASS and the simulator ended
+# with status 0, which it does not after an $error or a failed assertion
 define judge_runs
 	@failed=0; for log in $(1)/*.log; do \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  status=$$(grep -E '^simulator exit status' $$log | tail -1); \
+	  [ -z "$$status" ] || verdict="$${verdict:-no verdict}, $$status"; \
 	  printf '%-40s %s\n' "$$(basename $$log .log)" "$${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
@@ -53,7 +56,7 @@ bench: $(BENCH_RUNS_FILE)
 	@while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
 	  poppy sim $(POPPY_FLAGS) --top maltonic_wfs_tb $(SIM_RTL) $(BENCH_FILES) $(KIT_SRAMS) $(KIT_CELLS) \
-	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/poppy/$$name.log 2>&1 || true; \
+	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/poppy/$$name.log 2>&1 || echo "simulator exit status $$?" >> $(SIM_DIR)/poppy/$$name.log; \
 	done < $(BENCH_RUNS_FILE)
 	$(call judge_runs,$(SIM_DIR)/poppy)
 
@@ -73,7 +76,7 @@ bench-verilator: $(SIM_DIR)/verilator/maltonic_wfs_tb $(BENCH_RUNS_FILE)
 	@rm -rf $(SIM_DIR)/verilator/runs && mkdir -p $(SIM_DIR)/verilator/runs
 	@start=$$(date +%s.%N); while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
-	  $< $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator/runs/$$name.log 2>&1 || true; \
+	  $< $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator/runs/$$name.log 2>&1 || echo "simulator exit status $$?" >> $(SIM_DIR)/verilator/runs/$$name.log; \
 	done < $(BENCH_RUNS_FILE); \
 	echo "all runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"
 	$(call judge_runs,$(SIM_DIR)/verilator/runs)
@@ -83,7 +86,7 @@ bench-verilator: $(SIM_DIR)/verilator/maltonic_wfs_tb $(BENCH_RUNS_FILE)
 bist-fault:
 	@mkdir -p $(SIM_DIR)/fault
 	poppy sim $(POPPY_FLAGS) --top wfs_bist_fault_tb $(SIM_RTL) $(FAULT_FILES) $(FAULT_SRAMS) $(KIT_CELLS) \
-	  +stuck_all +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fault/bist_fault.log 2>&1 || true
+	  +stuck_all +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fault/bist_fault.log 2>&1 || echo "simulator exit status $$?" >> $(SIM_DIR)/fault/bist_fault.log
 	$(call judge_runs,$(SIM_DIR)/fault)
 
 # LISTED RUNS
@@ -102,7 +105,7 @@ bench-runs:
 	  case $$entry in stuck:*) memories="$(FAULT_SRAMS) $(STUCK_MODEL)";; esac; \
 	  start=$$(date +%s.%N); \
 	  poppy sim $(POPPY_FLAGS) --top maltonic_wfs_tb $(SIM_RTL) $(BENCH_FILES) $$memories $(KIT_CELLS) \
-	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/runs/$$name.log 2>&1 || true; \
+	    $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/runs/$$name.log 2>&1 || echo "simulator exit status $$?" >> $(SIM_DIR)/runs/$$name.log; \
 	  printf "%s took %.1f s\n" $$name $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	done
 	$(call judge_runs,$(SIM_DIR)/runs)
@@ -123,7 +126,7 @@ bench-runs-verilator: $(SIM_DIR)/verilator/maltonic_wfs_tb $(if $(STUCK_RUNS),$(
 	  binary=$(SIM_DIR)/verilator/maltonic_wfs_tb; \
 	  case $$entry in stuck:*) binary=$(STUCK_BINARY);; esac; \
 	  start=$$(date +%s.%N); \
-	  $$binary $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator_runs/$$name.log 2>&1 || true; \
+	  $$binary $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/verilator_runs/$$name.log 2>&1 || echo "simulator exit status $$?" >> $(SIM_DIR)/verilator_runs/$$name.log; \
 	  printf "%s took %.1f s in Verilator\n" $$name $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	done
 	$(call judge_runs,$(SIM_DIR)/verilator_runs)
