@@ -11,7 +11,7 @@ detailed_route -output_drc [file join $reports 5_2_route_drc.rpt] \
 
 # REPAIR ON EXTRACTED WIRES
 set_extraction_rules_file $rcx_rules
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules]
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules]
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break rule M1.b.

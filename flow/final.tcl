@@ -37,6 +37,7 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports final_setup_paths.txt]
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > [file join $reports final_hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_electrical.txt]
+report_clock_gates [file join $reports final_clock_gates.txt]
 
 save_stage final
 write_def [file join $build final.def]

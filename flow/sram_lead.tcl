@@ -123,7 +123,7 @@ proc lead_macro_clocks {clock lead limit reach buffer_master delay_master buffer
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] sram_clock_delay_$count]
         $delay setLocation [expr {$x / $site * $site}] [expr {$y / $site * $site}]
         $delay setPlacementStatus PLACED
-        set delayed_net [odb::dbNet_create $block sram_clock_delay_$count]
+        set delayed_net [odb::dbNet_create $block sram_clock_delayed_$count]
         $delayed_net setSigType CLOCK
         [$delay findITerm X] connect $delayed_net
         incr count
@@ -158,7 +158,7 @@ proc lead_macro_clocks {clock lead limit reach buffer_master delay_master buffer
         lassign $best actual net distance delayed
         lead_connect $driver $delay $net $delayed
         if {!$delayed} {
-            odb::dbNet_destroy [$block findNet [$delay getName]]
+            odb::dbNet_destroy $delayed_net
             odb::dbInst_destroy $delay
         }
         set index [lsearch -index 1 $buffers $net]
