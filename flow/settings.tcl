@@ -141,7 +141,7 @@ set antenna_margin 10
 
 # DETAILED ROUTE
 set routed_hold_margin 0.08                ;# the fast corner takes 0.88 of the nominal capacitance that this repair sees, about 20 ps of hold
-set routed_setup_margin 0.15               ;# the gated tree lost 0.23 ns of setup from the global routes to the routed wires (run 21a)
+set routed_setup_margin 0.30               ;# the slow corner reads 0.13 ns less than this repair on nominal wires, and the gated tree lost 0.23 ns from the global routes (run 21)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # HAND-OFF VIEWS
