@@ -219,7 +219,7 @@ $(BUILD)/design_130.json: design.json
 	  json.dump(d, open("$@", "w"), indent=2)'
 
 # SIGN-OFF
-# A clean build of release 3.0 from synthesis to GDS, then the sign-off command at each grade, the 115 MHz grade first, and the project's own checks. Every part runs, and the target fails if any of them failed.
+# A clean build of release 4.0 from synthesis to GDS, then the sign-off command at each grade, the 115 MHz grade first, and the project's own checks. Every part runs, and the target fails if any of them failed.
 GRADES := $(TOP) $(TOP)_130
 
 signoff:

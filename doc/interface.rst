@@ -1,10 +1,11 @@
 Maltonic-WFS interface
 ======================
 
-This is what the block shows at its ports and registers in release 3.0,
-with earlier releases' differences noted where they occur. Release 3.0
-shows exactly release 2.1's ports, registers and cycle timing, at either
-grade, and differs only in its IDCODE version. The function behind
+This is what the block shows at its ports and registers in release 4.0,
+with earlier releases' differences noted where they occur. Release 4.0
+shows exactly release 3.0's ports, registers and cycle timing, at either
+grade, and differs only in its IDCODE version. Its clock gates change no
+port, register or cycle. The function behind
 it is in the specification, whose formulas this document refers to by
 section.
 
@@ -187,7 +188,7 @@ select BYPASS.
 ====  ===========  ====  ========================================================
 code  instruction  DR    function
 ====  ===========  ====  ========================================================
-0001  IDCODE       32    ``0x4574_6001``: version 4, part 0x5746, manufacturer 0
+0001  IDCODE       32    ``0x5574_6001``: version 5, part 0x5746, manufacturer 0
 0100  BIST_START   1     bypass bit; Update-IR sets the BIST request
 0101  BIST_STATUS  123   captures the results, see below
 0110  SCAN_CONFIG  1     bit 0 is ``scan_mode``; captured and updated as usual
@@ -195,7 +196,8 @@ code  instruction  DR    function
 ====  ===========  ====  ========================================================
 
 The manufacturer field is zero and is set at integration. Both grades of
-release 3.0 read version 4. Release 2.1 reads ``0x3574_6001`` (version 3),
+release 4.0 read version 5, and release 3.0 reads ``0x4574_6001`` (version
+4). Release 2.1 reads ``0x3574_6001`` (version 3),
 release 2.0 ``0x2574_6001`` (version 2), and releases 1.0 and 1.1 read ``0x1574_6001``
 (version 1).
 
@@ -318,5 +320,30 @@ Test procedures
   description lists the order and the lockup latches.
 - After a scan test: pulse ``rst_core_n`` after the last shift and before the
   next BIST_START. A BIST_START without that reset is not allowed.
+- ``scan_en`` must be low in functional use and during BIST. The flip-flops'
+  scan enables take ``scan_en`` itself, so a ``scan_en`` pulse with
+  ``scan_mode`` low shifts the chains, in release 4.0 as before.
+
+Clock gates and test enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 clocks most register groups through clock gates, which load
+them in exactly the cycles in which release 3.0 loaded them, so nothing
+changes at the ports. The gates added in release 4.0 take one test-enable
+net, ``scan_mode`` and ``scan_en``, formed once at the top:
+
+==================================  =============================================
+condition                           the added gates
+==================================  =============================================
+func, mbist (``scan_mode`` low)     follow their enables, whatever ``scan_en``
+                                    does
+capture (``scan_mode`` high,        follow their enables; the SRAM read registers
+``scan_en`` low)                    load zero in every cycle, as before
+shift (both high)                   pass every edge
+==================================  =============================================
+
+The correlator's two gates and the BIST sequencer's gate, which release 3.0
+has, keep ``scan_mode`` as their test enable. A test program needs no
+change.
 - After a BIST run or a core reset: one frame with CTRL.CAPTURE and
   CTRL.CLEAR set, then clear both.
