@@ -5,35 +5,35 @@ maltonic_wfs,bench_bist_end_ns,68432
 maltonic_wfs,bench_bist_start_ns,23632
 maltonic_wfs,bench_passthrough_cycles,2
 maltonic_wfs,bench_subaperture_cycles,64
-maltonic_wfs,cell_area_um2,600438
+maltonic_wfs,cell_area_um2,577685
 maltonic_wfs,core_area_um2,4.00799e+06
 maltonic_wfs,die_area_um2,4.35905e+06
 maltonic_wfs,excepted_endpoints,2012
 maltonic_wfs,exceptions,19
-maltonic_wfs,hold_slack_ns,0.046857
+maltonic_wfs,hold_slack_ns,0.072307
 maltonic_wfs,max_delays_ns,118.695
 maltonic_wfs,period_ns,8.695
-maltonic_wfs,power_mw,42.4799
-maltonic_wfs,setup_slack_ns,1.17581
-maltonic_wfs,synth_cells,28841
-maltonic_wfs,timed_endpoints,55530
-maltonic_wfs,wire_length_um,3.37902e+06
+maltonic_wfs,power_mw,30.4692
+maltonic_wfs,setup_slack_ns,1.23135
+maltonic_wfs,synth_cells,24888
+maltonic_wfs,timed_endpoints,55918
+maltonic_wfs,wire_length_um,3.3214e+06
 maltonic_wfs_130,bench_band_latency_cycles,964
 maltonic_wfs_130,bench_bist_cycles,5356
 maltonic_wfs_130,bench_bist_end_ns,62932
 maltonic_wfs_130,bench_bist_start_ns,23232
 maltonic_wfs_130,bench_passthrough_cycles,2
 maltonic_wfs_130,bench_subaperture_cycles,64
-maltonic_wfs_130,cell_area_um2,600438
+maltonic_wfs_130,cell_area_um2,577685
 maltonic_wfs_130,core_area_um2,4.00799e+06
 maltonic_wfs_130,die_area_um2,4.35905e+06
 maltonic_wfs_130,excepted_endpoints,2012
 maltonic_wfs_130,exceptions,19
-maltonic_wfs_130,hold_slack_ns,0.046857
+maltonic_wfs_130,hold_slack_ns,0.072307
 maltonic_wfs_130,max_delays_ns,117.692
 maltonic_wfs_130,period_ns,7.692
-maltonic_wfs_130,power_mw,47.9095
-maltonic_wfs_130,setup_slack_ns,0.172815
-maltonic_wfs_130,synth_cells,28841
-maltonic_wfs_130,timed_endpoints,55530
-maltonic_wfs_130,wire_length_um,3.37902e+06
+maltonic_wfs_130,power_mw,34.3999
+maltonic_wfs_130,setup_slack_ns,0.228356
+maltonic_wfs_130,synth_cells,24888
+maltonic_wfs_130,timed_endpoints,55918
+maltonic_wfs_130,wire_length_um,3.3214e+06
