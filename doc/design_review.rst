@@ -516,3 +516,65 @@ of design.json. Figures name run 20_release_3_0.
        gives 83, and the mbist constraints are the func ones at each grade.
      - text; sign-off ``slack`` reports func and mbist with the same worst
        path at each grade
+
+Release 4.0
+-----------
+
+RV-18 to RV-20 came from a review of the plan for the clock-gating
+release against the requirements and release 3.0's sign-off reports.
+Figures name run 21_release_4_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-18
+     - The new test-enable net is constant in every mode, like ``scan_mode``'s
+       fanout and the spare gates' tied inputs, so the flow repairs no slew
+       on it, and sign-off's electrical check would fail on a small driver of
+       a long wire as it did in release 3.0's run 20f (2.64 ns against
+       2.51 ns).
+     - medium
+     - Release 3.0's span rule (773 drivers upsized on every net) is gone.
+       Design repair bounds every net's wire to 600 um a stage at placement,
+       and after the timing repairs on the global routes every size 1 or 2
+       driver of a constant net over 150 um takes size 4 (329 drivers). The
+       AND with ``scan_mode`` stays for its timing reason, and the interface
+       note keeps ``scan_en`` low in functional use.
+     - sign-off ``electrical`` at 115 and 130 MHz, clean; the flow's
+       ``5_1_constant_nets.txt`` lists 1,603 constant trees with their
+       longest stage, worst far-sink slew 0.562 ns on the test-enable net
+       (79 sinks, 19 stages, longest stage 1,114 um on a ``sg13g2_buf_4``)
+       and 0.444 ns on ``scan_mode``'s 740 sinks (run record, section
+       Constant nets)
+   * - RV-19
+     - Opening an SRAM read register's gate changes no output, because the
+       macro's output changes only on a read, so a mutant that forces the
+       gate open survives; the same holds for other gates whose extra loads
+       nothing uses.
+     - low
+     - Each SRAM wrapper asserts its power intent (the read register is
+       clocked only after a read or in scan mode), and so do 22 other gates
+       whose opening left every bench run passing, the template return and
+       BIST step gates among them. The draw is not changed.
+     - each assertion failed on a copy with its gate forced open (run record,
+       section Gates and their tests); sign-off ``mutants``: 27 of 30 and
+       19 of 20, against release 3.0's 30 of 30 and 19 of 20. Sign-off
+       simulates mutants on Yosys's netlist, which holds no assertion, so
+       the assertions catch no mutant there; two survivors open a read
+       gate and one holds a gate's test pin low. This is open (README).
+   * - RV-20
+     - The plan's saving was understated (a flip-flop behind a closed gate
+       takes almost nothing) and its reserve, the template and window taps,
+       was empty, since the window stream runs in 98% of cycles.
+     - low
+     - Text corrected, the target set at 20% (38.3 mW at 130 MHz, 34.0 mW
+       at 115 MHz), the taps left on the free-running clock.
+     - sign-off ``power`` and its goal at both grades: 34.4 mW at 130 MHz
+       and 30.5 mW at 115 MHz (estimates), with the instance breakdown
+       before and after in the run record

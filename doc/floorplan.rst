@@ -280,6 +280,14 @@ tie cells of the spares  138        1,002
 
 These are run 18_release_2_0's counts, 15 cells and three ties a group. The
 share is taken against the 26,680 logic cells of sign-off's size check.
+In release 4.0 (run 21_release_4_0) the grid keeps its 40 groups and
+``pclk`` its three, but ``tck`` takes five (``tap`` to ``tap4``): the TAP's
+123-bit data register now spreads over 1.5 by 1.0 mm of the placement,
+from the TAP pins toward the BIST collars, and no three places of 330 um
+cover it (an exact cover of the registers' own places needs four). The
+block then has 48 groups, 720 spare cells and 144 ties (11,942 and
+1,045 um2), and the farthest register lies 329.9 um from a ``tck`` spare
+flip-flop and 310.6 um from a spare gate.
 Spares are counted apart from the function's cells wherever cells are
 counted, and utilisation includes them.
 
@@ -396,6 +404,20 @@ tree            registers  levels  arrival at the slow corner
 ``tck``         144        7       1.131 to 1.142 ns
 ==============  =========  ======  ============================
 
+Release 4.0 clocks 3,285 flip-flops through 81 clock gates (the
+specification's section Release 4.0). The tree builder takes each gate as
+a sink of its clock's tree, at the leaf level, and builds a tree of its own
+below the gate's output, so a gated register's clock passes the tree down
+to the gate, the gate (about 0.2 ns) and one to three levels of buffers
+below it. The builder reports that ``clk_core`` reaches a gate 0.91 ns
+before its last register. Gated subtrees lengthen the tree to 12 levels and
+147 mm of wire, against 10 levels and 113 mm in release 3.0, and after
+routing the registers of ``clk_core`` arrive at 1.460 to 2.061 ns at the
+slow corner by the flow's extraction (release 3.0: 1.358 to 1.875 ns). A buffer below a gate would
+stop whatever it clocks while the gate is closed, so the SRAM lead takes
+only buffers that reach the ``clk_core`` port through buffers alone, and
+the spare-cell groups count no gate cell as a register.
+
 Release 2.0's plan allowed a macro to lead its launch and capture registers
 by at most 0.3 ns, and release 3.0's allows 0.5 ns (section SRAM clock lead
 below). The flow's reports give no arrival at the SRAM clock pins, so in run
@@ -420,13 +442,22 @@ every macro ahead of its read registers:
 - After the tree is built, each macro's two clock pins (``A_CLK`` and
   ``A_BIST_CLK``) leave their leaf net for a net of their own, driven by a
   ``sg13g2_buf_4`` (``sram_clock_buffer_0`` to ``_11``) placed at the pins.
-- That buffer's input goes to the tree buffer whose output arrival, with
-  0.12 ns for the new buffer and 0.1 ns a millimetre of wire, comes nearest
-  0.35 ns before the mean clock arrival of the macro's read-data registers.
-  The tree buffer must lie within 400 um and have room for one more load
-  under the fanout limit of 8. Up to eight candidates are tried on the
-  placement's wires, and the one nearest the aim that keeps the lead under
-  0.4 ns is kept.
+- That buffer's input goes to the ungated tree buffer whose output arrival,
+  with 0.23 ns for the new buffer and its wire to the pins and 0.1 ns a
+  millimetre of wire to the tree buffer, comes nearest 0.35 ns before the
+  mean clock arrival of the macro's read-data registers. The tree buffer
+  must lie within 400 um and have room for one more load under the fanout
+  limit of 8. Up to eight candidates are tried on the placement's wires, and
+  the one nearest the aim that keeps the lead under 0.4 ns is kept. Where a
+  candidate overshoots, it is tried again with a ``sg13g2_buf_1``
+  (``sram_clock_delay_*``) in front of the macro's buffer, which takes back
+  about 0.1 ns.
+- Release 4.0's read registers hang below their read gates, and few ungated
+  tree buffers are left near the banks. With release 3.0's 0.12 ns for the
+  new buffer, the stage passed over the buffer that clocks each bank's read
+  gate as too early, and found leads of 0.05 ns (bank 5) and 0.09 ns
+  (bank 7) (run 21_release_4_0, 21a). The measured 0.23 ns and the small
+  buffer in front bring the leads back (21b).
 - A leaf buffer whose only sinks were the macro's clock pins then drives
   nothing. The old nets of both pins are searched, since ``A_CLK`` and
   ``A_BIST_CLK`` may sit on different leaves. Such a buffer is removed with
@@ -444,33 +475,33 @@ slack was +1.875 ns at 115 MHz (``A_WEN``), so they keep about 0.4 ns at
 ``check-sram-lead`` measures every macro's lead on sign-off's slow-corner
 extraction in func mode, as the mean arrival of its read-data registers
 less the arrival at ``A_CLK``, and fails on a lead over 0.5 ns. In the
-closing run of 20_release_3_0:
+closing run of 21_release_4_0:
 
 ================  ============  ==================  ========
 macro             clock pin ns  read registers ns   lead ns
 ================  ============  ==================  ========
-band buffer 0     1.709         1.916               0.208
-band buffer 1     1.544         1.863               0.318
-band buffer 2     1.532         1.850               0.318
-noise state       1.475         1.852               0.377
-template bank 0   1.516         1.858               0.342
-template bank 1   1.505         1.850               0.345
-template bank 2   1.521         1.927               0.406
-template bank 3   1.695         1.937               0.242
-template bank 4   1.496         1.823               0.328
-template bank 5   1.585         1.830               0.245
-template bank 6   1.483         1.918               0.434
-template bank 7   1.569         1.911               0.342
+band buffer 0     1.590         2.058               0.468
+band buffer 1     1.642         2.040               0.399
+band buffer 2     1.632         2.073               0.441
+noise state       1.674         2.058               0.383
+template bank 0   1.674         2.066               0.391
+template bank 1   1.721         2.084               0.363
+template bank 2   1.759         2.124               0.365
+template bank 3   1.674         1.967               0.293
+template bank 4   1.766         2.099               0.333
+template bank 5   1.723         2.107               0.383
+template bank 6   1.768         2.094               0.326
+template bank 7   1.837         2.084               0.248
 ================  ============  ==================  ========
 
 The read registers' figure is the mean of their clock arrivals, at the slow
-corner in func, on sign-off's extraction of the routed design. The lead
-spans 0.208 to 0.434 ns, under the 0.5 ns limit. The template reads then
-keep +0.173 ns at 130 MHz, the worst of the design, and the macros' inputs
-at least +1.314 ns (template bank 2's ``A_REN``), by a timing query on
-sign-off's slow extraction in func at 130 MHz.
+corner in func, on sign-off's extraction of the routed design; in release
+4.0 they hang below their read gates. The lead spans 0.248 to 0.468 ns,
+under the 0.5 ns limit (release 3.0: 0.208 to 0.434 ns). The template reads
+then keep +0.234 ns at 130 MHz, behind the correlator's products at
++0.228 ns, by sign-off's slow-corner timing in func.
 
-What else moved against release 2.1: the macros, their orientations, the
+What else moved against release 2.1 in release 3.0: the macros, their orientations, the
 pins, the power grid and its feed points, the spare groups' places and the
 outline are release 2.1's. Every standard cell is placed anew from the new
 netlist, and the twelve macro clock buffers are new.
@@ -492,17 +523,38 @@ Global routing uses Metal1 to Metal5 for signals, with its capacity cut by
 with the stock cuts for this kit (0.65 and 0.5 on the lower two layers)
 overflowed at the mouth of the west lower bank channel and where the mirror
 bus crosses the correlator, with free tracks under every edge. Setup and hold
-are repaired again on the global routes. After that repair every size 1 or 2
-buffer or inverter whose pins span more than 600 um is upsized to size 4,
-because the ``scan_mode`` register's fanout, which case analysis holds
-constant in every mode, gets no slew repair in the flow and sign-off once
-read 2.64 ns on it against the 2.51 ns limit (run 20_release_3_0, 773
-drivers). Antennas are repaired with
+are repaired again on the global routes. Antennas are repaired with
 ``sg13g2_antennanp`` diodes at a 10% margin.
+
+Nets that case analysis holds constant in every mode get no slew repair,
+because the timer propagates no slew on them: the ``scan_mode`` register's
+fanout, the test-enable net of the clock gates, the tie cells' nets and the
+spare gates' tied inputs. Sign-off's electrical check reads them all the
+same, and once read 2.64 ns on ``scan_mode``'s fanout against the 2.51 ns
+limit (run 20_release_3_0). Release 3.0 therefore upsized every size 1 or 2
+buffer or inverter whose pins spanned more than 600 um, on every net (773
+drivers). Release 4.0 covers the constant nets alone:
+
+- Design repair at placement bounds every net's wire to 600 um a stage,
+  which buffers the constant nets as well.
+- After the timing repairs on the global routes, every size 1 or 2 buffer
+  or inverter that drives a constant net over more than 150 um takes size 4
+  (329 drivers in run 21_release_4_0).
+- ``5_1_constant_nets.txt`` lists every constant tree with its longest stage
+  and the slew at its far sinks, read with the case analysis on
+  ``scan_mode`` and ``scan_en`` lifted.
+
+On the release layout the worst far-sink slew of the 1,603 constant trees
+is 0.562 ns, on the test-enable net (79 sinks, 19 stages, longest stage a
+``sg13g2_buf_4`` spanning 1,114 um on the routes), and ``scan_mode``'s 740
+sinks see at most 0.444 ns.
 
 Detailed routing is followed by repair on extracted wires with a hold margin
 of 0.08 ns, because the fast corner takes 0.88 of the nominal capacitance
-that this repair sees, about 20 ps of hold. Plain fill cells
+that this repair sees, about 20 ps of hold. It aims at 0.30 ns of setup,
+because the slow corner takes 1.12 of that capacitance: aimed at 0.15 ns,
+the repair read +0.18 ns on its nominal wires and the final slow-corner
+extraction +0.02 ns (run 21_release_4_0, 21d). Plain fill cells
 (``sg13g2_fill_1`` to ``_8``) follow, since the kit's decap cells break rule
 M1.b. The final stage extracts with the kit's
 nominal rules, scales the capacitance by 1.12 for the slow corner and 0.88 for
@@ -583,34 +635,33 @@ of ``tests/cases/floorplan_die_margins.tcl``, which is not 3:2.
 Results
 -------
 
-Figures of the routed layout of run 18_release_2_0 (commit 7e4521e),
-OFFSETS = 9, from the flow's own extraction with the capacitance spread of
-the kit's rules, in the worst of func, shift and capture (mbist reads the
-func constraints). Skew is check-skew's, on sign-off's extraction, macro
+Figures of the routed layout of run 21_release_4_0 (commit 55d7046),
+OFFSETS = 9, at 130 MHz. Timing is sign-off's, in the worst of func, mbist,
+shift and capture. Skew is check-skew's, on sign-off's extraction, macro
 clock pins aside.
 
 =============================  ==============  =====================
 item                           target          routed
 =============================  ==============  =====================
-utilisation                    52%             52.24%
+utilisation                    52%             52.00%
 die aspect, long side E-W      3:2             1.4999
-setup WNS, slow corner         0 ns or better  +0.543 ns
+setup WNS, slow corner         0 ns or better  +0.228 ns
 setup TNS                      0 ns            0 ns
-hold WNS, fast corner          0 ns or better  +0.051 ns
-hold buffers                   under 8%        0.98% of the cell area
-skew within a clock            0.6 ns          0.224 ns (``test_clk``)
-chain lengths                  within 8        554 to 555
+hold WNS, fast corner          0 ns or better  +0.072 ns
+hold buffers                   under 8%        0.97% of the cell area
+skew within a clock            0.6 ns          0.376 ns (``clk_core``,
+                                               ``test_clk``)
+chain lengths                  within 8        560 to 561
 lockup latches                 one a change    3
-global route overflow          0 short edges   15 edges over adjusted
+global route overflow          0 short edges   4 edges over adjusted
 router violations              0               0
 antenna violations             0               0
 =============================  ==============  =====================
 
-The worst setup paths are the correlator's products, followed by its sums.
-The SRAM read paths keep more margin since their capture registers stand at
-the pins. On its own extraction sign-off gives a setup WNS of +0.622 ns and
-a hold WNS of +0.054 ns. Its other figures, with DRC, LVS and the IR drop,
-are kept with the runs.
+The worst setup paths are the correlator's products, followed by the
+template reads of bank 7 (+0.234 ns). Release 2.0's layout (run
+18_release_2_0) met 8.695 ns with +0.622 ns and release 3.0's met
+7.692 ns with +0.173 ns.
 
 The design is flat, with no hardened partition, so the timing that sign-off
 reports on the routed layout is already the flat timing of the block. No
@@ -622,5 +673,5 @@ Open points
 - The feed points in the sign-off configuration follow the outline, and are
   printed again by ``make power-sources`` after every change of it.
 - The router's global view still has a few gcell edges over its adjusted
-  capacity (15 in run 18_release_2_0), each with free tracks, and detailed
+  capacity (4 in run 21_release_4_0), each with free tracks, and detailed
   routing clears them.

@@ -5,17 +5,62 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 3.0, a new full-layer
-layout of release 2.1's function that is signed off at two speed grades,
-115 MHz and 130 MHz, on one layout with release 2.1's outline and pins.
-Figures that name run 20_release_3_0 are release 3.0's (``make signoff`` on
-commit 4ec74e4 in an empty build folder, followed by the views comparison,
-the BIST power and IR runs and the abstract comparison). Figures that name
-run 18_release_2_0 or 19_release_2_1 are those releases', and hold for
-release 3.0 where the text says so.
+by the pin edges below. This note describes release 4.0, a full-layer
+revision of release 3.0 with clock gates for power, signed off at two speed
+grades, 115 MHz and 130 MHz, on one layout with release 3.0's outline and
+pins. Figures that name run 21_release_4_0 are release 4.0's (``make
+signoff`` on commit 55d7046 in an empty build folder, followed by the views
+comparison, the BIST power and IR runs and the abstract comparison).
+Figures that name run 20_release_3_0 are release 3.0's, and hold for
+release 4.0 where the text says so.
 
-Release 3.0 and its grades
---------------------------
+Release 4.0
+-----------
+
+Release 4.0 has release 3.0's ports, registers, reset and test procedures,
+cycle counts, outline, pins, supply taps and grades, and takes less power.
+Most register groups are clocked through clock gates, which load them in
+exactly release 3.0's cycles (the specification's section Release 4.0).
+
+=======  ===================  ==============  ====================  =============
+grade    power, peak          drop VDD, VSS   block's share at      power during
+         (estimate)                           1.25 x peak power     BIST
+=======  ===================  ==============  ====================  =============
+115 MHz  30.5 mW (42.5)       0.231%, 0.196%  0.29% (0.32%)         100.5 mW
+130 MHz  34.4 mW (47.9)       0.260%, 0.222%  0.33% (0.37%)         113.3 mW
+=======  ===================  ==============  ====================  =============
+
+Release 3.0's figures are in parentheses. To swap release 4.0 in for
+release 3.0, integration must:
+
+- take release 4.0's GDS, netlist, SPEF and Liberty views in place of
+  release 3.0's. The abstract's pins and outline are unchanged (section
+  Abstract against release 3.0), so floorplan and routing at the top stay
+  valid, but antenna checks at the top must use release 4.0's figures;
+- keep ``scan_en`` low in functional use and during BIST, as before. The
+  added gates take ``scan_mode`` and ``scan_en`` together, so ``scan_en``
+  alone opens none of them, but the flip-flops' scan enables still take
+  ``scan_en`` itself;
+- expect IDCODE version 5 (``0x5574_6001``) in the test program.
+
+Nothing else changes: the constraints, port budgets, clocks and test
+procedures are release 3.0's. The chip grid may keep the share that it
+left release 3.0, which release 4.0 undercuts at either grade.
+
+Abstract against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lef-compare`` with release 3.0's abstract (built from commit
+29bb7da) as the reference holds the outline, the pins with their direction
+and use, their port shapes and the pin order equal, and compares the
+obstructions and antenna figures by layer. In run 21_release_4_0 every item
+was equal but the antenna figures, which differ on 393 of 438 pins, since
+every standard cell is placed and routed anew. A chip-level antenna check
+must therefore read release 4.0's abstract; floorplan, pin access and
+routing at the top stay valid.
+
+Grades
+------
 
 =======  =========  =================================  ==================================
 grade    period     constraints in the hand-off        sign-off
@@ -34,6 +79,11 @@ and the bound on the crossings into ``clk_core`` (one period). The block is
 one layout, so the GDS, abstract, netlist, SPEF and Liberty views serve both
 grades. The Liberty views hold delay and check arcs, which do not depend on
 the period.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 added the 130 MHz grade to release 2.1's function.
 
 - The IDCODE reads ``0x4574_6001`` (version 4) at either grade. Release 2.1
   reads ``0x3574_6001``.
@@ -311,27 +361,27 @@ core clock, so the block's share of the chip's 2% depends on the grade:
 grade    power, peak        drop VDD, VSS   block's share at      chip grid's
          (estimate)                         1.25 x peak power     share of the 2%
 =======  =================  ==============  ====================  ===============
-115 MHz  42.5 mW            0.260%, 0.243%  0.32%                 1.68%
-130 MHz  47.9 mW            0.293%, 0.274%  0.37%                 1.63%
+115 MHz  30.5 mW            0.231%, 0.196%  0.29%                 1.71%
+130 MHz  34.4 mW            0.260%, 0.222%  0.33%                 1.67%
 =======  =================  ==============  ====================  ===============
 
-The drops are sign-off's ``ir`` check in run 20_release_3_0, with the supply
+The drops are sign-off's ``ir`` check in run 21_release_4_0, with the supply
 fed at the taps above. ``ir_drop.txt`` and ``ir_drop_130.txt`` in the
-hand-off hold each grade's figures. Release 2.1 dropped 0.25% and 0.24% at
-41.1 mW, a share of about 0.32%.
+hand-off hold each grade's figures. Release 3.0 dropped 0.260% at 42.5 mW
+and 0.293% at 47.9 mW, shares of 0.32% and 0.37%.
 
 The chip grid's share is what is left of the 2% on the worse rail. A chip
-built for release 2.1 with 1.68% left to its grid takes the 115 MHz grade
-as it is, but must leave its grid no more than the 130 MHz grade's share
-before it takes that grade. Both power figures are estimates at the typical
+built for release 3.0 takes release 4.0 at either grade as it is, since
+release 4.0's share is smaller at both. Both power figures are estimates at the typical
 corner. During a BIST run (``make signoff-bist``, the window of the TAP run
-in which all twelve macros are tested) the figures were:
+in which all twelve macros are tested) the figures were as below, against
+release 3.0's 111.5 and 125.7 mW:
 
 =======  ==========  ==============
 grade    power       drop VDD, VSS
 =======  ==========  ==============
-115 MHz  111.5 mW    0.348%, 0.313%
-130 MHz  125.7 mW    0.393%, 0.354%
+115 MHz  100.5 mW    0.308%, 0.271%
+130 MHz  113.3 mW    0.347%, 0.305%
 =======  ==========  ==============
 
 The GDS holds no metal fill, and the kit's density rules were not run on the

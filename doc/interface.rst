@@ -323,6 +323,8 @@ Test procedures
 - ``scan_en`` must be low in functional use and during BIST. The flip-flops'
   scan enables take ``scan_en`` itself, so a ``scan_en`` pulse with
   ``scan_mode`` low shifts the chains, in release 4.0 as before.
+- After a BIST run or a core reset: one frame with CTRL.CAPTURE and
+  CTRL.CLEAR set, then clear both.
 
 Clock gates and test enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,5 +347,3 @@ shift (both high)                   pass every edge
 The correlator's two gates and the BIST sequencer's gate, which release 3.0
 has, keep ``scan_mode`` as their test enable. A test program needs no
 change.
-- After a BIST run or a core reset: one frame with CTRL.CAPTURE and
-  CTRL.CLEAR set, then clear both.

@@ -496,37 +496,40 @@ The plan estimated about 31,000 standard cells. With ``OFFSETS`` at its
 largest value of 9, the block needs fewer logic cells than that, and the
 routed layout holds more cells in all, because scan, the clock trees, port
 buffers and repair add buffers and tie cells. We keep the function as
-specified and neither pad nor cut it to meet the estimate. Release 3.0's
-synthesized netlist holds 28,841 cells, of which sign-off's size check counts
-27,480 as logic cells, buffers and ties aside. The routed layout of run
-20_release_3_0, counted by the utilisation check, holds these cells, the
+specified and neither pad nor cut it to meet the estimate. Release 4.0's
+synthesized netlist holds 24,888 cells, of which sign-off's size check counts
+23,881 as logic cells, buffers and ties aside. The routed layout of run
+21_release_4_0, counted by the utilisation check, holds these cells, the
 spares apart from the function's:
 
 ===============  ======  ==========
 class            cells   area um2
 ===============  ======  ==========
-flip-flops        4,529     285,723
+flip-flops        4,541     286,309
 latches               3          87
-clock gates           3          93
-logic gates      19,257     191,544
-buffers and      11,039      79,781
+clock gates          81       2,498
+logic gates      16,804     168,307
+buffers and      10,541      74,908
 inverters
-clock buffers       875      16,587
-delay cells         230       3,520
-tie cells         1,458      10,582
-antenna diodes        3          16
-function         37,397     587,933
-spare cells         690      11,503
-spare ties          138       1,002
-all              38,225     600,438
+clock buffers     1,002      18,741
+delay cells         212       3,268
+tie cells         1,457      10,574
+antenna diodes        1           5
+function         34,642     564,698
+spare cells         720      11,942
+spare ties          144       1,045
+all              35,506     577,685
 ===============  ======  ==========
 
-Of the 4,529 flip-flops, 4,384 are scan flip-flops in the chains, and the
-TAP's 145 stay plain. The 92 spare flip-flops are counted with the spare
+Of the 4,541 flip-flops, 4,396 are scan flip-flops in the chains, and the
+TAP's 145 stay plain. The 96 spare flip-flops are counted with the spare
 cells, and 86 of them (80 on ``clk_core``, 6 on ``pclk``) are in the chains
-as well. With the twelve macros' 1,506,549 um2 the standard cells cover
-52.57% of the core. Release 2.1 held 37,571 cells in 587,385 um2 (52.24%),
-with 4,495 flip-flops of the function.
+as well. With the
+twelve macros' 1,506,549 um2 the standard cells cover 52.00% of the core.
+Release 3.0 held 38,225 cells in 600,438 um2 (52.57%), with 37,397 in the
+function: release 4.0's gates replaced about 2,100 recirculating
+multiplexers, and the constant-net bound replaced release 3.0's upsizing
+of 773 drivers.
 
 Release 1.1
 -----------
@@ -839,3 +842,305 @@ Every limit of release 2.1 holds as well, at both grades. The chains hold
 558 to 559 flip-flops with three lockup latches, skew stays within 0.27 ns
 a domain, and hold buffers take 0.86% of the cell area.
 
+
+Release 4.0
+-----------
+
+Release 4.0 is a full-layer revision of release 3.0 that lowers the power of
+the peak workload. Its function, every cycle figure, the outline, the macro
+places and orientations, every pin place, the power grid, the spare rules
+and both grades are release 3.0's, so that integration can swap it in. The
+IDCODE reads ``0x5574_6001`` (version 5). One layout is signed off at
+115 MHz and at 130 MHz under the same limits as release 3.0.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's sign-off power (typical corner, the bench's workload run,
+activity of the final netlist) was 42.5 mW at 115 MHz and 47.9 mW at
+130 MHz. At 115 MHz its flip-flops took 22.3 mW and its clock tree 9.8 mW.
+A flip-flop's power is almost all the internal power of its clock pin, which
+it takes whether it loads or not, and release 3.0 had three clock gates
+(correlator products and sums, BIST sequencer). About 2,100 flip-flops held
+their value through a recirculating multiplexer, and the 656 SRAM read
+registers loaded on every edge.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 4.0 clocks every register group of 8 bits or more that has one load
+condition through a ``wfs_clock_gate`` (the kit's latch-based gate
+``sg13g2_slgcp_1``), with that condition as the gate's enable. The
+register's own enable is removed, so that the gate is its only enable. A
+gated register loads in exactly the cycles in which release 3.0's loads, in
+every mode, with two exceptions that no port shows:
+
+- The SRAM read registers of all twelve wrappers load in the cycle after a
+  functional or BIST read of their macro, and in scan mode. The macro's
+  output changes only on a read, so they hold the same value as before.
+- In shift, every added gate passes every edge.
+
+Registers that load on every edge stay on the free-running clock: the mirror
+stages, the correlator's template taps and window, the updater's window
+taps, the pixel pack inputs, and the synchronisers. The window stream runs
+in 98% of cycles, so the taps could hold only in its gaps. Groups under
+8 bits keep their own enables, and so do the TAP's falling-edge registers.
+The spare flip-flops stay on the ungated tree, since a spare gate in each
+of the 48 groups would take about as much power as the 96 flip-flops save.
+
+The table gives each gate's measured duty, the share of its clock's edges
+at which the enable is high over the workload run (``make gate-duty``, on
+the RTL), and the flip-flops that it clocks in the synthesized netlist. The
+saving is estimated as 4.3 uW a flip-flop at 115 MHz times one less the
+duty, scaled by the clock's frequency. Synthesis drops unread bits, so some
+counts are below the RTL's widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - unit
+     - gates
+     - flip-flops
+     - enable
+     - duty
+     - saving uW (estimate)
+   * - template bank read registers
+     - template port
+     - 8
+     - 512
+     - read of the bank in the cycle before, or ``scan_mode``
+     - 0.061
+     - 2,066
+   * - band buffer read registers
+     - band port
+     - 3
+     - 144
+     - read in the cycle before, or ``scan_mode``
+     - 0.160 to 0.166
+     - 518
+   * - noise state read register
+     - noise estimator
+     - 1
+     - 64
+     - read in the cycle before, or ``scan_mode``
+     - 0.015
+     - 271
+   * - band word hold registers
+     - band port
+     - 2
+     - 96
+     - the word's second cycle at the read register
+     - 0.246
+     - 311
+   * - template return registers
+     - template port
+     - 2
+     - 128
+     - the reader's word at the read registers
+     - 0.246
+     - 415
+   * - read addresses, slot and sum context
+     - correlator
+     - 3
+     - 100
+     - a read request, ``slot_open``, the slot's last read
+     - 0.015 to 0.246
+     - 402
+   * - divisors
+     - peak fit, noise estimator
+     - 2
+     - 60
+     - ``start``
+     - 0.015, 0.031
+     - 252
+   * - remainders and quotients
+     - peak fit, noise estimator
+     - 2
+     - 88
+     - ``start`` or ``busy``
+     - 0.261, 0.399
+     - 251
+   * - best sum and position, fit context, held operands, slopes
+     - peak fit
+     - 5
+     - 167
+     - ``sum_valid`` or a better candidate, ``sum_valid``, the second setup,
+       divider done on each axis
+     - 0.015 to 0.034
+     - 704
+   * - held fit, held weight, record
+     - record output
+     - 3
+     - 128
+     - ``fit_valid``, ``weight_valid``, the record's emit
+     - 0.015
+     - 542
+   * - slot context, applied set, frame count
+     - scheduler
+     - 3
+     - 111
+     - slot open, the frame's first slot, frame start
+     - up to 0.015
+     - 474
+   * - pixel pack, band word, error counts
+     - ingest
+     - 4
+     - 124
+     - pixel taken, word complete, an error below the count's limit
+     - 0 to 0.982
+     - 261
+   * - slot, value and stream parameters
+     - template updater
+     - 4
+     - 64
+     - the update's launch, value and stream steps
+     - 0.015
+     - 271
+   * - window address and word, stage, results, write word, template
+       address
+     - template updater
+     - 8
+     - 226
+     - the window read, the word's arrival, a value step, the lane's stage,
+       either stream's start
+     - 0.246 to 0.982
+     - 581
+   * - slot settings, sums, smoothing, state address, square, weight
+     - noise estimator
+     - 6
+     - 218
+     - window first pixel, window pixel, sums ready, state access, square
+       steps, weight ready
+     - 0.015 to 0.982
+     - 692
+   * - response, settings, transfer, status (``pclk``)
+     - APB registers
+     - 6
+     - 139
+     - a read, a write to the register, a transfer, a status capture
+     - 0 to 0.150
+     - 250
+   * - staged set, status snapshot (``clk_core``)
+     - APB registers
+     - 2
+     - 74
+     - a set taken, a snapshot started
+     - 0 to 0.065
+     - 308
+   * - shared data register (``tck``)
+     - TAP
+     - 1
+     - 123
+     - Capture-DR or Shift-DR
+     - 0
+     - 92
+   * - march step, collar results
+     - BIST
+     - 13
+     - 133
+     - a march step, a collar's clear or first failure; below the sequencer
+       gate, closed in functional use
+     - 0
+     - 0
+   * - total
+     -
+     - 78
+     - 2,699
+     -
+     -
+     - 8,662
+
+Release 3.0's three gates clock 586 flip-flops, and save 1.2 mW by the
+same estimate. With them, 81 gates clock 3,285 of the netlist's 4,541
+flip-flops.
+
+Test enable and power intent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 78 added gates take one test-enable net, ``scan_mode`` and
+``scan_en``, formed once at the top, so that every added gate passes every
+edge in shift and follows its enable in capture, func and mbist. In func and
+mbist ``scan_mode`` holds the net at 0, so ``scan_en``'s budget of 40% of
+the period never reaches a gate whose clock arrives 0.2 to 0.4 ns before
+its registers'. The flip-flops' scan enables stay on ``scan_en`` itself, so
+``scan_en`` must still be low in functional use. The three gates of release
+3.0 keep ``scan_mode`` as their test enable.
+
+A gate whose opening leaves every output unchanged is tested by a
+power-intent assertion in its module, which fails the bench when the gate's
+enable is high in a cycle where release 3.0's register would not have
+loaded. The reference is computed inside the assertion, not by new
+registers. 34 gates carry one, the twelve SRAM read gates among them; each
+was seen failing on a copy with its gate forced open (run
+21_release_4_0).
+
+Each gate's enable must settle before the clock reaches the gate, 0.2 to
+0.4 ns before its registers. The enables are registers or a few levels of
+decode, but for the peak fit's best-sum compare and the noise estimator's
+divide start. The flow and sign-off time every gate's enable in every mode
+at both corners; the worst at 130 MHz is +0.593 ns (setup, the peak fit's
+gate) and +0.236 ns (hold), so no enable is computed a cycle early.
+
+Power budget
+~~~~~~~~~~~~
+
+The target is 20% below release 3.0 on the same workload and method:
+
+=======  ===========  ==========  ==========================  ===================
+grade    release 3.0  target      estimate from the table     release 4.0
+=======  ===========  ==========  ==========================  ===================
+115 MHz  42.5 mW      34.0 mW     33.8 mW, clock pins alone   30.5 mW (-28%)
+130 MHz  47.9 mW      38.3 mW     38.1 mW, clock pins alone   34.4 mW (-28%)
+=======  ===========  ==========  ==========================  ===================
+
+The estimate takes the table's 8.7 mW of clock pins at 115 MHz (9.8 mW at
+130 MHz) and nothing for the tree. The measured figures are sign-off's
+``power`` check in run 21_release_4_0, at the typical corner on the final
+netlist's activity, and are estimates in the same way as release 3.0's. The
+tree below the gates toggles with them, so the clock tree's power fell as
+well, from 9.8 to 6.6 mW at 115 MHz, and the flip-flops' from 22.3 to
+13.8 mW. The power figures are each grade's sign-off goal (``[[goal]]`` on
+``power_mw`` in ``signoff/maltonic_wfs.toml`` and
+``signoff/maltonic_wfs_130.toml``).
+
+Release 4.0's targets
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ====================  ============================
+figure                      bound                 run 21_release_4_0
+==========================  ====================  ============================
+power at 130 MHz            at most 38.3 mW       34.4 mW (estimate)
+power at 115 MHz            at most 34.0 mW       30.5 mW (estimate)
+setup slack, 130 MHz        0 ns or better        +0.228 ns (correlator
+                                                  products)
+setup slack, 115 MHz        0 ns or better        +1.231 ns
+hold slack, both grades     0 ns or better        +0.072 ns (fast corner)
+gate enable checks          0 ns or better        +0.593 ns setup, +0.236 ns
+                                                  hold at 130 MHz
+skew, every domain          at most 0.6 ns        0.376 ns
+SRAM clock lead             at most 0.5 ns        0.248 to 0.468 ns
+hold buffers                under 8%              0.97%
+IR drop at peak, 130 MHz    1.6% a rail           0.260% (estimate)
+outline                     release 3.0's         2,557.0 x 1,704.8 um
+abstract                    release 3.0's but     equal but antenna figures
+                            antenna figures
+utilisation                 52%, within 1         52.00%
+cycle figures               release 3.0's         64, 964, 2, BIST 5,325
+                                                  (5,356 at 130 MHz), 5,322
+                                                  on the netlist
+model event times           unchanged             unchanged
+spare groups                46 of 15, within      48 of 15, within 329.9 um
+                            350 um                (two more for ``tck``)
+mutants                     release 3.0's, 30     27 of 30, 19 of 20 (missed)
+                            of 30, 19 of 20
+coverage                    release 3.0's,        99.6%, 96.4% by the
+                            99.5%, 96.6%          design's bench (branches
+                                                  missed), 100% and 99.8%
+                                                  with the extra TAP bench
+==========================  ====================  ============================
+
+The README gives the causes of the three misses. Every other limit of
+release 3.0 holds at both grades: eight chains of 560 to 561 flip-flops
+with three lockup latches, the shift simulation through every chain, the
+four-state reset check, and DRC, LVS and antennas clean.

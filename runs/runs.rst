@@ -46,6 +46,13 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
                                          +1.187 s
 20_release_3_0 (130)     sign-off        +0.173 s    0 s      +0.047 s    11        0      600,438       52.6%
 20_release_3_0 (115)     sign-off        +1.176 s    0 s      +0.047 s    11        0      600,438       52.6%
+21a (gates, tree)        clock tree      +0.060      0        +0.100      --        --     585,926       --
+21b (lead ranking)       clock tree      +0.231      0        +0.100      --        --     587,399       --
+21c (all gates)          sign-off        +0.018 s    0 s      +0.072 s    4         0      577,678       52.0%
+21d (130, 115 MHz)       sign-off        +0.099 s    0 s      +0.072 s    4         0      577,680       52.0%
+                                         +1.102 s
+21_release_4_0 (130)     sign-off        +0.228 s    0 s      +0.072 s    4         0      577,685       52.0%
+21_release_4_0 (115)     sign-off        +1.231 s    0 s      +0.072 s    4         0      577,685       52.0%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. --: not kept for that run.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. Runs 21a to 21d are layouts of release 4.0 at 130 MHz; run 21_release_4_0 (21e) is signed off at both grades on one layout. --: not kept for that run.
