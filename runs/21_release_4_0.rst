@@ -245,7 +245,8 @@ against release 3.0's abstract (built from the layout of commit 29bb7da;
 equal but antenna figures, 393 of 438 pins) and ``make signoff-bist`` at
 both grades followed and passed, in eight minutes. The record was
 committed as 5d5189f, and ``signoff run --release`` on it with its own
-output folders RELEASERESULT.
+output folders passed at 130 MHz and 115 MHz (30 passed each, record 21
+of 21, about 17 minutes each), with the same figures.
 
 Before and after
 ----------------
