@@ -4,8 +4,18 @@ TOP := maltonic_wfs
 OFFSETS ?= 9
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/layout
-EQUIV_DIR := $(BUILD)/equiv
+
+# LAYOUTS
+# Release 4.0's layout is the default. LAYOUT=compact builds the compact derivative from the same netlist, in folders of its own and with the settings of flow/settings_compact.tcl on top of flow/settings.tcl.
+LAYOUT ?=
+ifneq ($(filter-out compact,$(LAYOUT)),)
+$(error unknown layout '$(LAYOUT)', give LAYOUT=compact or none)
+endif
+LAYOUT_SUFFIX := $(if $(LAYOUT),_$(LAYOUT))
+LEVEL := $(TOP)$(LAYOUT_SUFFIX)
+LAYOUT_DIR := $(BUILD)/layout$(LAYOUT_SUFFIX)
+EQUIV_DIR := $(BUILD)/equiv$(LAYOUT_SUFFIX)
+export LAYOUT
 CHECKED := $(LAYOUT_DIR)/3_4_placed
 MODES := func mbist shift capture
 
@@ -14,7 +24,7 @@ TB_DIR ?= tb
 PACKAGES := $(RTL_DIR)/wfs_pkg.sv $(filter-out $(RTL_DIR)/wfs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
 RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(if $(LAYOUT),flow/settings_$(LAYOUT).tcl)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -30,12 +40,12 @@ EQUIV_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export SYNTH_DIR LAYOUT_DIR OFFSETS RTL_FILES
 
 FINAL := $(LAYOUT_DIR)/final
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff$(LAYOUT_SUFFIX)
 CORNERS := slow typ fast
 OWN_CHECKS ?= $(CHECKS) $(BAD_CHECKS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist bench-stuck clean-layout FORCE
+.PHONY: pin-record synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist bench-stuck clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
@@ -81,7 +91,7 @@ endef
 ifndef ECO_TREE
 $(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST) $(SDC_FILES)))
 $(eval $(call stage,2_2_macros,macros,$(LAYOUT_DIR)/2_1_floorplan.odb))
-$(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb flow/pin_places.tcl))
+$(eval $(call stage,2_3_pins,pins,$(LAYOUT_DIR)/2_2_macros.odb flow/pin_places$(LAYOUT_SUFFIX).tcl))
 $(eval $(call stage,2_4_scan_swap,scan_swap,$(LAYOUT_DIR)/2_3_pins.odb))
 $(eval $(call stage,2_5_grid,grid,$(LAYOUT_DIR)/2_4_scan_swap.odb))
 $(eval $(call stage,3_1_global,global_place,$(LAYOUT_DIR)/2_5_grid.odb))
@@ -101,6 +111,13 @@ $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
 $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$<,$@,$(FINAL)_gds.log)
+
+# PIN RECORD
+# A new outline's pin places are found by query from its core and macro places and recorded, and its pin stage sources the record from then on. Release 4.0's record is fixed.
+pin-record: $(LAYOUT_DIR)/2_2_macros.odb flow/pin_query.tcl
+	@test -n "$(LAYOUT)" || { echo "$@: release 4.0's pin places are fixed, give LAYOUT=compact"; exit 1; }
+	PIN_RECORD=flow/pin_places$(LAYOUT_SUFFIX).tcl $(call run_layout,flow/pin_query.tcl,$(LAYOUT_DIR)/pin_query.log)
+	@grep '^pin query' $(LAYOUT_DIR)/pin_query.log
 
 # TIMING AFTER PLACEMENT
 $(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl flow/constant_nets.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/3_4_placed.odb $(SDC_FILES) FORCE
@@ -165,7 +182,7 @@ VIEW_SOURCES := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(foreach corn
 view_session = VIEW_DATABASE=$(FINAL) HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,$(1),$(2))
 
 views: CHECK_NETLIST = $(FINAL).v
-views: $(if $(filter $(BUILD)/layout,$(LAYOUT_DIR)),$(FINAL).gds $(FINAL).v) scan-chains check-ir-handoff
+views: $(if $(filter $(BUILD)/layout$(LAYOUT_SUFFIX),$(LAYOUT_DIR)),$(FINAL).gds $(FINAL).v) scan-chains check-ir-handoff
 	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
@@ -207,7 +224,7 @@ power-sources: $(FINAL).odb
 # LAYOUT PICTURE
 picture: $(FINAL).def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(FINAL).def,$(LAYOUT_DIR)/layout.png,$(LAYOUT_DIR)/picture.log)
-	cp $(LAYOUT_DIR)/layout.png doc/layout.png
+	cp $(LAYOUT_DIR)/layout.png doc/layout$(LAYOUT_SUFFIX).png
 
 # THE 130 MHZ GRADE'S DESIGN DESCRIPTION
 # It is design.json with the core clock at the 130 MHz grade's period, so that sign-off's bench, gate-level runs and power workload run at that grade. It is written into the build folder, never committed.
@@ -219,23 +236,26 @@ $(BUILD)/design_130.json: design.json
 	  json.dump(d, open("$@", "w"), indent=2)'
 
 # SIGN-OFF
-# A clean build of release 4.0 from synthesis to GDS, then the sign-off command at each grade, the 115 MHz grade first, and the project's own checks. Every part runs, and the target fails if any of them failed.
-GRADES := $(TOP) $(TOP)_130
+# A clean build of both layouts from one synthesized netlist, release 4.0's and the compact one, then the sign-off command under each layout's two grades, the 115 MHz grade first, and the project's own checks on each layout. Every part runs, and the target fails if any of them failed.
+GRADES := $(LEVEL) $(LEVEL)_130
+LEVELS := $(TOP) $(TOP)_compact
+CONFIGS := $(foreach level,$(LEVELS),$(level) $(level)_130)
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(BUILD)/design_130.json
-	$(MAKE) route $(BUILD)/design_130.json
+	rm -rf $(SYNTH_DIR) $(foreach suffix,layout handoff checks,$(BUILD)/$(suffix) $(BUILD)/$(suffix)_compact) $(BUILD)/design_130.json
+	$(MAKE) route $(BUILD)/design_130.json LAYOUT=
+	$(MAKE) route LAYOUT=compact
 	status=0; \
-	for config in $(GRADES); do \
+	for config in $(CONFIGS); do \
 	  signoff run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) LAYOUT= || status=1; $(MAKE) -k $(OWN_CHECKS) LAYOUT=compact || status=1;) \
 	exit $$status
 
-# Power and supply drop under memory BIST at each grade, on the routed design that make signoff left.
+# Power and supply drop under memory BIST at each grade, on the routed layouts that make signoff left.
 signoff-bist: $(BUILD)/design_130.json
 	status=0; \
-	for config in $(GRADES); do \
+	for config in $(CONFIGS); do \
 	  signoff run signoff/$${config}_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$${config}_bist || status=1; \
 	done; \
 	exit $$status

@@ -17,19 +17,27 @@ proc box_microns {box} {
 }
 
 # SETTINGS
-if {$core_utilisation != 0.52} { fail "settings: utilisation $core_utilisation, not 0.52" }
+# Each layout is held to its own targets. Release 4.0's are the specification's 52% and its first floorplan's channel and gap widths; the compact layout's utilisation, channels and gap are derived in the floorplan note.
+set targets [dict get {
+    {}      {utilisation 0.52 channel {80 120} gap 120}
+    compact {utilisation 0.658 channel {80 120} gap 56}
+} $layout]
+set target_utilisation [dict get $targets utilisation]
+lassign [dict get $targets channel] least_channel most_channel
+set least_gap [dict get $targets gap]
+if {$core_utilisation != $target_utilisation} { fail "settings: utilisation $core_utilisation, not $target_utilisation" }
 if {$layout_growth < 1.30 || $layout_growth > 1.35} { fail "settings: growth $layout_growth outside 1.30 to 1.35" }
 if {$die_aspect != 1.5} { fail "settings: die aspect $die_aspect, not 3:2" }
 if {$macro_halo < 20} { fail "settings: macro halo $macro_halo um under 20" }
-if {$bank_channel < 80 || $bank_channel > 120} { fail "settings: bank channel $bank_channel um outside 80 to 120" }
-if {$mirror_gap < 120} { fail "settings: mirror gap $mirror_gap um under 120" }
+if {$bank_channel < $least_channel || $bank_channel > $most_channel} { fail "settings: bank channel $bank_channel um outside $least_channel to $most_channel" }
+if {$mirror_gap < $least_gap} { fail "settings: mirror gap $mirror_gap um under $least_gap" }
 if {$min_route_layer ne "Metal1" || $max_route_layer ne "Metal5"} { fail "settings: routing layers $min_route_layer to $max_route_layer, not Metal1 to Metal5" }
 if {$scan_chains != 8} { fail "settings: $scan_chains chains, not 8" }
 if {$chain_spread > 8} { fail "settings: chain spread $chain_spread over 8" }
 if {$lockup_cell ne "sg13g2_dllrq_1"} { fail "settings: lockup cell $lockup_cell" }
 
 # OUTLINE AND UTILISATION
-# The die is held to 3:2 with the long side east-west, to within one site on its width, since its sides lie on the site and row grid. The core is held to 52% once the synthesized cells have grown by the allowance for scan, tree and repair, and cells placed so far must not exceed it.
+# The die is held to 3:2 with the long side east-west, to within one site on its width, since its sides lie on the site and row grid. The core is held to the layout's utilisation within one point once the synthesized cells have grown by the allowance for scan, tree and repair, and cells placed so far must not exceed it by more.
 lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
@@ -59,13 +67,13 @@ set synth_area [dict get [read $summary] cell_area_um2]
 close $summary
 set planned [expr {($macro_area + $layout_growth * $synth_area) / $core_area}]
 set placed [expr {($macro_area + $cell_area) / $core_area}]
-if {abs($planned - 0.52) > 0.01} { fail [format "utilisation: planned %.3f, not 0.52" $planned] }
-if {$placed > 0.53} { fail [format "utilisation: %.3f placed, over 0.52" $placed] }
+if {abs($planned - $target_utilisation) > 0.01} { fail [format "utilisation: planned %.3f, not %.3f" $planned $target_utilisation] }
+if {$placed > $target_utilisation + 0.01} { fail [format "utilisation: %.3f placed, over %.3f" $placed $target_utilisation] }
 puts [format "check floorplan: die %.1f x %.1f um (%.4f), core %.1f x %.1f um, utilisation planned %.3f, placed %.3f" \
     $die_width $die_height [expr {$die_width / $die_height}] [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $planned $placed]
 
 # MACROS
-# Each macro is fixed inside the core on the manufacturing grid, overlaps no other, and has its pin edge toward the core. A template bank faces its partner across an 80 to 120 um channel.
+# Each macro is fixed inside the core on the manufacturing grid, overlaps no other, and has its pin edge toward the core. A template bank faces its partner across a channel of the layout's width.
 set counts [dict create $band_buffer 0 $template_bank 0 $noise_state 0]
 set boxes {}
 foreach inst $macros {
@@ -106,8 +114,8 @@ foreach macro $boxes {
     }
     if {$room < 80} { fail [format "macro %s: pins face %s with %.1f um before the core edge or a macro" $name $facing $room] }
     if {$master eq $template_bank} {
-        if {$partner eq "" || [lindex $partner 5] ne $template_bank || [lindex $partner 6] eq $facing || $room > 120} {
-            fail "macro $name: no facing template bank across an 80 to 120 um channel"
+        if {$partner eq "" || [lindex $partner 5] ne $template_bank || [lindex $partner 6] eq $facing || $room < $least_channel || $room > $most_channel} {
+            fail "macro $name: no facing template bank across a $least_channel to $most_channel um channel"
         }
     }
     if {$master eq $band_buffer && ($facing ne "south" || abs($y2 - $core_top) > 4)} { fail "macro $name: band buffer not on the north edge with pins south" }
@@ -123,7 +131,7 @@ dict for {column banks} $columns {
     set banks [lsort -real -index 2 $banks]
     if {[llength $banks] != 4} {
         fail "macros: [llength $banks] template banks in the column at $column um, not 4"
-    } elseif {[lindex $banks 2 2] - [lindex $banks 1 4] < $mirror_gap - 0.01} {
+    } elseif {[lindex $banks 2 2] - [lindex $banks 1 4] < $least_gap - 0.01} {
         fail [format "macros: mirror gap of %.2f um in the column at %.1f um" [expr {[lindex $banks 2 2] - [lindex $banks 1 4]}] $column]
     }
 }

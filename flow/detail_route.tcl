@@ -11,7 +11,31 @@ detailed_route -output_drc [file join $reports 5_2_route_drc.rpt] \
 
 # REPAIR ON EXTRACTED WIRES
 set_extraction_rules_file $rcx_rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules]
+if {$routed_corner_rules} {
+    # Setup is repaired on the slow corner's wires and hold on the fast corner's, each read as sign-off reads it: the kit's nominal rules with every capacitance 12% higher or lower. The copies are written into the build folder.
+    proc corner_rules {scale name} {
+        set source [open $::rcx_rules]
+        set path [file join $::build rules_$name.rules]
+        set copy [open $path w]
+        foreach line [split [read $source] \n] {
+            if {[regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe resistance] && [string is double $distance]} {
+                set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+            }
+            puts $copy $line
+        }
+        close $source
+        close $copy
+        return $path
+    }
+    set slow_rules [corner_rules 1.12 slow]
+    set fast_rules [corner_rules 0.88 fast]
+    repair_routed_timing -setup_margin $routed_setup_margin -skip_hold -extract_args [list -ext_model_file $slow_rules]
+    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $fast_rules]
+    repair_routed_timing -setup_margin $routed_setup_margin -skip_hold -extract_args [list -ext_model_file $slow_rules]
+    set_extraction_rules_file $rcx_rules
+} else {
+    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules]
+}
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break rule M1.b.

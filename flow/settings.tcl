@@ -52,6 +52,7 @@ set mouth_depth 60.0                  ;# soft blockage reaching into the core fr
 set logic_band 40.0                   ;# least rows between a macro row and the column
 
 # PINS
+set pin_places flow/pin_places.tcl    ;# recorded places, written by flow/pin_record.py or flow/pin_query.tcl
 set north_pins {pix_* clk_core rst_core_n}
 set south_pins {slope_*}
 set west_pins {mirror_in*}
@@ -140,9 +141,17 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # DETAILED ROUTE
+set routed_corner_rules 0                   ;# repair on the nominal extraction with the margins below
 set routed_hold_margin 0.08                ;# the fast corner takes 0.88 of the nominal capacitance that this repair sees, about 20 ps of hold
 set routed_setup_margin 0.30               ;# the slow corner reads 0.13 ns less than this repair on nominal wires, and the gated tree lost 0.23 ns from the global routes (run 21)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # HAND-OFF VIEWS
 set handoff_modes {func mbist shift capture func_130 mbist_130}   ;# constraints of both grades, each from constraints/MODE.sdc
+
+# LAYOUT
+# The compact derivative keeps every setting above that its outline does not move, and takes the rest from its own file.
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : ""}]
+if {$layout ne ""} {
+    source flow/settings_$layout.tcl
+}
