@@ -1,12 +1,12 @@
 # THE SHARED PART
-# Both grades sign off the same build: the 115 MHz grade under signoff/maltonic_wfs.toml and the 130 MHz grade under signoff/maltonic_wfs_130.toml. Each of those includes its grade's limits, this file and its own modes.
+# Two layouts of one netlist are signed off at two grades each: release 4.0's under signoff/maltonic_wfs.toml and signoff/maltonic_wfs_130.toml, the compact one under signoff/maltonic_wfs_compact.toml and signoff/maltonic_wfs_compact_130.toml. Each of those includes its grade's limits, this file, its layout's file and its own modes.
 [vars]
 build = "build"
 
 [files]
 synth = "$build/synth/maltonic_wfs.v"
-def = "$build/layout/final.def"
-gds = "$build/layout/final.gds"
+def = "$build/$layout/final.def"
+gds = "$build/$layout/final.gds"
 
 # EXTRA BENCHES
 # The main testbench never enters the TAP's pause and exit-2 states, so this one walks them against a TAP model of its own.
@@ -35,24 +35,11 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_5", "scan_lockup_6", "scan_lockup_7"]
-reason = "lockup latches where chains 5 to 7 pass from the pclk tree to the clk_core tree"
-
-[[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
          "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
          "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "registers are word-aligned, so the two lowest address bits are unused, and no register is wider than 12 bits"
-
-# POWER
-# The chip feeds each rail through five TopMetal2 taps in all, three on the north edge and two on the south edge, which land on the TopMetal1 edge bars. The points follow the outline: flow/power_sources.tcl prints them for the routed database.
-[power]
-sources.VDD = [["TopMetal1", 426.2, 1686.08], ["TopMetal1", 1278.5, 1686.08], ["TopMetal1", 2130.7, 1686.08],
-               ["TopMetal1", 633.2, 18.70], ["TopMetal1", 1917.7, 18.70]]
-sources.VSS = [["TopMetal1", 426.2, 1660.08], ["TopMetal1", 1278.5, 1660.08], ["TopMetal1", 2130.7, 1660.08],
-               ["TopMetal1", 639.2, 44.70], ["TopMetal1", 1925.2, 44.70]]
 
 # CROSSINGS
 [[crossing]]

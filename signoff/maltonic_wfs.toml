@@ -1,5 +1,5 @@
 # 115 MHz GRADE
-include = ["signoff/maltonic_wfs.limits.toml", "signoff/maltonic_wfs.common.toml"]
+include = ["signoff/maltonic_wfs.limits.toml", "signoff/maltonic_wfs.common.toml", "signoff/maltonic_wfs.layout.toml"]
 design = "design.json"
 
 # MODES

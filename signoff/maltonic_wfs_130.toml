@@ -1,6 +1,6 @@
 # 130 MHz GRADE
 # The same build as the 115 MHz grade, under the 130 MHz grade's limits, with the core clock at 7.692 ns in the bench, the power workload and the func and mbist constraints.
-include = ["signoff/maltonic_wfs_130.limits.toml", "signoff/maltonic_wfs.common.toml"]
+include = ["signoff/maltonic_wfs_130.limits.toml", "signoff/maltonic_wfs.common.toml", "signoff/maltonic_wfs.layout.toml"]
 design = "$build/design_130.json"
 
 # MODES
