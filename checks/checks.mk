@@ -1,13 +1,12 @@
 include tools/checks_tools.mk
 
-CHECKS_DIR := $(BUILD)/checks
-HANDOFF_DIR := $(BUILD)/handoff
+CHECKS_DIR := $(BUILD)/checks$(LAYOUT_SUFFIX)
 CHECK_TIMEOUT := 300
 
 # STAGE UNDER CHECK
-# The netlist and the database default to the routed design once it exists, else to the newest numbered layout stage. Either can be set on the command line.
-stage_files = $(wildcard $(BUILD)/*/[3-9]_[0-9]_*.$(1))
-latest_stage = $(or $(firstword $(wildcard $(BUILD)/*/final.$(1))),$(firstword $(filter %/$(lastword $(sort $(notdir $(call stage_files,$(1))))),$(call stage_files,$(1)))))
+# The netlist and the database default to the layout's routed design once it exists, else to its newest numbered stage. Either can be set on the command line.
+stage_files = $(wildcard $(LAYOUT_DIR)/[3-9]_[0-9]_*.$(1))
+latest_stage = $(or $(firstword $(wildcard $(LAYOUT_DIR)/final.$(1))),$(firstword $(filter %/$(lastword $(sort $(notdir $(call stage_files,$(1))))),$(call stage_files,$(1)))))
 CHECK_NETLIST ?= $(call latest_stage,v)
 CHECK_DB ?= $(call latest_stage,odb)
 
@@ -102,6 +101,8 @@ check-bist-bad:
 	$(call refuse,$(call run_gate_simulation,maltonic_wfs_tb,$(GATE_MODELS) $(CHECKS_DIR)/bist_bad.v $(BENCH_FILES),+test=tap,$(CHECKS_DIR)/bist_bad_run.log,$(TB_DIR)),$(CHECKS_DIR)/bist_bad_run.log,BIST_STATUS FAIL)
 
 # DATABASE FIGURES
+# Release 4.0's layout is held to the specification's 52%, the compact one to the 65.8% of its floorplan note.
+UTILISATION_TARGET := $(if $(LAYOUT),65.8,52.0)
 CHECKS += check-util check-skew check-holdbuf
 BAD_CHECKS += check-util-bad check-skew-bad check-holdbuf-bad
 CHECK_MODES := func mbist shift capture
@@ -113,7 +114,7 @@ layout_check = $(3) CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/$(1)
 check-util:
 	$(call need,$(CHECK_DB),database)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call layout_check,utilisation.tcl,$(CHECKS_DIR)/util.log)
+	@$(call layout_check,utilisation.tcl,$(CHECKS_DIR)/util.log,CHECK_UTILISATION=$(UTILISATION_TARGET))
 
 check-holdbuf:
 	$(call need,$(CHECK_DB),database)
@@ -121,7 +122,7 @@ check-holdbuf:
 	@$(call layout_check,hold_buffers.tcl,$(CHECKS_DIR)/holdbuf.log)
 
 # The routed design is timed on sign-off's slow-corner extraction once sign-off has run on it.
-CHECK_SPEF ?= $(if $(filter %/final.odb,$(CHECK_DB)),$(wildcard $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef))
+CHECK_SPEF ?= $(if $(filter %/final.odb,$(CHECK_DB)),$(wildcard $(BUILD)/signoff/$(LEVEL)/parasitics/slow_1p08V_125C.spef))
 
 check-skew:
 	$(call need,$(CHECK_DB),database)
@@ -147,7 +148,7 @@ check-sram-lead-bad:
 # The macros are removed, a clock tree is built with one flip-flop held back by two delay cells, and hold buffers are added beyond the limit.
 check-util-bad:
 	$(call need,$(CHECK_DB),database)
-	$(call refuse,CHECK_CASE=tests/cases/util_no_macros.tcl CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/utilisation.tcl,$(CHECKS_DIR)/util_bad.log),$(CHECKS_DIR)/util_bad.log,utilisation: FAIL)
+	$(call refuse,CHECK_UTILISATION=$(UTILISATION_TARGET) CHECK_CASE=tests/cases/util_no_macros.tcl CHECK_SOURCE=$(CHECK_DB) $(call run_check_layout,checks/utilisation.tcl,$(CHECKS_DIR)/util_bad.log),$(CHECKS_DIR)/util_bad.log,utilisation: FAIL)
 
 check-skew-bad:
 	$(call need,$(CHECK_DB),database)
@@ -160,14 +161,14 @@ check-holdbuf-bad:
 # IR HAND-OFF
 CHECKS += check-ir-handoff
 BAD_CHECKS += check-ir-handoff-bad
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(LEVEL)/report.json
 
-SIGNOFF_REPORT_130 ?= $(BUILD)/signoff/$(TOP)_130/report.json
+SIGNOFF_REPORT_130 ?= $(BUILD)/signoff/$(LEVEL)_130/report.json
 
 # Each grade's drop is handed off, since the block's share of the chip's budget differs between them.
 check-ir-handoff:
-	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT) $(HANDOFF_DIR)/ir_drop.txt signoff/$(TOP).limits.toml
-	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT_130) $(HANDOFF_DIR)/ir_drop_130.txt signoff/$(TOP)_130.limits.toml
+	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT) $(HANDOFF_DIR)/ir_drop.txt signoff/$(LEVEL).limits.toml
+	tclsh checks/ir_handoff.tcl $(SIGNOFF_REPORT_130) $(HANDOFF_DIR)/ir_drop_130.txt signoff/$(LEVEL)_130.limits.toml
 
 check-ir-handoff-bad:
 	$(call refuse,tclsh checks/ir_handoff.tcl tests/cases/ir_missing_figure.json $(CHECKS_DIR)/ir_drop_bad.txt signoff/$(TOP).limits.toml > $(CHECKS_DIR)/ir_bad.log 2>&1,$(CHECKS_DIR)/ir_bad.log,has no ir_drop)

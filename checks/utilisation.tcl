@@ -1,8 +1,8 @@
 source checks/design.tcl
 apply_case
 
-# The core is sized for 52% of standard cells and macros after the tree and repair. One point either way covers the whole rows and sites that the outline is rounded to.
-set target 52.0
+# Each layout's core is sized for its utilisation of standard cells and macros after the tree and repair, which the make file gives. One point either way covers the whole rows and sites that the outline is rounded to.
+set target $::env(CHECK_UTILISATION)
 set tolerance 1.0
 
 # AREAS
@@ -54,7 +54,7 @@ puts "utilisation, $source"
 puts [format "  standard cells  %10.0f um2" $cell_area]
 puts [format "  macros          %10.0f um2" $macro_area]
 puts [format "  core            %10.0f um2" $core_area]
-puts [format "  utilisation     %10.2f %%  (target %.0f %% within %.0f)" $utilisation $target $tolerance]
+puts [format "  utilisation     %10.2f %%  (target %.1f %% within %.0f)" $utilisation $target $tolerance]
 set total 0
 set function_count 0
 set function_area 0.0
