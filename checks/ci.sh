@@ -38,17 +38,18 @@ step signoff-function-130 bash -c "make '$BUILD/design_130.json' BUILD='$BUILD' 
   signoff run signoff/maltonic_wfs_130.toml --only design,bench -D build='$BUILD' --out '$BUILD/signoff/ci_function_130'"
 
 # FLOW THROUGH PLACEMENT
-# The layout is built at the 130 MHz grade.
-step flow make ci-flow BUILD="$BUILD"
-step equivalence make equiv BUILD="$BUILD"
-step early-signoff make early BUILD="$BUILD"
-
-# FLOORPLAN AND SCAN RULES
-step floorplan-rules make check-floorplan BUILD="$BUILD"
-step floorplan-rules-bad make check-floorplan-bad BUILD="$BUILD"
-step scan-shift make check-scan BUILD="$BUILD"
-step spares make check-spares BUILD="$BUILD"
-step spares-bad make check-spares-bad BUILD="$BUILD"
+# Both layouts are built at the 130 MHz grade from one netlist, release 4.0's and the compact one, and each is held to its own floorplan, scan and spare rules.
+for layout in "" compact; do
+  suffix=${layout:+-$layout}
+  step flow$suffix make ci-flow BUILD="$BUILD" LAYOUT=$layout
+  step equivalence$suffix make equiv BUILD="$BUILD" LAYOUT=$layout
+  step early-signoff$suffix make early BUILD="$BUILD" LAYOUT=$layout
+  step floorplan-rules$suffix make check-floorplan BUILD="$BUILD" LAYOUT=$layout
+  step floorplan-rules-bad$suffix make check-floorplan-bad BUILD="$BUILD" LAYOUT=$layout
+  step scan-shift$suffix make check-scan BUILD="$BUILD" LAYOUT=$layout
+  step spares$suffix make check-spares BUILD="$BUILD" LAYOUT=$layout
+  step spares-bad$suffix make check-spares-bad BUILD="$BUILD" LAYOUT=$layout
+done
 
 echo
 if [ "$failed" -ne 0 ]; then
