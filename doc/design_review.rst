@@ -578,3 +578,66 @@ Figures name run 21_release_4_0.
      - sign-off ``power`` and its goal at both grades: 34.4 mW at 130 MHz
        and 30.5 mW at 115 MHz (estimates), with the instance breakdown
        before and after in the run record
+
+RV-21 to RV-24 came from a review of the plan for the compact derivative
+against the requirements and release 4.0's sign-off reports. Figures name
+run 22_release_5_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-21
+     - The compact core (373 rows of 4,680 sites, 3,167,289 um2) holds the
+       twelve macros and release 4.0's routed cells at 65.8%, while the
+       floorplan check failed any planned utilisation off 0.52 by more than
+       0.01 and any placed one over 0.53, so the first compact run would
+       have failed CI.
+     - high
+     - The 52% stays release 4.0's layout's target. The floorplan check and
+       the utilisation check take each layout's own target (0.52 and 0.658)
+       and hold it within one point.
+     - floorplan check on both layouts in CI (compact: planned 0.650,
+       placed 0.651, failures 0); check-util 52.00% and 65.96%
+   * - RV-22
+     - A 75 um bank channel leaves about 259 usable horizontal tracks for
+       about 254 signals (98%), and release 4.0's 103.5 um channels still
+       showed overflow at their mouths.
+     - medium
+     - The signal list is one shared write bus. The channel is 80 um (80.82
+       um on the row grid, about 276 usable Metal3 and Metal5 tracks, 92%
+       full) and the gap 56 um (58.14 um, about 190 tracks for 136 nets),
+       both derived in the floorplan note with the capacity cuts, and both
+       were judged on the global route's congestion map before the outline
+       was fixed.
+     - global route of the compact layout: 40 tracks over on 37 gcell
+       edges and none short after repair, 6 of them at the lower channels'
+       mouths (run record, section Floorplans); router violations 0;
+       sign-off ``routing`` is not yet run on the compact layout (README)
+   * - RV-23
+     - With release 4.0's channels and gap the column, the band buffer row,
+       the noise state macro, their halos and 40 um of rows need 1,492 um
+       against a 1,409.9 um core, and the row rounding of each gap adds up
+       to 3.78 um more.
+     - medium
+     - The noise state macro stays centred on the south edge under both
+       columns, the band buffers on the north edge, and the column is cut
+       by 104 um through the track-count widths of RV-22. With the rounding
+       92.2 um stay above the column and 92.9 um below it. A 100 um
+       channel does not fit, and the floorplan stage refuses it.
+     - floorplan check on the compact placement, which measures the placed
+       macros (channels 80.82 um, gap 58.14 um); the 100 um trial stops at
+       the floorplan stage (run record)
+   * - RV-24
+     - 3,490,000 um2 is 19.94% below release 4.0's die, the track count
+       used a 0.48 um pitch, and 65.6% was taken on the unrounded core.
+     - low
+     - The goal is 3,487,000 um2, the die on the grid 2,284.8 x 1,523.3 um
+       (3,480,436 um2), tracks at 0.42 um, and 65.8% on the rounded core.
+     - sign-off ``goals`` on both compact configurations (die area); the
+       floorplan note's derivation

@@ -675,3 +675,138 @@ Open points
 - The router's global view still has a few gcell edges over its adjusted
   capacity (4 in run 21_release_4_0), each with free tracks, and detailed
   routing clears them.
+
+Compact layout
+--------------
+
+Release 5.0 lays release 4.0's netlist out a second time in a die 20%
+smaller, for a front end that gives each slice less room. The macros, the
+edges and order of the pins, the grid plan, the tree plan and the spare and
+scan rules are release 4.0's. ``LAYOUT=compact`` selects it, and
+``flow/settings_compact.tcl`` holds the settings that its outline moves.
+
+Outline
+~~~~~~~
+
+The goal is a die of at most 3,487,000 um2, 80% of release 4.0's
+4,359,054 um2, still 3:2 and long side east-west. With release 4.0's ring
+margins the die is 3:2 when the core is 1.5 h + 131.7 um wide, so
+
+.. code-block:: text
+
+   (1.5 h + 131.7 + 38.4) (h + 113.4) <= 3,487,000 um2,   h <= 1,410.6 um
+
+373 rows give 1,409.94 um, and 1.5 times the die height less the margins
+gives 4,680 sites (2,246.4 um). The die is 2,284.8 x 1,523.3 um
+(3,480,436 um2, aspect 1.4999). The twelve macros (1,506,549 um2) and
+release 4.0's routed cells (577,685 um2) fill 65.8% of the 3,167,289 um2
+core, so the compact layout's utilisation target is 0.658, held within one
+point by the floorplan check. The 52% of the requirements stays release
+4.0's target. The synthesized cells with the 1.32 allowance plan 0.650, and
+the routed layout measures 65.96%.
+
+Height stack
+~~~~~~~~~~~~
+
+The core width leaves 677.4 um between the two bank columns, 637.4 um
+inside the halos, so the 784.5 um noise state macro cannot stand between
+them unturned. Turned (R90), it would stand as a 784 um wall in the middle
+of the center and cut every path between the columns below Metal5. We keep
+it centred on the south edge, pins north toward the noise estimator, and
+raise both columns above it. Each column then stands between the band
+buffer row and the noise state macro:
+
+.. code-block:: text
+
+   1,409.9 = 2 x 118.8 (band buffer, noise state) + 4 x 191.3 (banks)
+             + 2 x channel + gap + 2 x (halo + rows + halo)
+
+With release 4.0's 100 um channels and a 56 um gap, 40 um of rows and
+20 um halos, the stack needs 1,418.9 um and the floorplan stage stops. The
+channels and the gap are therefore taken from their track counts. Metal3
+and Metal5 run east-west at 0.42 um, and the global router keeps 60% of
+Metal3 and 85% of Metal5, 3.45 usable tracks a micron. A bank channel
+carries about 254 signals out of its mouth (2 x 64 read data, the shared
+64-bit write bus, 2 x 12 addresses and controls and at least 38 BIST
+wires), so 80 um (276 tracks, 92% full) is the least width that leaves room
+for the via stacks of the TopMetal1 straps. The mirror gap carries the 136
+mirror nets, and 56 um gives about 190 tracks. The row grid rounds the
+gap up to 58.14 um and the channels to 80.82 um, and leaves 92.2 um
+between the band buffers and the columns and 92.9 um between the columns
+and the noise state macro, each 52 um of rows inside the halos.
+
+Floorplans tried
+~~~~~~~~~~~~~~~~
+
+Each floorplan was taken through global route at 130 MHz with gates, OCV
+and uncertainty (run 22_release_5_0):
+
+=========================  ==============  ================  ==================
+floorplan                  setup after     overflow after    result
+                           repair (slow)   repair
+=========================  ==============  ================  ==================
+channels 80 um, gap 56 um  +0.262 ns       40 tracks on 37   chosen, routed
+                                           edges, 6 at the   with 0 router
+                                           channel mouths    violations
+channels 90 um, gap 56 um  +0.157 ns       270 tracks on     the 42 um row
+                                           201 edges         bands crowd
+channels 100 um, gap 56    none            none              does not fit
+=========================  ==============  ================  ==================
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+================  =======================  ====================  ======
+macro             lower-left corner, um    pin edge faces        orient
+================  =======================  ====================  ======
+band buffers      (19.2, 1345.68),         south                 R0
+                  (655.68, 1345.68),
+                  (1668.96, 1345.68)
+banks 0 and 4     x 19.2 and 1480.8,      south, channel        R0
+                  y 1062.18
+banks 1 and 5     y 790.02                 north, channel        MX
+banks 2 and 6     y 540.54                 south, channel        R0
+banks 3 and 7     y 268.38                 north, channel        MX
+noise state       (749.76, 56.7)           north                 MX
+================  =======================  ====================  ======
+
+The pins keep release 4.0's edges, layers, shapes and order along each
+edge. ``flow/pin_query.tcl`` finds each region from the compact outline and
+the macro places, as release 1.0 did: the pixel, clock and reset pins
+between the second and third band buffer (1,272.2 to 1,649.0 um), the
+mirror bus in each column's gap (731.9 to 790.0 um), APB, TAP and scan pins
+below the east column (56.7 to 248.4 um) and the slope records east of the
+noise state macro (1,554.2 to 2,245.6 um). A pin keeps its distance from
+the start of its region where the region is long enough, which holds on the
+north and south edges, and the group is scaled into the region where it is
+not (0.473 for the mirror bus, 0.832 for the east pins), one track apart on
+each layer. The places are recorded in ``flow/pin_places_compact.tcl``, so
+that later releases keep this abstract.
+
+Grid, taps, trees and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 4.0's plan on the new outline, built by the same
+script: Metal1 rails fed from TopMetal1 straps at 120 um, Metal5 straps over
+the macros, the ring, and TopMetal1 bars along the north and south edges
+with five taps a rail, three north and two south at the same shares of the
+die's width. The integration notes give the tap centres.
+
+The clock trees, the gates, the SRAM clock lead stage and the spare grid
+are built by release 4.0's scripts. The SRAM leads measure 0.189 to
+0.413 ns on the flow's extraction, the clock skew of ``clk_core`` 0.229 ns,
+and the spare grid takes 40 groups (600 spares, 120 ties), every register
+within 307.6 um of a spare of each kind. The chains are stitched in the
+compact placement's order, 558 to 559 flip-flops, with lockup latches on
+chains 6 and 7 only.
+
+Routed repair
+~~~~~~~~~~~~~
+
+Release 4.0's routed repair aims at 0.30 ns of setup on the nominal
+extraction, to cover the 12% more capacitance that sign-off puts on the
+slow corner. The compact layout's repair reads the corners as sign-off
+does: setup on a copy of the kit's rules with every capacitance 12% higher,
+hold on one with every capacitance 12% lower, and setup once more, with
+margins of 0.05 ns and 0.03 ns. The copies are written into the build
+folder.

@@ -5,7 +5,7 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 4.0, a full-layer
+by the pin edges below. This note describes release 4.0 and its compact layout (release 5.0). Release 4.0 is a full-layer
 revision of release 3.0 with clock gates for power, signed off at two speed
 grades, 115 MHz and 130 MHz, on one layout with release 3.0's outline and
 pins. Figures that name run 21_release_4_0 are release 4.0's (``make
@@ -13,6 +13,68 @@ signoff`` on commit 55d7046 in an empty build folder, followed by the views
 comparison, the BIST power and IR runs and the abstract comparison).
 Figures that name run 20_release_3_0 are release 3.0's, and hold for
 release 4.0 where the text says so.
+
+Compact layout (release 5.0)
+----------------------------
+
+Release 5.0 adds a second layout of release 4.0's design for a chip that
+gives each slice less room. Both layouts carry the same RTL and netlist,
+the same ports, registers, IDCODE (``0x5574_6001``), cycle counts, test
+procedures and constraints, so the chip's own ID tells them apart. The
+compact layout is a routed 2,284.8 x 1,523.3 um rectangle (3,480,436 um2,
+3:2, long side east-west), 20% smaller than release 4.0's die, with signals
+on Metal1 to Metal5 and its grid on Metal5 and TopMetal1. Its views are
+written into build/handoff_compact/ under the same cell name,
+``maltonic_wfs``.
+
+The pins stand on release 4.0's edges, on release 4.0's layers and in its
+order along each edge, at places computed from the compact outline and
+recorded in ``flow/pin_places_compact.tcl``:
+
+=====  ============================================  ======================
+edge   ports                                         span, um from the
+                                                     die's lower-left corner
+=====  ============================================  ======================
+north  ``pix_*``, ``clk_core``, ``rst_core_n``       x 1,332.96 to 1,564.32
+south  ``slope_*``                                   x 1,554.72 to 1,673.76
+west   ``mirror_in``                                 y 732.06 to 789.60
+east   ``mirror_out``                                y 732.06 to 789.60
+east   APB, TAP and scan ports                       y 56.70 to 247.38
+=====  ============================================  ======================
+
+The chip feeds each rail through five TopMetal2 taps, three on the north
+edge and two on the south edge, which land on the TopMetal1 edge bars:
+
+====  ====================================================================
+rail  tap centres, um from the die's lower-left corner
+====  ====================================================================
+VDD   (380.9, 1504.64), (1145.2, 1504.64), (1903.9, 1504.64),
+      (571.2, 18.7), (1713.2, 18.7)
+VSS   (380.9, 1478.64), (1142.4, 1478.64), (1893.2, 1478.64),
+      (571.2, 44.7), (1713.6, 44.7)
+====  ====================================================================
+
+=======  ===================  ==============  ====================  =============
+grade    power, peak          drop, worst     block's share at      power during
+         (estimate)           rail            1.25 x peak power     BIST
+=======  ===================  ==============  ====================  =============
+115 MHz  30.3 mW (30.5)       0.186%          0.23% (0.29%)         not run
+130 MHz  34.2 mW (34.4)       0.211%          0.26% (0.33%)         not run
+=======  ===================  ==============  ====================  =============
+
+Release 4.0's layout's figures are in parentheses. They come from
+sign-off's ``slack``, ``electrical``, ``power`` and ``ir`` checks on the
+compact layout in run 22_release_5_0, not from a whole sign-off run. To
+use the compact layout in place of release 4.0's, chip assembly must:
+
+- take the compact layout's GDS, LEF, netlist, SPEF and Liberty views from
+  build/handoff_compact/ and give the slice the compact outline, with its
+  pins and taps as above. The netlist's function is release 4.0's, but its
+  cells and wires differ, so no view of one layout serves the other;
+- move the TopMetal2 taps to the compact outline's points;
+- keep the test program, since chains, their lengths within 8 flip-flops
+  and the scan ports are as before, although the flip-flops on each chain
+  follow the compact placement (``scan_chains.txt`` of each layout).
 
 Release 4.0
 -----------

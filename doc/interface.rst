@@ -5,7 +5,9 @@ This is what the block shows at its ports and registers in release 4.0,
 with earlier releases' differences noted where they occur. Release 4.0
 shows exactly release 3.0's ports, registers and cycle timing, at either
 grade, and differs only in its IDCODE version. Its clock gates change no
-port, register or cycle. The function behind
+port, register or cycle. Release 5.0 adds a compact layout of the same
+RTL, so everything in this note holds for both layouts, the IDCODE
+included. The function behind
 it is in the specification, whose formulas this document refers to by
 section.
 

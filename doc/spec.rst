@@ -1144,3 +1144,32 @@ The README gives the causes of the three misses. Every other limit of
 release 3.0 holds at both grades: eight chains of 560 to 561 flip-flops
 with three lockup latches, the shift simulation through every chain, the
 four-state reset check, and DRC, LVS and antennas clean.
+
+Release 5.0
+-----------
+
+Release 5.0 is a second layout of release 4.0's RTL in a die 20% smaller,
+for a front end that gives each slice less room. Both layouts carry the
+same RTL, netlist and function, so this specification, the interface note,
+every cycle figure, the mutant and coverage figures and the IDCODE
+(``0x5574_6001``) hold for both. Release 4.0's layout stays as it is and is
+built by the same make from the same synthesized netlist. The compact
+layout's outline, floorplan and derivation are in the floorplan note
+(section Compact layout), and its targets are:
+
+==========================  ====================  ============================
+figure                      bound                 run 22_release_5_0
+==========================  ====================  ============================
+die area                    at most 3,487,000     3,480,436 um2, 2,284.8 x
+                            um2, 3:2              1,523.3 um
+utilisation                 65.8%, within 1       65.96%
+power at 130 MHz            at most 35.1 mW       34.2 mW (estimate)
+power at 115 MHz            at most 31.1 mW       30.3 mW (estimate)
+IR drop at peak             1.6% a rail           0.211% at 130 MHz, 0.186%
+                                                  at 115 MHz
+==========================  ====================  ============================
+
+The power goals are release 4.0's figures plus 2%, as ``[[goal]]`` on
+``power_mw`` in ``signoff/maltonic_wfs_compact.toml`` and
+``signoff/maltonic_wfs_compact_130.toml``. Every other target is release
+4.0's, and the README gives each layout's results.

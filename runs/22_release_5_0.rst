@@ -1,0 +1,134 @@
+22_release_5_0: the compact layout
+==================================
+
+Release 5.0 lays release 4.0's netlist out a second time in a 3:2 die of
+at most 3,487,000 um2, 20% below release 4.0's. Both layouts come from one
+synthesized netlist in one make, release 4.0's in build/layout/ and the
+compact one in build/layout_compact/ (``LAYOUT=compact``). Every run here
+was built at 130 MHz on four threads from commit feba167's scripts, with
+the compact settings changed only where a run says so.
+
+Release 4.0's layout
+--------------------
+
+After the flow took the layout as a make variable, ``make route`` rebuilt
+release 4.0's layout from synthesis. Its final DEF is byte for byte release
+4.0's (md5 e2e7afb5), so the shared scripts still do exactly what they did.
+
+Floorplans
+----------
+
+The outline is 373 rows of 4,680 sites (floorplan note, section Compact
+layout). With the noise state macro under the columns, the height left for
+the column decides the channel and gap widths. We took three floorplans to
+the floorplan stage and, where they fitted, through global route:
+
+- 22a, 80 um channels and a 56 um gap (80.82 and 58.14 um on the rows).
+  After repair at global route: setup +0.262 ns, hold met, 40 tracks over
+  on 37 gcell edges and none short. Six of the edges lie at the mouths of
+  the two lower bank channels, the rest in the center near the template
+  port, where release 4.0's layout had its four.
+- 22b, 90 um channels. The row bands above and below the columns shrink to
+  42 um, and the band buffer and noise state pins crowd them: 270 tracks
+  over on 201 gcell edges, most of them along the west edge beside the
+  mirror gap and at the west mouths, and setup +0.157 ns.
+- 22c, release 4.0's 100 um channels. The floorplan stage stops, since the
+  stack needs 1,418.9 um of the core's 1,409.9 um.
+
+We chose 22a by these numbers and routed it. The congestion report's lines
+at the lower channel mouths after repair:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	comment: capacity:19 usage:20 congestion:1
+   	bbox = (1461.6000, 532.8000) - (1468.8000, 540.0000) on Layer -
+   violation type: Vertical congestion
+   	comment: capacity:19 usage:20 congestion:1
+   	bbox = (849.6000, 540.0000) - (856.8000, 547.2000) on Layer -
+
+Each is one track over on a vertical edge where the channel's wires turn
+at the mouth. The router cleared them: 0 router violations and 0 antenna
+violations after fill.
+
+Routed repair
+-------------
+
+The compact layout's routed repair reads the slow corner's wires for setup
+and the fast corner's for hold, from copies of the kit's rules scaled as
+sign-off scales them, with margins of 0.05 and 0.03 ns. The flow's final
+report and sign-off then read, at 130 MHz:
+
+=================================  ============  ============  ============
+layout                             flow, final   sign-off      sign-off
+                                   (setup)       setup         hold
+=================================  ============  ============  ============
+release 4.0 (0.30 ns on nominal)   +0.148 ns     +0.228 ns     +0.072 ns
+compact (slow and fast corners)    +0.116 ns     +0.153 ns     +0.063 ns
+=================================  ============  ============  ============
+
+The compact layout's worst path is the peak fit's gate enable, 0.116 ns on
+the flow's extraction. The flow stays pessimistic by 37 ps against 80 ps
+for release 4.0's layout.
+
+Sign-off
+--------
+
+Only sign-off's ``slack``, ``electrical``, ``power`` and ``ir`` checks ran
+on the compact layout at each grade, with their own output folders:
+
+.. code-block:: text
+
+   figures: power_mw=34.168 period_ns=7.692 setup_slack_ns=0.15275 hold_slack_ns=0.06346
+   SIGNOFF PARTIAL maltonic_wfs_compact_130 (not signed off): 4 passed
+   figures: power_mw=30.259 period_ns=8.695 setup_slack_ns=1.1558 hold_slack_ns=0.06346
+   SIGNOFF PARTIAL maltonic_wfs_compact (not signed off): 4 passed
+
+The own checks on the compact layout passed: utilisation 65.96% (target
+65.8% within one point), hold buffers 1.05%, scan shift through every
+chain, spares (40 groups, reach 307.6 um at most), SRAM lead 0.189 to
+0.413 ns and skew 0.229 ns on the flow's extraction, and the floorplan
+rules, each bad case refused. CI passed 19 of 19 from a clean clone of
+commit 16c8d39 with both layouts (309 s).
+
+Before and after
+----------------
+
+=============================  ======================  ======================
+figure                         release 4.0's layout    compact layout (22a)
+=============================  ======================  ======================
+die                            2,557.0 x 1,704.8 um,   2,284.8 x 1,523.3 um,
+                               4,359,054 um2           3,480,436 um2
+core                           2,518.6 x 1,591.4 um    2,246.4 x 1,409.9 um
+utilisation                    52.00%                  65.96%
+bank columns, x                19.2 and 1,752.96 um    19.2 and 1,480.8 um
+bank channels, gap             103.5 um, 122.4 um      80.82 um, 58.14 um
+noise state                    (886.08, 56.7), beside  (749.76, 56.7), under
+                               the columns             both columns
+global-route overflow          4 edges                 37 edges
+setup, 130 MHz                 +0.228 ns               +0.153 ns
+setup, 115 MHz                 +1.231 ns               +1.156 ns
+TNS                            0                       0
+hold                           +0.072 ns               +0.063 ns
+worst gate check, 130 MHz      +0.594 ns (flow)        +0.116 ns (flow)
+power, 130 MHz (estimate)      34.4 mW                 34.2 mW
+power, 115 MHz (estimate)      30.5 mW                 30.3 mW
+drop at peak, worst rail       0.260%, 0.231%          0.211%, 0.186%
+BIST power                     113.3, 100.5 mW         not run
+skew ``clk_core``              0.376 ns (sign-off's    0.229 ns (flow's
+                               extraction)             extraction)
+SRAM leads                     0.248 to 0.468 ns       0.189 to 0.413 ns
+cell area                      577,685 um2             582,528 um2
+hold-buffer area               0.97%                   1.05%
+chains                         560 to 561, 3 lockups   558 to 559, 2 lockups
+spares                         48 groups, 329.9 um     40 groups, 307.6 um
+=============================  ======================  ======================
+
+Not run
+-------
+
+Sign-off's whole run under any compact configuration, ``make signoff``
+over all four configurations with ``--record``, the release runs, the
+BIST power runs, the views comparison and the abstract read-back on the
+compact layout, and the power breakdown by class were not run for this
+record.
