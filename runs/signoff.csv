@@ -37,3 +37,22 @@ maltonic_wfs_130,setup_slack_ns,0.228356
 maltonic_wfs_130,synth_cells,24888
 maltonic_wfs_130,timed_endpoints,55918
 maltonic_wfs_130,wire_length_um,3.3214e+06
+maltonic_wfs_compact,bench_band_latency_cycles,964
+maltonic_wfs_compact,bench_bist_cycles,5325
+maltonic_wfs_compact,bench_bist_end_ns,68432
+maltonic_wfs_compact,bench_bist_start_ns,23632
+maltonic_wfs_compact,bench_passthrough_cycles,2
+maltonic_wfs_compact,bench_subaperture_cycles,64
+maltonic_wfs_compact,cell_area_um2,582528
+maltonic_wfs_compact,core_area_um2,3.16729e+06
+maltonic_wfs_compact,die_area_um2,3.48053e+06
+maltonic_wfs_compact,excepted_endpoints,1988
+maltonic_wfs_compact,exceptions,19
+maltonic_wfs_compact,hold_slack_ns,0.06346
+maltonic_wfs_compact,max_delays_ns,118.695
+maltonic_wfs_compact,period_ns,8.695
+maltonic_wfs_compact,power_mw,30.2588
+maltonic_wfs_compact,setup_slack_ns,1.15575
+maltonic_wfs_compact,synth_cells,24888
+maltonic_wfs_compact,timed_endpoints,55766
+maltonic_wfs_compact,wire_length_um,3.26292e+06
