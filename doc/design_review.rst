@@ -618,7 +618,7 @@ run 22_release_5_0.
      - global route of the compact layout: 40 tracks over on 37 gcell
        edges and none short after repair, 6 of them at the lower channels'
        mouths (run record, section Floorplans); router violations 0;
-       sign-off ``routing`` is not yet run on the compact layout (README)
+       sign-off ``routing`` passed on the compact layout at 130 MHz (6 of 6)
    * - RV-23
      - With release 4.0's channels and gap the column, the band buffer row,
        the noise state macro, their halos and 40 um of rows need 1,492 um
