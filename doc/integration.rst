@@ -58,13 +58,14 @@ VSS   (380.9, 1478.64), (1142.4, 1478.64), (1893.2, 1478.64),
 grade    power, peak          drop, worst     block's share at      power during
          (estimate)           rail            1.25 x peak power     BIST
 =======  ===================  ==============  ====================  =============
-115 MHz  30.3 mW (30.5)       0.186%          0.23% (0.29%)         not run
-130 MHz  34.2 mW (34.4)       0.211%          0.26% (0.33%)         not run
+115 MHz  30.3 mW (30.5)       0.186%          0.23% (0.29%)         100.4 mW
+130 MHz  34.2 mW (34.4)       0.211%          0.26% (0.33%)         113.2 mW
 =======  ===================  ==============  ====================  =============
 
-Release 4.0's layout's figures are in parentheses. They come from
-sign-off's ``slack``, ``electrical``, ``power`` and ``ir`` checks on the
-compact layout in run 22_release_5_0, not from a whole sign-off run. To
+Release 4.0's layout's figures are in parentheses. They come from the
+compact layout's whole sign-off runs in run 22_release_5_0, and the BIST
+power from ``make signoff-bist``'s configurations, under which the drop is
+0.312% at 115 MHz and 0.353% at 130 MHz. To
 use the compact layout in place of release 4.0's, chip assembly must:
 
 - take the compact layout's GDS, LEF, netlist, SPEF and Liberty views from

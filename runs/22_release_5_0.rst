@@ -74,21 +74,31 @@ for release 4.0's layout.
 Sign-off
 --------
 
-Only sign-off's ``slack``, ``electrical``, ``power`` and ``ir`` checks ran
-on the compact layout at each grade, with their own output folders:
+We first ran sign-off's ``slack``, ``electrical``, ``power`` and ``ir``
+checks at each grade, then whole runs, one at a time, on commit 490ee24's
+tree with eight jobs:
 
 .. code-block:: text
 
-   figures: power_mw=34.168 period_ns=7.692 setup_slack_ns=0.15275 hold_slack_ns=0.06346
-   SIGNOFF PARTIAL maltonic_wfs_compact_130 (not signed off): 4 passed
-   figures: power_mw=30.259 period_ns=8.695 setup_slack_ns=1.1558 hold_slack_ns=0.06346
-   SIGNOFF PARTIAL maltonic_wfs_compact (not signed off): 4 passed
+   SIGNOFF FAIL maltonic_wfs_compact_130 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS maltonic_wfs_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=30.259 period_ns=8.695 setup_slack_ns=1.1558 hold_slack_ns=0.06346
+
+The first 130 MHz run passed every check but ``record``, since
+runs/signoff.csv had no row for the new configuration yet (23 minutes, DRC
+13 of them). The 115 MHz run with ``--record`` passed (21 minutes), and
+commit 7343b4a holds its row. Mutants and coverage are release 4.0's
+(27 of 30 caught, 99.6% lines and 96.4% branches), with the same three
+survivors. BIST takes 5,325 cycles at 115 MHz and 5,356 at 130 MHz on the
+bench, and 5,322 on the compact final netlist (check-bist).
 
 The own checks on the compact layout passed: utilisation 65.96% (target
 65.8% within one point), hold buffers 1.05%, scan shift through every
 chain, spares (40 groups, reach 307.6 um at most), SRAM lead 0.189 to
-0.413 ns and skew 0.229 ns on the flow's extraction, and the floorplan
-rules, each bad case refused. CI passed 19 of 19 from a clean clone of
+0.413 ns and skew 0.229 ns on the flow's extraction (0.229 to 0.439 ns and
+0.274 ns on sign-off's slow extraction), the four-state reset check, BIST
+on the netlist, the template read-back on the RTL and the compact netlist
+at 130 MHz, and the floorplan rules, each bad case refused. CI passed 19 of 19 from a clean clone of
 commit 16c8d39 with both layouts (309 s).
 
 Before and after
@@ -114,10 +124,11 @@ worst gate check, 130 MHz      +0.594 ns (flow)        +0.116 ns (flow)
 power, 130 MHz (estimate)      34.4 mW                 34.2 mW
 power, 115 MHz (estimate)      30.5 mW                 30.3 mW
 drop at peak, worst rail       0.260%, 0.231%          0.211%, 0.186%
-BIST power                     113.3, 100.5 mW         not run
-skew ``clk_core``              0.376 ns (sign-off's    0.229 ns (flow's
-                               extraction)             extraction)
-SRAM leads                     0.248 to 0.468 ns       0.189 to 0.413 ns
+BIST power, 130 and 115 MHz    113.3, 100.5 mW         113.2, 100.4 mW
+BIST drop, 130 and 115 MHz     0.347%, 0.308%          0.353%, 0.312%
+BIST cycles, netlist           5,322                   5,322
+skew ``clk_core``              0.376 ns                0.274 ns
+SRAM leads                     0.248 to 0.468 ns       0.229 to 0.439 ns
 cell area                      577,685 um2             582,528 um2
 hold-buffer area               0.97%                   1.05%
 chains                         560 to 561, 3 lockups   558 to 559, 2 lockups
