@@ -56,3 +56,22 @@ maltonic_wfs_compact,setup_slack_ns,1.15575
 maltonic_wfs_compact,synth_cells,24888
 maltonic_wfs_compact,timed_endpoints,55766
 maltonic_wfs_compact,wire_length_um,3.26292e+06
+maltonic_wfs_compact_130,bench_band_latency_cycles,964
+maltonic_wfs_compact_130,bench_bist_cycles,5356
+maltonic_wfs_compact_130,bench_bist_end_ns,62932
+maltonic_wfs_compact_130,bench_bist_start_ns,23232
+maltonic_wfs_compact_130,bench_passthrough_cycles,2
+maltonic_wfs_compact_130,bench_subaperture_cycles,64
+maltonic_wfs_compact_130,cell_area_um2,582528
+maltonic_wfs_compact_130,core_area_um2,3.16729e+06
+maltonic_wfs_compact_130,die_area_um2,3.48053e+06
+maltonic_wfs_compact_130,excepted_endpoints,1988
+maltonic_wfs_compact_130,exceptions,19
+maltonic_wfs_compact_130,hold_slack_ns,0.06346
+maltonic_wfs_compact_130,max_delays_ns,117.692
+maltonic_wfs_compact_130,period_ns,7.692
+maltonic_wfs_compact_130,power_mw,34.1684
+maltonic_wfs_compact_130,setup_slack_ns,0.152751
+maltonic_wfs_compact_130,synth_cells,24888
+maltonic_wfs_compact_130,timed_endpoints,55766
+maltonic_wfs_compact_130,wire_length_um,3.26292e+06
