@@ -87,7 +87,15 @@ tree with eight jobs:
 The first 130 MHz run passed every check but ``record``, since
 runs/signoff.csv had no row for the new configuration yet (23 minutes, DRC
 13 of them). The 115 MHz run with ``--record`` passed (21 minutes), and
-commit 7343b4a holds its row. Mutants and coverage are release 4.0's
+commit 7343b4a holds its row. The 130 MHz run again with ``--record``, on
+commit f8f98c7's tree, passed as well (21 minutes), and commit c653072
+holds its row:
+
+.. code-block:: text
+
+   SIGNOFF PASS maltonic_wfs_compact_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants and coverage are release 4.0's
 (27 of 30 caught, 99.6% lines and 96.4% branches), with the same three
 survivors. BIST takes 5,325 cycles at 115 MHz and 5,356 at 130 MHz on the
 bench, and 5,322 on the compact final netlist (check-bist).
@@ -138,8 +146,6 @@ spares                         48 groups, 329.9 um     40 groups, 307.6 um
 Not run
 -------
 
-Sign-off's whole run under any compact configuration, ``make signoff``
-over all four configurations with ``--record``, the release runs, the
-BIST power runs, the views comparison and the abstract read-back on the
-compact layout, and the power breakdown by class were not run for this
-record.
+``make signoff`` over all four configurations from a clean checkout, the
+release runs but the one below, the abstract comparison of release 4.0's
+layout, and the power breakdown by class were not run for this record.
