@@ -106,7 +106,10 @@ chain, spares (40 groups, reach 307.6 um at most), SRAM lead 0.189 to
 0.413 ns and skew 0.229 ns on the flow's extraction (0.229 to 0.439 ns and
 0.274 ns on sign-off's slow extraction), the four-state reset check, BIST
 on the netlist, the template read-back on the RTL and the compact netlist
-at 130 MHz, and the floorplan rules, each bad case refused. CI passed 19 of 19 from a clean clone of
+at 130 MHz, and the floorplan rules, each bad case refused. The compact
+hand-off views were written to build/handoff_compact/, read back
+(check-views, with its bad case refused) and timed against the flat block
+within 5 ps in every mode and corner (``make views-compare LAYOUT=compact``). CI passed 19 of 19 from a clean clone of
 commit 16c8d39 with both layouts (309 s).
 
 Before and after
