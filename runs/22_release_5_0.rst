@@ -146,9 +146,21 @@ chains                         560 to 561, 3 lockups   558 to 559, 2 lockups
 spares                         48 groups, 329.9 um     40 groups, 307.6 um
 =============================  ======================  ======================
 
+Release runs of sign-off (``--release``) on commit 35eaa71, each with its
+own output folder, then passed at both grades with the recorded figures
+(12 and 11 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS maltonic_wfs_compact_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS maltonic_wfs_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI passed 19 of 19 again from a clean clone of commit e9b0d9d with an
+empty ``HOME`` (365 s).
+
 Not run
 -------
 
 ``make signoff`` over all four configurations from a clean checkout, the
-release runs but the one below, the abstract comparison of release 4.0's
+release runs of release 4.0's configurations, the abstract comparison of release 4.0's
 layout, and the power breakdown by class were not run for this record.
