@@ -45,7 +45,7 @@ CORNERS := slow typ fast
 OWN_CHECKS ?= $(CHECKS) $(BAD_CHECKS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: pin-record synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist bench-stuck clean-layout FORCE
+.PHONY: grade-timing pin-record synth floorplan place cts route views views-compare picture power-sources ci-flow check-floorplan check-floorplan-bad equiv early ci tools-present signoff signoff-bist bench-stuck clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_grid.odb
@@ -126,6 +126,12 @@ $(LAYOUT_DIR)/3_5_timing.sha: flow/timing.tcl flow/constant_nets.tcl $(FLOW_COMM
 $(LAYOUT_DIR)/reports/3_5_timing_summary.txt: $(LAYOUT_DIR)/3_5_timing.sha
 	$(call run_layout,flow/timing.tcl,$(LAYOUT_DIR)/3_5_timing.log)
 	@cat $@
+
+# FLOW TIMING AT BOTH GRADES
+# The final database timed on the flow's parasitics under the functional constraints of 115 MHz and 130 MHz, for comparison with sign-off's slack at each grade.
+grade-timing: $(FINAL).odb
+	$(call run_layout,flow/grade_timing.tcl,$(LAYOUT_DIR)/grade_timing.log)
+	@cat $(LAYOUT_DIR)/reports/final_grades.txt
 
 # CHECKS
 # The constraint check holds the legalised database to each mode's constraints, and the floorplan check holds it and the settings to the floorplan and scan rules.

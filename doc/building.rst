@@ -74,6 +74,8 @@ command                             result
                                     workload's activity (``POWER_STAGE=``, default
                                     placement), to judge changes before routing
 ``make check-sram-lead``            each macro's clock lead over its read registers
+``make grade-timing``               the final database timed on the flow's parasitics
+                                    under both grades' functional constraints
 ``make check-template-readback``    the updated templates read back at 130 MHz, RTL
                                     and final netlist
 ``make check-spares``               the spare cells' count, rules and reach on the newest
