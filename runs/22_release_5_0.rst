@@ -56,16 +56,27 @@ Routed repair
 
 The compact layout's routed repair reads the slow corner's wires for setup
 and the fast corner's for hold, from copies of the kit's rules scaled as
-sign-off scales them, with margins of 0.05 and 0.03 ns. The flow's final
-report and sign-off then read, at 130 MHz:
+sign-off scales them, with margins of 0.05 and 0.03 ns. Both layouts are
+repaired at 130 MHz. ``make grade-timing`` times each final database on the
+flow's own parasitics under both grades' functional constraints (its
+130 MHz figures equal the final stage's report), and sign-off's whole runs
+give its slack at each grade:
 
-=================================  ============  ============  ============
-layout                             flow, final   sign-off      sign-off
-                                   (setup)       setup         hold
-=================================  ============  ============  ============
-release 4.0 (0.30 ns on nominal)   +0.148 ns     +0.228 ns     +0.072 ns
-compact (slow and fast corners)    +0.116 ns     +0.153 ns     +0.063 ns
-=================================  ============  ============  ============
+==============================  ===========  ===========  ===========  ===========
+layout and grade                flow setup   sign-off     flow hold,   sign-off
+                                (func)       setup        all modes    hold
+==============================  ===========  ===========  ===========  ===========
+release 4.0's layout, 130 MHz   +0.148 ns    +0.228 ns    +0.065 ns    +0.072 ns
+release 4.0's layout, 115 MHz   +1.151 ns    +1.231 ns    +0.065 ns    +0.072 ns
+compact layout, 130 MHz         +0.116 ns    +0.153 ns    +0.043 ns    +0.063 ns
+compact layout, 115 MHz         +1.119 ns    +1.156 ns    +0.043 ns    +0.063 ns
+==============================  ===========  ===========  ===========  ===========
+
+Release 4.0's layout aims its repair 0.30 ns above the nominal extraction,
+the compact layout at the corners' own extraction. The flow's hold column
+is the worst of every mode in its final report (shift at the fast corner
+for both layouts; the functional mode reads +0.079 and +0.066 ns), and
+does not depend on the grade, since shift keeps its own clock.
 
 The compact layout's worst path is the peak fit's gate enable, 0.116 ns on
 the flow's extraction. The flow stays pessimistic by 37 ps against 80 ps
@@ -145,6 +156,28 @@ hold-buffer area               0.97%                   1.05%
 chains                         560 to 561, 3 lockups   558 to 559, 2 lockups
 spares                         48 groups, 329.9 um     40 groups, 307.6 um
 =============================  ======================  ======================
+
+Power by class
+--------------
+
+Sign-off's instance reports (``power/instances.tsv``) of the whole runs,
+grouped by ``runs/power_breakdown.py``, in mW (estimates at the typical
+corner without cell delays). The compact layout's shorter wires take 0.58
+to 0.65 mW off the clock tree; its repair adds 0.29 to 0.33 mW of other
+buffers; the flip-flops, gates, logic and macros are the same netlist's.
+
+===========================  ========  ========  ========  ========
+class                        4.0, 115  compact,  4.0, 130  compact,
+                                       115                 130
+===========================  ========  ========  ========  ========
+clock tree buffers              6.438     5.861     7.252     6.604
+clock gates                     0.181     0.180     0.204     0.203
+flip-flops and latches         13.776    13.855    15.557    15.649
+other buffers and inverters     4.431     4.725     5.008     5.341
+logic gates                     3.187     3.181     3.602     3.595
+SRAM macros                     2.457     2.456     2.776     2.776
+total                          30.469    30.259    34.400    34.168
+===========================  ========  ========  ========  ========
 
 Release runs of sign-off (``--release``) on commit 35eaa71, each with its
 own output folder, then passed at both grades with the recorded figures
