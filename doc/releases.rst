@@ -4,9 +4,33 @@ Releases
 Each release is signed off from a commit of its own, and later commits
 change only what a later release needs. This note keeps each release's
 status, targets and open items as they stood when it was signed off, and
-says how to build an older release from its commit. Release 5.0 adds the
-compact layout beside release 4.0's layout, and its figures are in the
-README and in run 22_release_5_0.
+says how to build an older release from its commit.
+
+Release 5.0
+-----------
+
+Release 5.0 is signed off on commit 7a35775 under all four configurations.
+It adds a compact layout of release 4.0's RTL and netlist, 2,284.8 x
+1,523.3 um (3,480,436 um2, 20% below release 4.0's die), beside release
+4.0's layout, which the same make still builds byte for byte. Both carry
+the IDCODE ``0x5574_6001``. The compact layout's derivation is in
+*Floorplan, power grid and scan*, section Compact layout, and its use in
+*Integration notes*.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+06ab522, with an empty build folder and only ``PATH`` and an empty
+``HOME``, built both layouts from one netlist and ended in SIGNOFF PASS
+under ``signoff/maltonic_wfs.toml``, ``signoff/maltonic_wfs_130.toml``,
+``signoff/maltonic_wfs_compact.toml`` and
+``signoff/maltonic_wfs_compact_130.toml`` (29 passed each), with every own
+check passing and refusing its bad case on both layouts, status 0, 133
+minutes. Its record equals the committed one. Views compared with each
+flat block within 9 and 5 ps, release 4.0's abstract compared equal to
+release 4.0's with its antenna figures, and the BIST power and IR runs
+passed for both layouts at both grades. Release runs of sign-off
+(``--release``) on commit 7a35775 passed under all four (30 passed each,
+record 21 of 21). The figures are in the README and in run
+22_release_5_0; the open items are the README's.
 
 Release 4.0
 -----------
@@ -227,6 +251,10 @@ Earlier releases
 Earlier releases are built from their own commits with the commands of
 their time.
 
+- Release 4.0: ``git checkout 5d5189f``, then ``make signoff``, or ``make
+  route`` and ``make views``. Its abstract in build/handoff/ is the
+  reference of ``make lef-compare`` for release 4.0's layout at later
+  commits, which build the same layout.
 - Release 3.0: ``git checkout 29bb7da`` (signed off on e314610), then
   ``make signoff``, which builds it from the RTL and signs off both grades,
   or ``make route`` and ``make views`` for the layout and its views. Its
@@ -255,5 +283,5 @@ Make gives ``PDK_ROOT`` no default at the commits of releases 1.0 and 1.1,
 so it must be set in the environment there (the kit is installed in
 /opt/pdk). Every check then runs from the checkout except sign-off's lock
 check, which compares the checkout with the locked files beside the working
-folder. Those hold release 4.0's files now, so the lock check passes on an
+folder. Those hold release 5.0's files now, so the lock check passes on an
 older release only with that release's locked files in place.

@@ -191,9 +191,49 @@ own output folder, then passed at both grades with the recorded figures
 CI passed 19 of 19 again from a clean clone of commit e9b0d9d with an
 empty ``HOME`` (365 s).
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+06ab522, with a build folder that began empty and only ``PATH`` and an
+empty ``HOME`` in the environment, at four threads. It synthesized once,
+built both layouts and ran sign-off under the four configurations one
+after another, then every own check and its bad case on each layout
+(13 bad cases refused on each). It ended with status 0 after 133 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS maltonic_wfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS maltonic_wfs_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS maltonic_wfs_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS maltonic_wfs_compact_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record it wrote equals the committed runs/signoff.csv line for line,
+so all four configurations' figures are those of the earlier runs. Release
+4.0's final DEF is again byte for byte release 4.0's (md5 e2e7afb5), and
+the compact layout's equals the working tree's (md5 f65fa680). In the same
+build, ``make views-compare`` passed on both layouts (9 ps and 5 ps at
+most), ``make lef-compare`` of release 4.0's layout against release 4.0's
+abstract, rebuilt from commit 55d7046 in release 4.0's clean-checkout run,
+found every item equal, antenna figures of all 438 pins included, and
+``make signoff-bist`` passed on both layouts at both grades (100.46 and
+113.26 mW on release 4.0's layout, 100.36 and 113.15 mW on the compact one).
+
+Release runs of sign-off (``--release``) on commit 7a35775 (which adds
+``make grade-timing`` and documents to 06ab522), each with its own output
+folder and eight jobs, then passed under all four configurations with the
+recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS maltonic_wfs_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS maltonic_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS maltonic_wfs_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS maltonic_wfs_compact_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each took 10 to 12 minutes, and each passed its record, 21 of 21.
+
 Not run
 -------
 
-``make signoff`` over all four configurations from a clean checkout, the
-release runs of release 4.0's configurations, the abstract comparison of release 4.0's
-layout, and the power breakdown by class were not run for this record.
+Fill, density rules and ATPG were not run for either layout.

@@ -60,4 +60,4 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 22a (115)                sign-off        +1.156 s    0 s      +0.063 s    37        0      582,528       66.0%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. Runs 21a to 21d are layouts of release 4.0 at 130 MHz; run 21_release_4_0 (21e) is signed off at both grades on one layout. Runs 22a to 22c are compact layouts of release 4.0's netlist (bank channel and mirror gap in brackets), judged at 130 MHz; 22a's sign-off rows are whole runs, each ending in SIGNOFF PASS with --record (run 22_release_5_0). --: not kept for that run.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. Runs 21a to 21d are layouts of release 4.0 at 130 MHz; run 21_release_4_0 (21e) is signed off at both grades on one layout. Runs 22a to 22c are compact layouts of release 4.0's netlist (bank channel and mirror gap in brackets), judged at 130 MHz; 22a's sign-off rows are whole runs, each ending in SIGNOFF PASS with --record, and ``make signoff`` from a clean clone of commit 06ab522 gave the same figures for 22a and for release 4.0's layout at both grades (run 22_release_5_0). --: not kept for that run.
