@@ -233,6 +233,9 @@ recorded figures:
 
 Each took 10 to 12 minutes, and each passed its record, 21 of 21.
 
+CI passed 19 of 19 from a clean clone of commit 9dbb5fd with an empty
+``HOME`` and no other environment (327 s).
+
 Not run
 -------
 
