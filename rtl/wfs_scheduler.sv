@@ -64,8 +64,11 @@ module wfs_scheduler
   // settled, and the slot position follows the band pointer that it left.
   assign flush = bist_hold && ingest_idle;
 
-  // The decision is taken on phase 2 so that slot_open leaves a register on phase 3
-  assign open = phase == 2'd2 && pending != 5'd0 && gap == 6'd0 && !bist_hold && !break_waiting && !band_break;
+  // The decision is taken on phase 2 so that slot_open leaves a register on phase 3. While a
+  // break is on its way only a window of an earlier, complete band may open, since the break
+  // can touch only the band that ingest is in.
+  assign open = phase == 2'd2 && pending != 5'd0 && gap == 6'd0 && !bist_hold
+                && (lagging || !(break_waiting || band_break));
   assign frame_first = band == 4'd0 && column == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,8 +89,16 @@ module wfs_scheduler
     end else if (band_break) begin
       band_ready <= 4'd0;
       if (lagging) begin
-        pending <= pending_after - 5'(ready_after);
+        pending <= pending_after - 5'(ready_after) - 5'(open);
         restart <= 1'b1;
+        if (open) begin
+          column <= column + 4'd1;
+          if (column == 4'd15) begin
+            band <= 4'd0;
+            slot_buffer <= slot_buffer == 2'd2 ? 2'd0 : slot_buffer + 2'd1;
+            restart <= 1'b0;
+          end
+        end
       end else begin
         pending <= 5'd0;
         band <= 4'd0;
