@@ -378,6 +378,7 @@ module maltonic_wfs
   ) u_peak_fit (
     .clk         (clk_core),
     .test_enable (test_enable),
+    .scan_mode   (scan_mode),
     .rst_n       (rst_n),
     .sum_valid   (sum_valid),
     .sum_values  (sum_values),

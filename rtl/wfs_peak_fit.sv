@@ -7,6 +7,7 @@ module wfs_peak_fit
 ) (
   input  logic                             clk,
   input  logic                             test_enable,  // scan_mode and scan_en, from the top: opens every gate in shift
+  input  logic                             scan_mode,    // for the checks only
   input  logic                             rst_n,
 
   // SUMS
@@ -287,7 +288,10 @@ module wfs_peak_fit
   end
 
   // CHECKS
-  sums_held : assert property (@(posedge clk) disable iff (!rst_n) scanning || setup || second_setup |-> $stable(sum_values));
+  // With scan_mode set the correlator's sum gate opens on every edge, so the sums are held to
+  // the scan only across edges at which scan_mode was low before and after.
+  sums_held : assert property (@(posedge clk) disable iff (!rst_n)
+    (scanning || setup || second_setup) && !scan_mode && !$past(scan_mode) |-> $stable(sum_values));
   one_slot_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) sum_valid |-> !fit_busy);
 
   // The context and y slope are read only as fit_valid rises, so an open gate on either changes
