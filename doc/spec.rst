@@ -312,7 +312,8 @@ since either can leave the templates and the noise state damaged or at zero.
 It stays set until both of these events have happened:
 
 - the updater writes the last template word of subaperture 255 in a frame
-  with ``CTRL.CAPTURE``, 164 cycles after that slot opened, and
+  with ``CTRL.CAPTURE``, 164 cycles (160 with ``OFFSETS`` = 5) after that
+  slot opened, and
 - the noise stage sends the weight of subaperture 255 in a frame with
   ``CTRL.CLEAR``, 95 cycles after that slot opened, or 112 cycles where the
   weight needs the divider (``v > 0`` and ``f*f < 65536*v``).
@@ -320,9 +321,9 @@ It stays set until both of these events have happened:
 Both may happen in the same frame. A slot carries no ``INVALID`` when it opens
 at least two cycles after the later event, and the flag of a slot is fixed
 when it opens. With the grid of openings, the first slot without the flag
-therefore opens at least 168 cycles after slot 255 of the capture frame and
-at least 100 or 116 cycles after slot 255 of the clear frame. The slots of
-those frames themselves carry the flag. If the next frame follows at full
+therefore opens at least 168 cycles (164 with ``OFFSETS`` = 5) after slot 255
+of the capture frame and at least 100 or 116 cycles after slot 255 of the
+clear frame. The slots of those frames themselves carry the flag. If the next frame follows at full
 rate, its slots open 64, 128 and 192 cycles after slot 255, so slots 0 and 1
 still carry the flag when the template write is the later event, and slot 0
 alone when the weight is.
