@@ -97,8 +97,9 @@ Mirror bus
 ----------
 
 ``mirror_out`` equals ``mirror_in`` two ``clk_core`` cycles earlier, in every
-cycle. While ``rst_core_n`` is low and for two cycles after, ``mirror_out`` is
-zero. The bus has no other function.
+cycle. While ``rst_core_n`` is low and for three cycles after (four where it
+rises too close to a ``clk_core`` edge, one with ``scan_mode`` set),
+``mirror_out`` is zero. The bus has no other function.
 
 APB registers
 -------------

@@ -332,9 +332,11 @@ Mirror pass-through
 -------------------
 
 ``wfs_mirror_pipe`` registers ``mirror_in`` twice, so ``mirror_out`` follows it
-by exactly two core cycles. The registers are cleared by ``rst_core_n``, so the
-reconstructor sees zeros while the core is in reset. Stage 1 is placed just
-inside the west edge and stage 2 just inside the east edge.
+by exactly two core cycles. The registers take ``rst_core_n`` through its
+synchroniser, which ``scan_mode`` bypasses, so ``mirror_out`` is zero during
+the reset and for the few cycles after it that the interface description
+gives (section Mirror bus). Stage 1 is placed just inside the west edge and
+stage 2 just inside the east edge.
 
 Configuration
 -------------
