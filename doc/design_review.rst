@@ -233,11 +233,13 @@ freeze, for the findings' reasons, and each run record says so.
        by trial and could miss without failing. INVALID was not checked for a
        slot opening within a few cycles of its clearing event.
      - low
-     - The bench predicts the cycle in which the core's hold begins and aims
-       the request so that slot 255 opens exactly then, or one cycle later,
-       and fails if either outcome differs. The specification gives the
-       exact slot opening times and the first slot without INVALID, and the
-       model predicts every opening.
+     - The bench predicts the cycle in which the core's hold begins in
+       simulation, where the request's synchroniser takes two core edges, and
+       aims the request so that slot 255 opens exactly then, or one cycle
+       later, and fails if either outcome differs. In silicon the hold can
+       begin one edge later (specification, section Memory BIST). The
+       specification gives the exact slot opening times and the first slot
+       without INVALID, and the model predicts every opening.
      - bench ``tap``: both aimed cases; bench ``config``: six cases on either
        side of each clearing event, with INVALID compared on every slot of
        every run

@@ -403,10 +403,12 @@ changes. Results stay stable from done until the next run starts, and a
 core reset does not clear them. A run destroys the templates and the noise
 state, so ``INVALID`` is set.
 
-The hold on the scheduler starts on the third rising edge of ``clk_core``
-after the rising edge of ``tck`` that leaves Update-IR with ``BIST_START``. A
-slot that opens on that edge or earlier runs and gives its record, and a
-slot due on a later edge does not open.
+The hold on the scheduler starts on the third or fourth rising edge of
+``clk_core`` after the rising edge of ``tck`` that leaves Update-IR with
+``BIST_START``, since the request crosses a two-flop synchroniser. A slot
+that opens on the third edge or earlier runs and gives its record, a slot
+due on the fourth edge may open or not, and a slot due on a later edge does
+not open.
 
 A core reset ends a run in progress. A request that is still high
 when the core leaves reset is refused, and the core holds the refusal until
