@@ -509,7 +509,9 @@ reset alone      what the chip sees
 ``presetn``      the registers return to their defaults, and the core keeps running on
                  the set it last applied. A transfer set up in the cycle in which ``presetn``
                  rises takes two wait states, one set up in the next cycle one, and
-                 later transfers none.
+                 later transfers none. Where ``presetn`` rises too close to a ``pclk``
+                 edge, these counts can start one cycle later (three, two, one, then
+                 none).
 ``trst_n``       the TAP, the BIST request and status, and ``scan_mode`` clear. A BIST
                  run already started finishes unreported.
 ===============  =====================================================================

@@ -109,10 +109,12 @@ APB3, 32-bit, with no wait states once the register side is out of reset.
 valid with it. The register side leaves reset on the second rising edge of
 ``pclk`` after ``presetn`` rises and answers from the edge after that. A
 transfer whose setup phase is the cycle in which ``presetn`` rises therefore
-completes with exactly two wait states, one set up in the next cycle with one,
-and every later transfer with none. A read or write of an address
-outside the map, and a write to a read-only register, gives ``pslverr`` and
-changes nothing; such a read returns zero. Writes take effect at the end of
+completes with two wait states, one set up in the next cycle with one, and
+every later transfer with none. Where ``presetn`` rises too close to a
+``pclk`` edge, the register side can leave reset one edge later, and these
+counts then start one cycle later (three, two, one, then none). A read or
+write of an address outside the map, and a write to a read-only register,
+gives ``pslverr`` and changes nothing; such a read returns zero. Writes take effect at the end of
 the access phase. Fields not listed read as zero and ignore writes.
 
 =======  ========  ======  =====================  =======  ==============================================
