@@ -98,8 +98,10 @@ Errors and recovery
 case                         outcome
 ===========================  =========================================================
 short line                   line start before column 128: line error, frame dropped
-long line                    pixel at column 128 without a line start: line error, frame dropped
-frame start in mid-frame     frame error; the new frame starts at once
+long line                    pixel at column 128 without a line start (not after the frame's
+                             last pixel): line error, frame dropped
+frame start in mid-frame     frame error and the frame is cut short, also when the new frame
+                             is refused; an accepted new frame starts at once
 pixel without frame start    after a complete frame or a dropped one: pixel dropped, no count
 ===========================  =========================================================
 
