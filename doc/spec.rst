@@ -106,10 +106,12 @@ pixel without frame start    after a complete frame or a dropped one: pixel drop
 ===========================  =========================================================
 
 When a frame is dropped or cut short by an early frame start, ingest and the
-scheduler resynchronise at band 0 of the next accepted frame. Slots of the
-broken band that have not started are discarded, started slots finish and
-give their records. The band pointer advances past the broken band only if a
-slot of it had started, because only then may its buffer still be read.
+scheduler resynchronise at band 0 of the next accepted frame. A band is
+complete once its last pixel is taken, and an error on a later pixel breaks
+the next band. Slots of the broken band that have not started are
+discarded, started slots finish and give their records. The band pointer
+advances past the broken band only if a slot of it had started, because only
+then may its buffer still be read.
 Error counts are kept per kind, saturate at 255, and are seen in ``ERRORS``.
 
 Scheduler and slot timing
