@@ -60,8 +60,9 @@ line start. Gaps of any length may fall anywhere. The outcome of a wrong line
 length, an early frame start and a missing frame start is given in the
 specification, section Errors and recovery. Pixels are dropped while
 ``rst_core_n`` is low, before the first accepted frame start after its
-release, while ``CTRL.ENABLE`` is low at a frame start, and from a BIST request
-until the next frame start after the run.
+release, while ``CTRL.ENABLE`` is low at a frame start (in the last set that
+the core has received, not the one applied), and from a BIST request until
+the next frame start after the run.
 
 Record port
 -----------

@@ -86,10 +86,10 @@ count modulo 3, advanced at the end of every band and cleared only by
 frame and band 0 of the next into the same buffer, whose last slots are then
 still unread. Every slot carries the pointer value of its band.
 
-Ingest accepts a frame start only when the block is enabled (``CTRL.ENABLE``),
-the core holds a configuration set (see Configuration), no BIST run is
-pending or running, and ``rst_core_n`` is released. Pixels outside an accepted
-frame are dropped.
+Ingest accepts a frame start only when the block is enabled (``CTRL.ENABLE``
+of the staged set), the core holds a configuration set (see Configuration),
+no BIST run is pending or running, and ``rst_core_n`` is released. Pixels
+outside an accepted frame are dropped.
 
 Errors and recovery
 ~~~~~~~~~~~~~~~~~~~
