@@ -131,7 +131,7 @@ address  name      access  field                  reset    meaning
 0x014    SMOOTH    RW      2:0                    3        smoothing shift ``k``
 0x018    STATUS    RO      0 VALID                0        core clears INVALID for new slots
                            1 READY                0        core holds a configuration set
-                           2 PENDING              0        a written set is still on its way to the core
+                           2 PENDING              0        a written set, or the set fetched after a core reset, is still on its way to the core
                            3 BIST                 0        a BIST run is requested or running
 0x01C    FRAMES    RO      15:0                   0        accepted frames, wraps
 0x020    ERRORS    RO      7:0 LINE               0        line errors, saturating
@@ -144,9 +144,11 @@ CTRL, GAIN, THRESH, READVAR and SMOOTH form the configuration set. They reach
 the core as a whole set, and the core applies the set when it opens slot 0 of
 band 0 of a frame. STATUS, FRAMES and ERRORS are snapshots of the core, a few
 cycles of each clock old; after ``presetn`` they read zero until the first
-snapshot arrives, and after ``rst_core_n`` they show the core's reset values.
-The core counters are cleared only by ``rst_core_n``. READY, once set, stays
-set until the next core reset, also across a reset of the APB side.
+snapshot arrives. While ``rst_core_n`` is low they keep the last snapshot,
+and after its release they show the core's reset values. The core counters
+are cleared only by ``rst_core_n``. READY, once set, stays set until the
+first snapshot after the next core reset, also across a reset of the APB
+side.
 
 Where requests meet
 -------------------
