@@ -125,7 +125,7 @@ address  name      access  field                  reset    meaning
 0x004    CTRL      RW      0 ENABLE               1        accept frames
                            1 CAPTURE              0        template-capture frames
                            2 CLEAR                0        state-clear frames
-0x008    GAIN      RW      8:0                    16       template gain, out of 256; writes above 256 store 256
+0x008    GAIN      RW      8:0                    16       template gain, out of 256; bits 31:9 ignored, 257 to 511 store 256
 0x00C    THRESH    RW      11:0                   0        truncation threshold, pixel units
 0x010    READVAR   RW      11:0                   0        read-noise variance, pixel units squared
 0x014    SMOOTH    RW      2:0                    3        smoothing shift ``k``
