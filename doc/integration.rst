@@ -781,7 +781,11 @@ with ``scan_en`` shared. The protocol is:
 - pulse ``rst_core_n`` after the last shift and before the next BIST_START,
   because the scan test leaves the BIST sequencer in a shifted state.
   Without that reset the outcome of BIST_START is not defined, and a
-  partial run can report DONE over wrong results.
+  partial run can report DONE over wrong results,
+- pulse ``rst_core_n`` before records are used, also where SCAN_CONFIG was
+  1 without a shift, because INVALID does not mark the templates and noise
+  state that scan mode leaves, and then run one frame with CTRL.CAPTURE and
+  CTRL.CLEAR set.
 
 The chains in run 18_release_2_0 are these. They hold 4,436 flip-flops,
 among them the 86 spare flip-flops on ``clk_core`` and ``pclk``.

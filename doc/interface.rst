@@ -325,7 +325,10 @@ Test procedures
   ``test_clk`` on ``clk_core`` and ``pclk`` together and ``scan_en`` as
   usual. ``tck`` is held during every shift, and ``scan_en`` is low whenever
   ``tck`` runs in scan mode, so also while SCAN_CONFIG is loaded. The chain
-  description lists the order and the lockup latches.
+  description lists the order and the lockup latches. After SCAN_CONFIG has
+  been 1, with or without a shift, pulse ``rst_core_n`` before records are
+  used, because INVALID is set only by ``rst_core_n`` and BIST and does not
+  mark the templates and noise state that scan mode leaves.
 - After a scan test: pulse ``rst_core_n`` after the last shift and before the
   next BIST_START. A BIST_START without that reset is not allowed.
 - ``scan_en`` must be low in functional use and during BIST. The flip-flops'

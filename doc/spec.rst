@@ -462,8 +462,11 @@ that is streaming when ``scan_mode`` rises also adds the products of the edge
 pixels then in the delay line, which functional operation leaves out.
 ``scan_mode`` falls with ``SCAN_CONFIG`` written to 0, in Test-Logic-Reset and
 with ``trst_n``, and the clock gates then follow their enables again. The
-templates and noise state written in scan mode are not defined, so records
-match the reference model again after one capture and clear frame.
+templates and noise state written in scan mode are not defined, and
+``INVALID``, which only ``rst_core_n`` and a BIST run set, does not mark
+them. The core is therefore reset after ``SCAN_CONFIG`` has been 1
+(interface description, section Test procedures), and records match the
+reference model again after one capture and clear frame.
 
 Clocks and modes
 ----------------
