@@ -762,7 +762,7 @@ macro             lower-left corner, um    pin edge faces        orient
 band buffers      (19.2, 1345.68),         south                 R0
                   (655.68, 1345.68),
                   (1668.96, 1345.68)
-banks 0 and 4     x 19.2 and 1480.8,      south, channel        R0
+banks 0 and 4     x 19.2 and 1480.8,       south, channel        R0
                   y 1062.18
 banks 1 and 5     y 790.02                 north, channel        MX
 banks 2 and 6     y 540.54                 south, channel        R0
