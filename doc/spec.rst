@@ -132,8 +132,10 @@ first edge that samples ``rst_core_n`` high (edge 0). A slot opens on the first
 such edge that is at least 7 edges after the edge that takes the last pixel
 of its window and at least 64 edges after the previous opening. A band break
 stops only the slots of the broken band, so slots of earlier, complete bands
-go on opening on this grid while the break is passed on. No slot opens while
-a BIST request holds the scheduler.
+go on opening on this grid while the break is passed on. Of the broken band,
+a slot due on the first rising edge after the edge that takes the error
+pixel still opens, and the slots due later are discarded. No slot opens
+while a BIST request holds the scheduler.
 
 At full rate slot 0 of a band opens about 908 cycles after the band's first
 pixel, slots then follow every 64 cycles, and the last record of the band
