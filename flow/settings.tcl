@@ -123,7 +123,7 @@ set pclk_delay_cell sg13g2_buf_4
 set pclk_tolerance 0.05
 set sram_lead 0.35                    ;# aimed lead of a macro's clock pins over its read-data registers, at the slow corner
 set sram_lead_limit 0.5               ;# the most that the specification lets a macro's clock lead its registers
-set sram_lead_reach 400.0             ;# farthest tree buffer, Manhattan, that may drive a macro's clock buffer
+set sram_lead_reach 500.0             ;# farthest tree buffer, Manhattan, that may drive a macro's clock buffer; template bank 1's nearest early ones lay 433 to 489 um away (run 23)
 set sram_lead_buffer sg13g2_buf_4     ;# the buffer that drives a macro's two clock pins
 set sram_lead_delay sg13g2_buf_1      ;# in front of it where the tree buffer arrives too early
 set clock_gate_cell sg13g2_slgcp_1
@@ -141,9 +141,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # DETAILED ROUTE
-set routed_corner_rules 0                   ;# repair on the nominal extraction with the margins below
-set routed_hold_margin 0.08                ;# the fast corner takes 0.88 of the nominal capacitance that this repair sees, about 20 ps of hold
-set routed_setup_margin 0.30               ;# the slow corner reads 0.13 ns less than this repair on nominal wires, and the gated tree lost 0.23 ns from the global routes (run 21)
+# Routed repair reads the slow corner's extraction for setup and the fast corner's for hold, as sign-off does, so its margins are only those of the extractor's selective pricing.
+set routed_corner_rules 1
+set routed_setup_margin 0.05
+set routed_hold_margin 0.03
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # HAND-OFF VIEWS

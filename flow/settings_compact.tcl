@@ -11,9 +11,3 @@ set mirror_gap 56.0                   ;# 136 mirror nets on about 190 tracks
 
 # PINS
 set pin_places flow/pin_places_compact.tcl
-
-# DETAILED ROUTE
-# Routed repair reads the slow corner's extraction, as sign-off does, so its margins are only those of the extractor's selective pricing.
-set routed_corner_rules 1
-set routed_setup_margin 0.05
-set routed_hold_margin 0.03

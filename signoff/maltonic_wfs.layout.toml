@@ -4,8 +4,8 @@ layout = "layout"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_5", "scan_lockup_6", "scan_lockup_7"]
-reason = "lockup latches where chains 5 to 7 pass from the pclk tree to the clk_core tree"
+names = ["scan_lockup_6", "scan_lockup_7"]
+reason = "lockup latches where chains 6 and 7 pass from the pclk tree to the clk_core tree"
 
 # POWER
 # The chip feeds each rail through five TopMetal2 taps in all, three on the north edge and two on the south edge, which land on the TopMetal1 edge bars. The points follow the outline: flow/power_sources.tcl prints them for the routed database.
