@@ -250,6 +250,7 @@ module maltonic_wfs_tb;
   logic [63:0] last_record = '0;
   longint    release_cycle = 0;
   longint    band_latency_worst = 0;
+  int        bands_judged [int];       // bands whose last record was held to the latency limit, by frame
   int        records_seen = 0;
   int        records_whole = 0;
   int        measure_first = -1;
@@ -371,6 +372,8 @@ module maltonic_wfs_tb;
     if (!matched.optional && matched.index % COLUMNS == COLUMNS - 1) begin
       longint latency = now - matched.window_end;
       if (latency > band_latency_worst) band_latency_worst = latency;
+      if (bands_judged.exists(matched.frame)) bands_judged[matched.frame]++;
+      else bands_judged[matched.frame] = 1;
       if (latency > 1100) report_error($sformatf("band %0d left its last record %0d cycles after its last pixel",
                                                  matched.index / COLUMNS, latency));
     end
@@ -739,6 +742,7 @@ module maltonic_wfs_tb;
     `include "wfs_bist_recovery.svh"
     `include "wfs_bist_status.svh"
     `include "wfs_scan_test.svh"
+    `include "wfs_break_runs.svh"
 
     // TESTS
     // Every test starts from a capture and clear frame of the current image, whose control
@@ -1298,6 +1302,7 @@ module maltonic_wfs_tb;
       "bist_stuck":  sequences.run_bist_stuck();
       "scan_status":  sequences.run_scan_status();
       "scan_request": sequences.run_scan_request();
+      "breaks":       sequences.run_breaks();
       default:    report_error($sformatf("no test named %s", test_name));
     endcase
     sequences.finish_run();

@@ -519,8 +519,10 @@ package wfs_model_pkg;
       pending = kept;
     endfunction
 
+    // A break on the pixel after a line's last one belongs to the next line, so after a band's
+    // last row it leaves that complete band's slots alone.
     function void break_frame(longint now);
-      cut(now, frame_serial, row / BAND_ROWS);
+      cut(now, frame_serial, ((col == LINE_PIXELS) ? row + 1 : row) / BAND_ROWS);
       in_frame = 1'b0;
     endfunction
 
