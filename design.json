@@ -55,7 +55,8 @@
       "+test=bist_status +seed=9",
       "+test=scan_status +seed=11 +stuck_bank=2",
       "+test=scan_request +seed=12 +stuck_bank=2",
-      "+test=breaks +seed=13"
+      "+test=breaks +seed=13",
+      "+test=scan_fit +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

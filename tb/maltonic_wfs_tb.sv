@@ -743,6 +743,7 @@ module maltonic_wfs_tb;
     `include "wfs_bist_status.svh"
     `include "wfs_scan_test.svh"
     `include "wfs_break_runs.svh"
+    `include "wfs_scan_fit.svh"
 
     // TESTS
     // Every test starts from a capture and clear frame of the current image, whose control
@@ -1303,6 +1304,7 @@ module maltonic_wfs_tb;
       "scan_status":  sequences.run_scan_status();
       "scan_request": sequences.run_scan_request();
       "breaks":       sequences.run_breaks();
+      "scan_fit":     sequences.run_scan_fit();
       default:    report_error($sformatf("no test named %s", test_name));
     endcase
     sequences.finish_run();
