@@ -247,13 +247,16 @@ GRADES := $(LEVEL) $(LEVEL)_130
 LEVELS := $(TOP) $(TOP)_compact
 CONFIGS := $(foreach level,$(LEVELS),$(level) $(level)_130)
 
+# Sign-off's jobs may be more than the layout's pinned threads, since its results do not depend on them.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff:
 	rm -rf $(SYNTH_DIR) $(foreach suffix,layout handoff checks,$(BUILD)/$(suffix) $(BUILD)/$(suffix)_compact) $(BUILD)/design_130.json
 	$(MAKE) route $(BUILD)/design_130.json LAYOUT=
 	$(MAKE) route LAYOUT=compact
 	status=0; \
 	for config in $(CONFIGS); do \
-	  signoff run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$$config.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) LAYOUT= || status=1; $(MAKE) -k $(OWN_CHECKS) LAYOUT=compact || status=1;) \
 	exit $$status
@@ -262,7 +265,7 @@ signoff:
 signoff-bist: $(BUILD)/design_130.json
 	status=0; \
 	for config in $(CONFIGS); do \
-	  signoff run signoff/$${config}_bist.toml --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$${config}_bist || status=1; \
+	  signoff run signoff/$${config}_bist.toml --only power,ir -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$${config}_bist || status=1; \
 	done; \
 	exit $$status
 

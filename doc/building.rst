@@ -63,7 +63,9 @@ command                             result
                                     layout), and the own checks on each layout
 ``make pin-record LAYOUT=compact``  the compact layout's pin places found again by query
                                     and written to flow/pin_places_compact.tcl
-``make signoff SIGNOFF_FLAGS=...``  the same, with flags for sign-off (``--record``)
+``make signoff SIGNOFF_FLAGS=...``  the same, with flags for sign-off (``--record``);
+                                    ``SIGNOFF_JOBS=8`` gives sign-off eight jobs while the
+                                    layout keeps its pinned four threads
 ``make signoff-bist``               power and supply drop under BIST at both grades of
                                     both layouts, after ``make signoff``
 ``make picture``                    the layout picture in doc/
