@@ -643,3 +643,68 @@ run 22_release_5_0.
        (3,480,436 um2), tracks at 0.42 um, and 65.8% on the rounded core.
      - sign-off ``goals`` on both compact configurations (die area); the
        floorplan note's derivation
+
+Release 5.1
+-----------
+
+RV-25 and RV-26 are defects of release 5.0's RTL found at the ports. Both
+cases are legal inputs with a specified outcome, and each has a bench run
+that fails on release 5.0's RTL and passes on release 5.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-25
+     - A complete frame followed by a frame start on each of the next 400
+       cycles, or by 200 pairs of a frame start and a short line. Every
+       break raised ``break_waiting`` and then ``band_break``, and the
+       scheduler opened no slot while either was high, so band 15's slots
+       waited for the run to end and its last record left 1,351 cycles
+       after its last pixel, against 1,100.
+     - high
+     - A break stops only the broken band's slots. A window of an earlier,
+       complete band opens while a break waits or is passed on, and the
+       break's update of the pending count, column, band and buffer takes
+       that opening into account (specification, section Scheduler and
+       slot timing).
+     - bench ``breaks``: both break runs after a complete frame, and a
+       frame broken on band 1's first pixel and one on the pixel after band
+       2's last row; the latency limit on every band, all 16 bands judged
+       in each complete frame, FRAMES and ERRORS read back. Band latency
+       964 cycles on release 5.1's RTL.
+   * - RV-26
+     - ``SCAN_CONFIG`` loaded with 1 through the TAP while the peak fit
+       scans a slot's sums. The correlator's sum gate takes ``scan_mode`` as
+       its test enable, so the sums load on every edge, and the assertion
+       ``sums_held`` stopped the simulation although the datapath recovers.
+     - medium
+     - ``sums_held`` is checked only across edges at which ``scan_mode``
+       was low, and guards in functional use what it guarded. The other
+       datapath assertions were read for the same gap and have none.
+     - bench ``scan_fit``: four rises of ``scan_mode`` aimed from the
+       model's slot grid into the peak scan (73 or 76 edges after a slot
+       opens, within 3), each cleared 300 cycles later, then a capture and
+       clear frame after which every record is checked.
+
+These runs leave weaknesses that are listed here and not closed:
+
+- The bench builds only ``OFFSETS`` = 9, as every earlier run. Both runs
+  were also made with ``OFFSETS`` = 5 on a scratch copy of the bench, with
+  the same outcome, and that copy is not kept.
+- ``scan_fit`` aims at a ``sum_valid`` 70 edges after the opening, a
+  figure of the RTL that the specification does not give. Its falls of
+  ``scan_mode`` come 300 cycles into scan mode and do not exercise the
+  edge just after a fall, which the TAP cannot place inside a scan.
+- In ``breaks`` the model still lets a slot of the broken band due within
+  24 cycles of the error pixel open or not, rather than holding it to the
+  first edge after that pixel. Record times are held only to the band
+  latency limit and the overdue limit, not to each slot's opening.
+- The model clears INVALID 164 cycles after slot 255 of the capture frame
+  opened for both ``OFFSETS`` values, 4 cycles late for the cross set. No
+  run places a slot in those 4 cycles.
