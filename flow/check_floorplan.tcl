@@ -26,7 +26,7 @@ set target_utilisation [dict get $targets utilisation]
 lassign [dict get $targets channel] least_channel most_channel
 set least_gap [dict get $targets gap]
 if {$core_utilisation != $target_utilisation} { fail "settings: utilisation $core_utilisation, not $target_utilisation" }
-if {$layout_growth < 1.30 || $layout_growth > 1.35} { fail "settings: growth $layout_growth outside 1.30 to 1.35" }
+if {$layout_growth < 1.35 || $layout_growth > 1.40} { fail "settings: growth $layout_growth outside 1.35 to 1.40" }
 if {$die_aspect != 1.5} { fail "settings: die aspect $die_aspect, not 3:2" }
 if {$macro_halo < 20} { fail "settings: macro halo $macro_halo um under 20" }
 if {$bank_channel < $least_channel || $bank_channel > $most_channel} { fail "settings: bank channel $bank_channel um outside $least_channel to $most_channel" }

@@ -35,7 +35,7 @@ set kept_cells {sg13g2_slgcp_1 sg13g2_mux2_1}
 
 # FLOORPLAN
 set core_utilisation 0.52
-set layout_growth 1.32                ;# scan, clock tree and repair on top of the synthesized area, as measured at the first route
+set layout_growth 1.38                ;# scan, clock tree and repair on top of the synthesized area, as measured on release 4.0's layout in run 23 (1.382)
 set die_aspect 1.5                    ;# width over height, of the die
 set core_rows 421                     ;# release 2.1's core, 2,518.6 x 1,591.4 um, in a die of 2,557.0 x 1,704.8 um
 set core_sites 5247
