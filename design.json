@@ -55,8 +55,7 @@
       "+test=bist_status +seed=9",
       "+test=scan_status +seed=11 +stuck_bank=2",
       "+test=scan_request +seed=12 +stuck_bank=2",
-      "+test=breaks +seed=13",
-      "+test=scan_fit +seed=14"
+      "+test=breaks_scan_fit +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1236,6 +1236,26 @@ module maltonic_wfs_tb;
       recover_aborted_bist(1'b1);
     endtask
 
+    task report_part(string part, int records_before, int whole_before, int errors_before);
+      $display("part %s: %0d records checked, %0d of them in every field, %0d errors", part,
+               records_seen - records_before, records_whole - whole_before, error_count - errors_before);
+    endtask
+
+    // breaks_scan_fit: the band break runs, then the peak scan runs, each with its own summary
+    task run_breaks_scan_fit();
+      int records_before = records_seen;
+      int whole_before = records_whole;
+      int errors_before = error_count;
+      run_breaks();
+      report_part("breaks", records_before, whole_before, errors_before);
+
+      records_before = records_seen;
+      whole_before = records_whole;
+      errors_before = error_count;
+      run_scan_fit();
+      report_part("scan_fit", records_before, whole_before, errors_before);
+    endtask
+
     task finish_run();
       wait_records();
       idle_core(100);
@@ -1303,8 +1323,7 @@ module maltonic_wfs_tb;
       "bist_stuck":  sequences.run_bist_stuck();
       "scan_status":  sequences.run_scan_status();
       "scan_request": sequences.run_scan_request();
-      "breaks":       sequences.run_breaks();
-      "scan_fit":     sequences.run_scan_fit();
+      "breaks_scan_fit": sequences.run_breaks_scan_fit();
       default:    report_error($sformatf("no test named %s", test_name));
     endcase
     sequences.finish_run();
