@@ -23,9 +23,56 @@ task check_bands_judged(int serial, int bands);
   end
 endtask
 
+// BREAKS AIMED AT A SLOT
+// Queues a frame that stops after the second window of band 0 and waits until the model has
+// planned its slot. The rest of the row is then sent so that the start of the next frame,
+// which breaks band 0, is taken the given number of edges before that slot is due. With held
+// set the pixel before the break completes a word, which is still held when the break comes.
+task queue_aimed_break(input int edges_before, input bit held, output longint planned);
+  int     frame = source.queue_workload_frame(1'b1, BAND_ROWS - 1, 16);
+  longint due = -1;
+  int     beats;
+  int     pixels;
+
+  wait_stream_end();
+  while (due < 0) begin
+    @(negedge clk_core);
+    foreach (models[0].pending[i]) begin
+      if (models[0].pending[i].frame == models[0].frame_serial && models[0].pending[i].index == 1) begin
+        due = models[0].pending[i].open_estimate;
+      end
+    end
+  end
+
+  // A beat queued after this falling edge is taken on the second rising edge from here.
+  #1ns;
+  planned = due - edges_before;
+  beats = int'(planned - cycle - 2);
+  pixels = held ? beats - beats % 4 : (beats - 4) / 4 * 4;
+  if (pixels < 4 || pixels > LINE_PIXELS - 16) begin
+    report_error($sformatf("stimulus: %0d beats before the aimed break", beats));
+  end
+  if (held) source.queue_idle(beats - pixels);
+  for (int c = 16; c < 16 + pixels; c++) begin
+    source.queue_pixel(1'b0, 1'b0, source.image[BAND_ROWS - 1][c], frame * 16384 + (BAND_ROWS - 1) * LINE_PIXELS + c);
+  end
+  if (!held) source.queue_idle(beats - pixels);
+endtask
+
+task check_aimed_break(longint planned, int edges_before, bit held);
+  if (models[0].last_break != planned) begin
+    report_error($sformatf("stimulus: break in cycle %0d, planned %0d", models[0].last_break, planned));
+  end
+  $display("break %0d edges before slot 1 of band 0 is due%s", edges_before, held ? ", with a word held" : "");
+endtask
+
 // breaks: a complete frame, then 400 frame starts on consecutive cycles; a complete frame, then
-// 200 frame starts each cut by a short line; breaks on the first pixel after a complete band
+// 200 frame starts each cut by a short line; breaks on the first pixel after a complete band;
+// breaks aimed at a slot of the broken band
 task run_breaks();
+  int     aimed_edges [6] = '{1, 2, 3, 4, 1, 4};
+  bit     aimed_held [6] = '{0, 0, 0, 0, 1, 1};
+  longint planned [6];
   settings_t settings = '{enable: 1'b1, capture: 1'b1, clear: 1'b1, gain: 9'd64, thresh: 12'd90,
                           readvar: 12'd30, smooth: 3'd2};
   int capture_frame;
@@ -58,6 +105,15 @@ task run_breaks();
   bands[serial + 2] = 3;
   bands[serial + 3] = 16;
   settle();
+
+  // A slot due on the edge after the error pixel opens, and later ones are discarded.
+  foreach (aimed_edges[i]) begin
+    queue_aimed_break(aimed_edges[i], aimed_held[i], planned[i]);
+    if (i > 0) check_aimed_break(planned[i - 1], aimed_edges[i - 1], aimed_held[i - 1]);
+  end
+  void'(source.queue_workload_frame());
+  settle();
+  check_aimed_break(planned[5], aimed_edges[5], aimed_held[5]);
 
   foreach (bands[frame]) check_bands_judged(frame, bands[frame]);
 endtask

@@ -17,6 +17,7 @@ package wfs_model_pkg;
   localparam int READY_LATENCY = 7;       // last pixel of a window to its slot opening
   localparam int GRID_AFTER_RELEASE = 1;  // first edge that samples rst_core_n high
   localparam int OPEN_MARGIN = 24;
+  localparam int BREAK_LAST_OPEN = 1;     // error pixel to the last edge that opens a slot of its band
   localparam int RECORD_MARGIN = 400;     // a record is out by this long after its opening
 
   // CLEARING EVENTS
@@ -295,6 +296,7 @@ package wfs_model_pkg;
     bit [7:0]  line_errors = 8'd0;
     bit [7:0]  frame_errors = 8'd0;
     bit [11:0] band_pixels [];
+    longint    last_break = -1;       // edge that took the last error pixel
 
     // BIST_STATUS as the TAP must show it
     bit         status_done = 1'b0;
@@ -350,6 +352,7 @@ package wfs_model_pkg;
       copy.frames = frames;
       copy.line_errors = line_errors;
       copy.frame_errors = frame_errors;
+      copy.last_break = last_break;
       copy.band_pixels = band_pixels;
       copy.last_open = last_open;
       foreach (pending[i]) copy.pending.push_back(pending[i].copy());
@@ -503,7 +506,9 @@ package wfs_model_pkg;
     endfunction
 
     // SLOT CUTS
-    // frame < 0 cuts every pending slot, otherwise only those of one band of one frame.
+    // frame < 0 cuts every pending slot, otherwise only those of one band of one frame. The
+    // scheduler sees a break from the edge after the error pixel, so the cut of a band is
+    // exact, while a BIST hold may start anywhere in the margin.
     function void cut(longint now, int frame, int band);
       model_slot kept [$];
       foreach (pending[i]) begin
@@ -511,6 +516,8 @@ package wfs_model_pkg;
         bit affected = (frame < 0) || (slot.frame == frame && slot.band == band);
         if (!affected) begin
           kept.push_back(slot);
+        end else if (frame >= 0) begin
+          if (slot.open_estimate <= now + BREAK_LAST_OPEN) kept.push_back(slot);
         end else if (slot.open_estimate <= now + OPEN_MARGIN) begin
           slot.optional = 1'b1;
           kept.push_back(slot);
@@ -524,6 +531,7 @@ package wfs_model_pkg;
     function void break_frame(longint now);
       cut(now, frame_serial, ((col == LINE_PIXELS) ? row + 1 : row) / BAND_ROWS);
       in_frame = 1'b0;
+      last_break = now;
     endfunction
 
     // INGEST
