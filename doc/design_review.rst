@@ -648,8 +648,9 @@ Release 5.1
 -----------
 
 RV-25 and RV-26 are defects of release 5.0's RTL found at the ports. Both
-cases are legal inputs with a specified outcome, and each has a bench run
-that fails on release 5.0's RTL and passes on release 5.1's.
+cases are legal inputs with a specified outcome. Sign-off takes twelve bench
+runs at most, so both are covered by one run, ``breaks_scan_fit``, whose two
+parts each fail on release 5.0's RTL and pass on release 5.1's.
 
 .. list-table::
    :header-rows: 1
@@ -673,11 +674,15 @@ that fails on release 5.0's RTL and passes on release 5.1's.
        break's update of the pending count, column, band and buffer takes
        that opening into account (specification, section Scheduler and
        slot timing).
-     - bench ``breaks``: both break runs after a complete frame, and a
-       frame broken on band 1's first pixel and one on the pixel after band
-       2's last row; the latency limit on every band, all 16 bands judged
-       in each complete frame, FRAMES and ERRORS read back. Band latency
-       964 cycles on release 5.1's RTL.
+     - bench ``breaks_scan_fit``, break part: 1,000 frame starts on
+       consecutive cycles and 500 pairs of a frame start and a short line
+       after complete frames, so that band 15's last slot opens while
+       ``band_break`` is high, each followed by a complete frame; six breaks
+       aimed 1 to 4 edges before a slot of the broken band, two of them with
+       a packed word still held; a frame broken on band 1's first pixel and
+       one on the pixel after band 2's last row. The latency limit holds on
+       every band, all 16 bands of each complete frame are judged, and
+       FRAMES and ERRORS are read back. Band latency 965 cycles.
    * - RV-26
      - ``SCAN_CONFIG`` loaded with 1 through the TAP while the peak fit
        scans a slot's sums. The correlator's sum gate takes ``scan_mode`` as
@@ -687,24 +692,35 @@ that fails on release 5.0's RTL and passes on release 5.1's.
      - ``sums_held`` is checked only across edges at which ``scan_mode``
        was low, and guards in functional use what it guarded. The other
        datapath assertions were read for the same gap and have none.
-     - bench ``scan_fit``: four rises of ``scan_mode`` aimed from the
-       model's slot grid into the peak scan (73 or 76 edges after a slot
-       opens, within 3), each cleared 300 cycles later, then a capture and
-       clear frame after which every record is checked.
+     - bench ``breaks_scan_fit``, peak scan part: four rises of
+       ``scan_mode`` aimed from the model's slot grid into the peak scan (73
+       or 76 edges after a slot opens, within 3), each cleared 300 cycles
+       later, then a capture and clear frame after which every record is
+       checked.
 
-These runs leave weaknesses that are listed here and not closed:
+The model now cuts a broken band's slots exactly: a slot due on the edge
+after the one that takes the error pixel opens and must give its record,
+and every later one must not open. This catches two mutants of the new
+scheduler lines that sign-off's draw left alive at first, a
+``break_waiting`` stuck at 0 in the opening condition and a slot buffer
+not advanced when an earlier band's last slot opens in a cycle of
+``band_break``. These weaknesses are listed and not closed:
 
-- The bench builds only ``OFFSETS`` = 9, as every earlier run. Both runs
-  were also made with ``OFFSETS`` = 5 on a scratch copy of the bench, with
+- The bench builds only ``OFFSETS`` = 9, as every earlier run. Both parts
+  were also run with ``OFFSETS`` = 5 on a scratch copy of the bench, with
   the same outcome, and that copy is not kept.
-- ``scan_fit`` aims at a ``sum_valid`` 70 edges after the opening, a
+- The peak scan part aims at a ``sum_valid`` 70 edges after the opening, a
   figure of the RTL that the specification does not give. Its falls of
   ``scan_mode`` come 300 cycles into scan mode and do not exercise the
   edge just after a fall, which the TAP cannot place inside a scan.
-- In ``breaks`` the model still lets a slot of the broken band due within
-  24 cycles of the error pixel open or not, rather than holding it to the
-  first edge after that pixel. Record times are held only to the band
-  latency limit and the overdue limit, not to each slot's opening.
+- Slots that a BIST request may cut are still allowed to open or not
+  within 24 cycles of the request. Record times are held to the band
+  latency and overdue limits, not to each slot's opening.
 - The model clears INVALID 164 cycles after slot 255 of the capture frame
   opened for both ``OFFSETS`` values, 4 cycles late for the cross set. No
   run places a slot in those 4 cycles.
+- A mutant of the band port that never loads the updater's held read word
+  (``phase == 2'd1`` stuck at 0 in ``upd_hold_enable``) survives. The
+  updater takes the word on phase 0 of every slot, where the fresh word is
+  always chosen, so the held word reaches no output outside scan shift,
+  where the test enable opens the gate anyway. No port test can catch it.
