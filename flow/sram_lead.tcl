@@ -62,6 +62,17 @@ proc lead_ungated {inst clock} {
     return 0
 }
 
+# The small buffer that may go in front of a macro's own, placed at its clock pins and driving a net of its own.
+proc lead_delay_buffer {block master index x y site} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_delay_$index]
+    $delay setLocation [expr {$x / $site * $site}] [expr {$y / $site * $site}]
+    $delay setPlacementStatus PLACED
+    set delayed_net [odb::dbNet_create $block sram_clock_delayed_$index]
+    $delayed_net setSigType CLOCK
+    [$delay findITerm X] connect $delayed_net
+    return [list $delay $delayed_net]
+}
+
 proc lead_mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -120,12 +131,7 @@ proc lead_macro_clocks {clock lead limit reach buffer_master delay_master buffer
         }
 
         # A tree buffer that clocks a read gate arrives early enough to overshoot the lead. A small buffer in front of the macro's own then takes back about 0.1 ns.
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] sram_clock_delay_$count]
-        $delay setLocation [expr {$x / $site * $site}] [expr {$y / $site * $site}]
-        $delay setPlacementStatus PLACED
-        set delayed_net [odb::dbNet_create $block sram_clock_delayed_$count]
-        $delayed_net setSigType CLOCK
-        [$delay findITerm X] connect $delayed_net
+        lassign [lead_delay_buffer $block $delay_master $count $x $y $site] delay delayed_net
         incr count
 
         # Candidates are rated by their arrival, the buffer's own delay and a wire allowance of 0.1 ns a millimetre, and tried in that order until one gives a lead near the aim and under the limit.
@@ -179,6 +185,16 @@ proc lead_macro_clocks {clock lead limit reach buffer_master delay_master buffer
         estimate_parasitics -placement
         set arrival [lead_arrival [get_pins $pattern/A_CLK]]
         set actual [expr {$capture_mean - $arrival}]
+
+        # Removing the idle tree buffers lightens the tree above the macro, and its clock can then arrive early enough to pass the bound that the candidates were held to. The small buffer then goes in front after all.
+        if {!$delayed && $actual > $limit - 0.1} {
+            lassign [lead_delay_buffer $block $delay_master [expr {$count - 1}] $x $y $site] delay delayed_net
+            lead_connect $driver $delay $net 1
+            set delayed 1
+            estimate_parasitics -placement
+            set arrival [lead_arrival [get_pins $pattern/A_CLK]]
+            set actual [expr {$capture_mean - $arrival}]
+        }
         set through [expr {$delayed ? "[$delay getName] and [$driver getName]" : [$driver getName]}]
         puts [format "sram lead: %s from %s to %s through %s (%.0f um), clock %.3f ns, read registers %.3f ns, lead %.3f ns" \
             $name $old_name [$net getName] $through $distance $arrival $capture_mean $actual]
