@@ -43,35 +43,35 @@ maltonic_wfs_compact,bench_bist_end_ns,68432
 maltonic_wfs_compact,bench_bist_start_ns,23632
 maltonic_wfs_compact,bench_passthrough_cycles,2
 maltonic_wfs_compact,bench_subaperture_cycles,64
-maltonic_wfs_compact,cell_area_um2,577627
+maltonic_wfs_compact,cell_area_um2,578463
 maltonic_wfs_compact,core_area_um2,3.16729e+06
 maltonic_wfs_compact,die_area_um2,3.48053e+06
 maltonic_wfs_compact,excepted_endpoints,1988
 maltonic_wfs_compact,exceptions,19
-maltonic_wfs_compact,hold_slack_ns,0.033001
+maltonic_wfs_compact,hold_slack_ns,0.042997
 maltonic_wfs_compact,max_delays_ns,118.695
 maltonic_wfs_compact,period_ns,8.695
-maltonic_wfs_compact,power_mw,30.076
-maltonic_wfs_compact,setup_slack_ns,0.820648
+maltonic_wfs_compact,power_mw,30.2329
+maltonic_wfs_compact,setup_slack_ns,1.14877
 maltonic_wfs_compact,synth_cells,24398
 maltonic_wfs_compact,timed_endpoints,55766
-maltonic_wfs_compact,wire_length_um,3.15376e+06
+maltonic_wfs_compact,wire_length_um,3.18769e+06
 maltonic_wfs_compact_130,bench_band_latency_cycles,964
 maltonic_wfs_compact_130,bench_bist_cycles,5356
 maltonic_wfs_compact_130,bench_bist_end_ns,62932
 maltonic_wfs_compact_130,bench_bist_start_ns,23232
 maltonic_wfs_compact_130,bench_passthrough_cycles,2
 maltonic_wfs_compact_130,bench_subaperture_cycles,64
-maltonic_wfs_compact_130,cell_area_um2,577627
+maltonic_wfs_compact_130,cell_area_um2,578463
 maltonic_wfs_compact_130,core_area_um2,3.16729e+06
 maltonic_wfs_compact_130,die_area_um2,3.48053e+06
 maltonic_wfs_compact_130,excepted_endpoints,1988
 maltonic_wfs_compact_130,exceptions,19
-maltonic_wfs_compact_130,hold_slack_ns,0.033001
+maltonic_wfs_compact_130,hold_slack_ns,0.042997
 maltonic_wfs_compact_130,max_delays_ns,117.692
 maltonic_wfs_compact_130,period_ns,7.692
-maltonic_wfs_compact_130,power_mw,33.966
-maltonic_wfs_compact_130,setup_slack_ns,0.125124
+maltonic_wfs_compact_130,power_mw,34.1433
+maltonic_wfs_compact_130,setup_slack_ns,0.148979
 maltonic_wfs_compact_130,synth_cells,24398
 maltonic_wfs_compact_130,timed_endpoints,55766
-maltonic_wfs_compact_130,wire_length_um,3.15376e+06
+maltonic_wfs_compact_130,wire_length_um,3.18769e+06
