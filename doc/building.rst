@@ -29,10 +29,11 @@ and check target works on release 4.0's layout in build/layout/ unless
 build/layout_compact/, with its checks in build/checks_compact/ and its
 views in build/handoff_compact/. ``make signoff`` builds and signs off both.
 
-``make signoff`` for release 4.0 alone took 63 minutes on four threads with
-only ``PATH`` and ``HOME`` set, and the views comparison, abstract
-comparison and ``make signoff-bist`` about nine more. With both layouts
-and four configurations it takes about twice as long.
+``make signoff`` over both layouts and four configurations took 112 minutes
+with the layout on four threads and ``SIGNOFF_JOBS=8``, with only ``PATH``
+and ``HOME`` set; one sign-off run takes about 26 minutes, most of it in
+DRC. The views comparison, abstract comparison and ``make signoff-bist``
+take about 15 more.
 
 ==================================  =======================================================
 command                             result

@@ -44,7 +44,7 @@ and south margins are three times the east and west ones.
 Release 3.0 keeps this outline, so that the 130 MHz grade takes release
 2.1's place on the chip. The floorplan no longer derives the core but takes
 its 421 rows and 5,247 sites from the settings, and prints the utilisation
-that the synthesized area gives with the 1.32 allowance. The floorplan
+that the synthesized area gives with the growth allowance. The floorplan
 check still holds that figure to 52% within one point.
 
 The first outline made the core 3:2 (2,455.2 x 1,636.7 um), which left the
@@ -54,7 +54,11 @@ holds the die to 3:2 within one site of width and refuses the die of
 
 The first floorplan allowed 1.20 for the growth, and its routed layout (run
 03_outline) reached 53.2% with 573,991 um2 of cells, a growth of 1.315, so
-the allowance is 1.32.
+the allowance was 1.32. Clock gating and the corner-read repair raised the
+growth, and run 23_release_5_1 measured 1.382 on release 4.0's layout
+(571,443 um2 of routed cells on 413,371 um2 synthesized) and 1.397 on the
+compact one, so the allowance is 1.38. The floorplan check holds the
+setting to 1.35 to 1.40.
 
 The core must also hold the macro columns. A column of four banks with two
 100 um bank channels and the 120 um mirror gap is 1,085.4 um tall. With a
@@ -196,10 +200,12 @@ so that both its ends lie near its ports on the east edge.
 - The chain order and the latches are written to ``scan_chains.txt`` in the
   layout build folder.
 
-In run 18_release_2_0 the chains hold 4,436 flip-flops (4,350 of the
-function and 86 spares, 80 on ``clk_core`` and 6 on ``pclk``), 554 or 555
-each. The ``pclk`` flip-flops fall into the three southern stripes, so chains
-5, 6 and 7 carry one lockup latch each.
+In run 23_release_5_1 the chains of release 4.0's layout hold 4,480
+flip-flops (4,396 of the function and 84 spares, 80 on ``clk_core`` and 4 on
+``pclk``), 560 each. Those of the compact layout hold 4,468 (the same 4,396
+and 72 spares, 70 on ``clk_core`` and 2 on ``pclk``), 558 or 559 each. In
+both layouts the ``pclk`` flip-flops (163 and 161) fall into the two
+southern stripes, so chains 6 and 7 carry one lockup latch each.
 
 Capture registers
 -----------------
@@ -243,11 +249,11 @@ dff_tck      ``sg13g2_dfrbp_1``   2      a register on ``tck``, TAP groups only
 
 What binds is reach, the largest Manhattan distance from any register of
 the function to the nearest spare of each kind. We hold it to 350 um, the
-specification's target. The worst reach of run 18_release_2_0 is 315.0 um,
-and ``check-spares`` times a wire of that length from a ``sg13g2_nand2_1`` at
-0.384 ns at the slow corner. A fix that takes a gate from the nearest group
-therefore adds well under a nanosecond to a path, which the control paths
-that such fixes touch can spare.
+specification's target. The worst reach of release 4.0's layout in run
+23_release_5_1 is 315.4 um, and ``check-spares`` times a wire of that length
+from a ``sg13g2_nand2_1`` at 0.385 ns at the slow corner. A fix that takes a
+gate from the nearest group therefore adds well under a nanosecond to a
+path, which the control paths that such fixes touch can spare.
 
 A grid of at most 350 um over the core (2,518.6 x 1,591.4 um) has 8 columns
 and 5 lines, 314.8 x 318.3 um apart. A register is at most half a pitch
@@ -255,39 +261,32 @@ from a grid point in each direction, 316.5 um in all. Each point moves to the
 nearest place on a row, so that no group lands in a macro or its halo, and
 a point is kept only if a register lies within 330 um of it. Then, while a
 register is still farther than 330 um from every group, a group goes to the
-farthest one. The 20 um below the target leave room for legalisation. In
-run 18_release_2_0 all 40 grid points are kept and none is added, and the
-farthest register lies 315.3 um from a group at global placement.
+farthest one. The 20 um below the target leave room for legalisation. On
+release 4.0's layout in run 23_release_5_1 all 40 grid points are kept and
+none is added, and the farthest register lies 311.5 um from a group at
+global placement.
 
 The ``pclk`` and ``tck`` registers get groups of their own, with the same
 gates and that clock's flip-flops. The first stands beside the register
 nearest to the domain's mean place, and more follow at the farthest register
-until every register of the domain has one within 330 um. In run
-18_release_2_0 ``pclk`` takes three groups (``apb``, ``apb1`` by the APB
-pins, ``apb2``, farthest register 287.2 um) and ``tck`` three (``tap`` and
-``tap2`` by the BIST status logic in the middle of the core, ``tap1`` by the
-TAP pins, where the falling-edge registers stand, farthest register
-302.4 um).
+until every register of the domain has one within 330 um. On release 4.0's
+layout ``pclk`` takes two groups (``apb`` and ``apb1``, the second by the
+APB pins, farthest register 240.8 um) and ``tck`` three (``tap`` and
+``tap2`` inside the core, ``tap1`` by the TAP pins, where the falling-edge
+registers stand, farthest register 301.4 um).
 
 =======================  =========  ===========  ============
 item                     count      area um2     share
 =======================  =========  ===========  ============
-groups                   46
-spare cells              690        11,503       2.6% of the
-                                                 logic cells
-tie cells of the spares  138        1,002
+groups                   45
+spare cells              675        11,251       2.0% of the
+                                                 cell area
+tie cells of the spares  135        980
 =======================  =========  ===========  ============
 
-These are run 18_release_2_0's counts, 15 cells and three ties a group. The
-share is taken against the 26,680 logic cells of sign-off's size check.
-In release 4.0 (run 21_release_4_0) the grid keeps its 40 groups and
-``pclk`` its three, but ``tck`` takes five (``tap`` to ``tap4``): the TAP's
-123-bit data register now spreads over 1.5 by 1.0 mm of the placement,
-from the TAP pins toward the BIST collars, and no three places of 330 um
-cover it (an exact cover of the registers' own places needs four). The
-block then has 48 groups, 720 spare cells and 144 ties (11,942 and
-1,045 um2), and the farthest register lies 329.9 um from a ``tck`` spare
-flip-flop and 310.6 um from a spare gate.
+These are the counts of release 4.0's layout in run 23_release_5_1, 15 cells
+and three ties a group. The share is taken against the 571,443 um2 of
+standard cells that ``check-util`` counts.
 Spares are counted apart from the function's cells wherever cells are
 counted, and utilisation includes them.
 
@@ -302,24 +301,24 @@ counted, and utilisation includes them.
 - The ``clk_core`` and ``pclk`` spares are scan flip-flops, and the stitcher
   takes them into the chains like any other. A fix that uses one then leaves
   the chains, the scan enable and the test clock as they are, the block stays
-  full scan, and the chain flush tests the spare today. The chains grow by 86
-  flip-flops to 554 or 555.
+  full scan, and the chain flush tests the spare today.
 - The ``tck`` spares stay plain, like the TAP's own flip-flops. ``tck`` is
   held during the scan test, and a register on it that a fix adds must keep
   its state through that test, which a chain would overwrite.
 
 ``check-spares`` measures the reach of every kind on the routed database
-and holds the spares to the rules above. On run 18_release_2_0 it finds no
+and holds the spares to the rules above. In run 23_release_5_1 it finds no
 rule fault and these reaches:
 
-==============  ================
-kind            reach um
-==============  ================
-gates and ties  308.6 to 315.0
-``dff_core``    308.9
-``dff_pclk``    269.8
-``dff_tck``     310.0
-==============  ================
+==============  ======================  ======================
+kind            release 4.0's layout,   compact layout, um
+                um
+==============  ======================  ======================
+gates and ties  304.6 to 315.4          292.5 to 300.4
+``dff_core``    313.1                   300.3
+``dff_pclk``    247.5                   190.6
+``dff_tck``     313.9                   272.6
+==============  ======================  ======================
 
 First metal-only fix
 ~~~~~~~~~~~~~~~~~~~~
@@ -409,14 +408,15 @@ specification's section Release 4.0). The tree builder takes each gate as
 a sink of its clock's tree, at the leaf level, and builds a tree of its own
 below the gate's output, so a gated register's clock passes the tree down
 to the gate, the gate (about 0.2 ns) and one to three levels of buffers
-below it. The builder reports that ``clk_core`` reaches a gate 0.91 ns
-before its last register. Gated subtrees lengthen the tree to 12 levels and
-147 mm of wire, against 10 levels and 113 mm in release 3.0, and after
-routing the registers of ``clk_core`` arrive at 1.460 to 2.061 ns at the
-slow corner by the flow's extraction (release 3.0: 1.358 to 1.875 ns). A buffer below a gate would
-stop whatever it clocks while the gate is closed, so the SRAM lead takes
-only buffers that reach the ``clk_core`` port through buffers alone, and
-the spare-cell groups count no gate cell as a register.
+below it. On release 4.0's layout in run 23_release_5_1 the builder reports
+that ``clk_core`` reaches a gate 1.05 ns before its last register. Gated
+subtrees lengthen the tree to 142 mm of wire in 10 levels, against 113 mm in
+10 levels in release 3.0, and after routing the registers of ``clk_core``
+arrive at 1.485 to 2.019 ns at the slow corner by the flow's extraction
+(release 3.0: 1.358 to 1.875 ns). A buffer below a gate would stop whatever
+it clocks while the gate is closed, so the SRAM lead takes only buffers that
+reach the ``clk_core`` port through buffers alone, and the spare-cell groups
+count no gate cell as a register.
 
 Release 2.0's plan allowed a macro to lead its launch and capture registers
 by at most 0.3 ns, and release 3.0's allows 0.5 ns (section SRAM clock lead
@@ -446,9 +446,11 @@ every macro ahead of its read registers:
   with 0.23 ns for the new buffer and its wire to the pins and 0.1 ns a
   millimetre of wire to the tree buffer, comes nearest 0.35 ns before the
   mean clock arrival of the macro's read-data registers. The tree buffer
-  must lie within 400 um and have room for one more load under the fanout
-  limit of 8. Up to eight candidates are tried on the placement's wires, and
-  the one nearest the aim that keeps the lead under 0.4 ns is kept. Where a
+  must lie within 500 um, because the nearest ungated buffers early enough
+  for template bank 1 lie 433 to 489 um away, and it must have room for one
+  more load under the fanout limit of 8. Up to eight candidates are tried on
+  the placement's wires, and the one nearest the aim that keeps the lead
+  under 0.4 ns is kept. Where a
   candidate overshoots, it is tried again with a ``sg13g2_buf_1``
   (``sram_clock_delay_*``) in front of the macro's buffer, which takes back
   about 0.1 ns.
@@ -458,6 +460,11 @@ every macro ahead of its read registers:
   gate as too early, and found leads of 0.05 ns (bank 5) and 0.09 ns
   (bank 7) (run 21_release_4_0, 21a). The measured 0.23 ns and the small
   buffer in front bring the leads back (21b).
+- Removing the idle tree buffers (next item) lightens the tree above the
+  macro, so the lead is measured again afterwards, and the small buffer goes
+  in front where it has passed 0.4 ns. Without this the compact layout's
+  band buffer 1 kept 0.409 ns at the stage and reached 0.501 ns on
+  sign-off's extraction (run 23_release_5_1).
 - A leaf buffer whose only sinks were the macro's clock pins then drives
   nothing. The old nets of both pins are searched, since ``A_CLK`` and
   ``A_BIST_CLK`` may sit on different leaves. Such a buffer is removed with
@@ -474,40 +481,44 @@ slack was +1.875 ns at 115 MHz (``A_WEN``), so they keep about 0.4 ns at
 130 MHz after the lead, and their hold improves by the same amount.
 ``check-sram-lead`` measures every macro's lead on sign-off's slow-corner
 extraction in func mode, as the mean arrival of its read-data registers
-less the arrival at ``A_CLK``, and fails on a lead over 0.5 ns. In the
-closing run of 21_release_4_0:
+less the arrival at ``A_CLK``, and fails on a lead over 0.5 ns. On release
+4.0's layout in run 23_release_5_1 the lead stage gave the leads below. The
+distance is that from the chosen tree buffer to the macro's clock pins.
 
-================  ============  ==================  ========
-macro             clock pin ns  read registers ns   lead ns
-================  ============  ==================  ========
-band buffer 0     1.590         2.058               0.468
-band buffer 1     1.642         2.040               0.399
-band buffer 2     1.632         2.073               0.441
-noise state       1.674         2.058               0.383
-template bank 0   1.674         2.066               0.391
-template bank 1   1.721         2.084               0.363
-template bank 2   1.759         2.124               0.365
-template bank 3   1.674         1.967               0.293
-template bank 4   1.766         2.099               0.333
-template bank 5   1.723         2.107               0.383
-template bank 6   1.768         2.094               0.326
-template bank 7   1.837         2.084               0.248
-================  ============  ==================  ========
+================  ===========  =========  ============  =============  =======
+macro             distance um  delay      clock pin ns  read           lead ns
+                               cell                     registers ns
+================  ===========  =========  ============  =============  =======
+band buffer 0     54                      1.731         2.063          0.332
+band buffer 1     50                      1.726         2.050          0.323
+band buffer 2     53                      1.661         2.055          0.394
+noise state       193                     1.694         2.066          0.372
+template bank 0   385                     1.797         2.105          0.308
+template bank 1   433          yes        1.721         2.069          0.348
+template bank 2   154                     1.758         2.099          0.341
+template bank 3   466                     1.753         2.068          0.315
+template bank 4   499                     1.717         2.080          0.363
+template bank 5   416          yes        1.704         2.079          0.375
+template bank 6   455          yes        1.673         2.057          0.384
+template bank 7   496                     1.827         2.073          0.245
+================  ===========  =========  ============  =============  =======
 
-The read registers' figure is the mean of their clock arrivals, at the slow
-corner in func, on sign-off's extraction of the routed design; in release
-4.0 they hang below their read gates. The lead spans 0.248 to 0.468 ns,
-under the 0.5 ns limit (release 3.0: 0.208 to 0.434 ns). The template reads
-then keep +0.234 ns at 130 MHz, behind the correlator's products at
-+0.228 ns, by sign-off's slow-corner timing in func.
+The arrivals are the stage's, at the slow corner in func on the placement's
+wires, and the read registers' figure is the mean of their clock arrivals
+below their read gates. The lead spans 0.245 to 0.394 ns, under the 0.5 ns
+limit. On the routed layout ``check-sram-lead`` reads 0.297 to 0.447 ns on
+sign-off's slow-corner extraction, and template bank 7's read, with the
+smallest lead, is the worst path at 130 MHz, +0.218 ns by sign-off's
+slow-corner timing in func.
 
 What else moved against release 2.1 in release 3.0: the macros, their orientations, the
 pins, the power grid and its feed points, the spare groups' places and the
 outline are release 2.1's. Every standard cell is placed anew from the new
 netlist, and the twelve macro clock buffers are new.
 
-Hold repair added 0.98% of the cell area in run 18_release_2_0 (470 repair
-buffers and 54 other delay cells, 5,741 um2), most of it on SRAM inputs.
+Hold repair added 1.12% of the cell area of release 4.0's layout in run
+23_release_5_1 (493 repair buffers and 77 other delay cells, 6,399 um2), and
+1.89% of the compact layout's (751 and 128, 10,908 um2).
 
 Setup and hold are then repaired with the constraints read again on the
 built tree. Every mode is timed at both corners in one session (func, shift
@@ -539,22 +550,22 @@ drivers). Release 4.0 covers the constant nets alone:
   which buffers the constant nets as well.
 - After the timing repairs on the global routes, every size 1 or 2 buffer
   or inverter that drives a constant net over more than 150 um takes size 4
-  (329 drivers in run 21_release_4_0).
+  (317 drivers on release 4.0's layout in run 23_release_5_1).
 - ``5_1_constant_nets.txt`` lists every constant tree with its longest stage
   and the slew at its far sinks, read with the case analysis on
   ``scan_mode`` and ``scan_en`` lifted.
 
-On the release layout the worst far-sink slew of the 1,603 constant trees
-is 0.562 ns, on the test-enable net (79 sinks, 19 stages, longest stage a
-``sg13g2_buf_4`` spanning 1,114 um on the routes), and ``scan_mode``'s 740
-sinks see at most 0.444 ns.
+On release 4.0's layout in run 23_release_5_1 the worst far-sink slew of
+the 1,595 constant trees is 1.196 ns, on the test-enable net (79 sinks, 21
+stages, longest stage a ``sg13g2_inv_4`` spanning 959 um on the routes), and
+``scan_mode``'s 740 sinks see at most 0.417 ns.
 
-Detailed routing is followed by repair on extracted wires with a hold margin
-of 0.08 ns, because the fast corner takes 0.88 of the nominal capacitance
-that this repair sees, about 20 ps of hold. It aims at 0.30 ns of setup,
-because the slow corner takes 1.12 of that capacitance: aimed at 0.15 ns,
-the repair read +0.18 ns on its nominal wires and the final slow-corner
-extraction +0.02 ns (run 21_release_4_0, 21d). Plain fill cells
+Detailed routing is followed by repair on the corners' extraction, read as
+sign-off reads it: setup on a copy of the kit's rules with every capacitance
+12% higher, hold on one with every capacitance 12% lower, and setup once
+more. The copies are written into the build folder. The repair then sees
+the corners' own wires, so its margins need not cover the scaling and are
+0.05 ns of setup and 0.03 ns of hold. Plain fill cells
 (``sg13g2_fill_1`` to ``_8``) follow, since the kit's decap cells break rule
 M1.b. The final stage extracts with the kit's
 nominal rules, scales the capacitance by 1.12 for the slow corner and 0.88 for
@@ -635,33 +646,32 @@ of ``tests/cases/floorplan_die_margins.tcl``, which is not 3:2.
 Results
 -------
 
-Figures of the routed layout of run 21_release_4_0 (commit 55d7046),
-OFFSETS = 9, at 130 MHz. Timing is sign-off's, in the worst of func, mbist,
-shift and capture. Skew is check-skew's, on sign-off's extraction, macro
-clock pins aside.
+Figures of release 4.0's routed layout in run 23_release_5_1, OFFSETS = 9,
+at 130 MHz. Timing is sign-off's, in the worst of func, mbist, shift and
+capture. Skew is check-skew's, on sign-off's extraction, macro clock pins
+aside.
 
 =============================  ==============  =====================
 item                           target          routed
 =============================  ==============  =====================
-utilisation                    52%             52.00%
+utilisation                    52%             51.85%
 die aspect, long side E-W      3:2             1.4999
-setup WNS, slow corner         0 ns or better  +0.228 ns
+setup WNS, slow corner         0 ns or better  +0.218 ns
 setup TNS                      0 ns            0 ns
-hold WNS, fast corner          0 ns or better  +0.072 ns
-hold buffers                   under 8%        0.97% of the cell area
-skew within a clock            0.6 ns          0.376 ns (``clk_core``,
+hold WNS, fast corner          0 ns or better  +0.044 ns
+hold buffers                   under 8%        1.12% of the cell area
+skew within a clock            0.6 ns          0.244 ns (``clk_core``,
                                                ``test_clk``)
-chain lengths                  within 8        560 to 561
-lockup latches                 one a change    3
-global route overflow          0 short edges   4 edges over adjusted
+chain lengths                  within 8        560
+lockup latches                 one a change    2
+global route overflow          0 short edges   10 edges over adjusted
 router violations              0               0
 antenna violations             0               0
 =============================  ==============  =====================
 
-The worst setup paths are the correlator's products, followed by the
-template reads of bank 7 (+0.234 ns). Release 2.0's layout (run
-18_release_2_0) met 8.695 ns with +0.622 ns and release 3.0's met
-7.692 ns with +0.173 ns.
+The worst setup paths are the template reads of bank 7. Release 2.0's
+layout (run 18_release_2_0) met 8.695 ns with +0.622 ns, release 3.0's
+met 7.692 ns with +0.173 ns and release 4.0's with +0.228 ns.
 
 The design is flat, with no hardened partition, so the timing that sign-off
 reports on the routed layout is already the flat timing of the block. No
@@ -673,17 +683,18 @@ Open points
 - The feed points in the sign-off configuration follow the outline, and are
   printed again by ``make power-sources`` after every change of it.
 - The router's global view still has a few gcell edges over its adjusted
-  capacity (4 in run 21_release_4_0), each with free tracks, and detailed
-  routing clears them.
+  capacity (10 on release 4.0's layout and 27 on the compact one in run
+  23_release_5_1), each with free tracks, and detailed routing clears them.
 
 Compact layout
 --------------
 
 Release 5.0 lays release 4.0's netlist out a second time in a die 20%
 smaller, for a front end that gives each slice less room. The macros, the
-edges and order of the pins, the grid plan, the tree plan and the spare and
-scan rules are release 4.0's. ``LAYOUT=compact`` selects it, and
-``flow/settings_compact.tcl`` holds the settings that its outline moves.
+edges and order of the pins, the grid plan, the tree plan, the spare and
+scan rules and the routed repair are release 4.0's. ``LAYOUT=compact``
+selects it, and ``flow/settings_compact.tcl`` holds the settings that its
+outline moves.
 
 Outline
 ~~~~~~~
@@ -702,8 +713,8 @@ gives 4,680 sites (2,246.4 um). The die is 2,284.8 x 1,523.3 um
 release 4.0's routed cells (577,685 um2) fill 65.8% of the 3,167,289 um2
 core, so the compact layout's utilisation target is 0.658, held within one
 point by the floorplan check. The 52% of the requirements stays release
-4.0's target. The synthesized cells with the 1.32 allowance plan 0.650, and
-the routed layout measures 65.96%.
+4.0's target. In run 23_release_5_1 the synthesized cells with the 1.38
+allowance plan 0.656, and the routed layout measures 65.83%.
 
 Height stack
 ~~~~~~~~~~~~
@@ -792,21 +803,13 @@ the macros, the ring, and TopMetal1 bars along the north and south edges
 with five taps a rail, three north and two south at the same shares of the
 die's width. The integration notes give the tap centres.
 
-The clock trees, the gates, the SRAM clock lead stage and the spare grid
-are built by release 4.0's scripts. The SRAM leads measure 0.189 to
-0.413 ns on the flow's extraction, the clock skew of ``clk_core`` 0.229 ns,
-and the spare grid takes 40 groups (600 spares, 120 ties), every register
-within 307.6 um of a spare of each kind. The chains are stitched in the
-compact placement's order, 558 to 559 flip-flops, with lockup latches on
-chains 6 and 7 only.
-
-Routed repair
-~~~~~~~~~~~~~
-
-Release 4.0's routed repair aims at 0.30 ns of setup on the nominal
-extraction, to cover the 12% more capacitance that sign-off puts on the
-slow corner. The compact layout's repair reads the corners as sign-off
-does: setup on a copy of the kit's rules with every capacitance 12% higher,
-hold on one with every capacitance 12% lower, and setup once more, with
-margins of 0.05 ns and 0.03 ns. The copies are written into the build
-folder.
+The clock trees, the gates, the SRAM clock lead stage and the spare grid are
+built by release 4.0's scripts. In run 23_release_5_1 the lead stage gives
+the macros leads of 0.124 to 0.374 ns (template bank 6 to the noise state
+macro, with the small buffer in front of band buffer 1), and on the routed
+layout ``check-sram-lead`` reads 0.203 to 0.449 ns and ``check-skew`` 0.305
+ns on ``clk_core``, both on sign-off's slow-corner extraction. The spares
+take 40 groups, 35 on the grid, one for ``pclk`` and four for ``tck`` (600
+spares, 120 ties), every register within 300.4 um of a spare of each kind.
+The chains are stitched in the compact placement's order, 558 or 559 flip-
+flops, with lockup latches on chains 6 and 7.

@@ -5,14 +5,52 @@ Maltonic-WFS is handed to chip assembly as one flat hard block, a routed
 2,557.0 x 1,704.8 um rectangle (3:2, long side east-west) with signals on
 Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1. The chip joins
 it from TopMetal2 only, by five taps per rail, and abuts it to its neighbours
-by the pin edges below. This note describes release 4.0 and its compact layout (release 5.0). Release 4.0 is a full-layer
-revision of release 3.0 with clock gates for power, signed off at two speed
-grades, 115 MHz and 130 MHz, on one layout with release 3.0's outline and
-pins. Figures that name run 21_release_4_0 are release 4.0's (``make
-signoff`` on commit 55d7046 in an empty build folder, followed by the views
-comparison, the BIST power and IR runs and the abstract comparison).
-Figures that name run 20_release_3_0 are release 3.0's, and hold for
-release 4.0 where the text says so.
+by the pin edges below. This note describes release 5.1, laid out in release
+4.0's outline and in the compact outline of release 5.0. Release 4.0 is a
+full-layer revision of release 3.0 with clock gates for power, signed off at
+two speed grades, 115 MHz and 130 MHz, on one layout with release 3.0's
+outline and pins. Figures that name run 21_release_4_0 are release 4.0's
+(``make signoff`` on commit 55d7046 in an empty build folder, followed by the
+views comparison, the BIST power and IR runs and the abstract comparison).
+Figures that name run 20_release_3_0 are release 3.0's, and hold for release
+4.0 where the text says so. Figures that name run 23_release_5_1 are those of
+both layouts built again from synthesis of release 5.1's netlist.
+
+Release 5.1
+-----------
+
+Release 5.1 mends the scheduler and one check of the RTL and lays the
+mended netlist out again in both outlines. Ports, registers, cycle counts,
+test procedures, constraints, outlines, pins, supply taps and the IDCODE
+(``0x5574_6001``) are release 5.0's.
+
+=======  ===================  ===================  ==============  ==============
+grade    power, release       power, compact       drop, release   drop, compact
+         4.0's outline        outline              4.0's outline   outline
+         (estimate)           (estimate)
+=======  ===================  ===================  ==============  ==============
+115 MHz  30.2 mW (30.5)       30.2 mW (30.3)       0.210%          0.182%
+130 MHz  34.1 mW (34.4)       34.1 mW (34.2)       0.237%          0.206%
+=======  ===================  ===================  ==============  ==============
+
+Release 5.0's figures are in parentheses, and the drop is that of the
+worst rail at peak, from the whole sign-off runs of run 23_release_5_1.
+Under BIST (``make signoff-bist``) the block takes 113.0 mW at 130 MHz on
+either outline, with a drop of 0.353% on both. To swap release 5.1 in
+for release 5.0 on either outline, chip assembly must:
+
+- take release 5.1's GDS, netlist, SPEF and Liberty views of that outline
+  in place of release 5.0's, since every cell is placed and routed anew.
+  The abstract's outline and pins are release 5.0's (``make lef-compare``
+  against release 5.0's abstract: equal but the antenna figures of 382 and
+  387 pins), so floorplan and routing at the top
+  stay valid, but a chip-level antenna check must read release 5.1's
+  abstract;
+- take the new ``scan_chains.txt`` into the test program: the chains keep
+  their scan ports and lengths within 8 flip-flops (560 on release 4.0's
+  outline, 558 or 559 on the compact one), but the flip-flops on each
+  chain follow the new placement, and release 4.0's outline now has
+  lockup latches on chains 6 and 7 only.
 
 Compact layout (release 5.0)
 ----------------------------
@@ -424,27 +462,27 @@ core clock, so the block's share of the chip's 2% depends on the grade:
 grade    power, peak        drop VDD, VSS   block's share at      chip grid's
          (estimate)                         1.25 x peak power     share of the 2%
 =======  =================  ==============  ====================  ===============
-115 MHz  30.5 mW            0.231%, 0.196%  0.29%                 1.71%
-130 MHz  34.4 mW            0.260%, 0.222%  0.33%                 1.67%
+115 MHz  30.2 mW            0.210%, 0.203%  0.26%                 1.74%
+130 MHz  34.1 mW            0.237%, 0.229%  0.30%                 1.70%
 =======  =================  ==============  ====================  ===============
 
-The drops are sign-off's ``ir`` check in run 21_release_4_0, with the supply
-fed at the taps above. ``ir_drop.txt`` and ``ir_drop_130.txt`` in the
-hand-off hold each grade's figures. Release 3.0 dropped 0.260% at 42.5 mW
-and 0.293% at 47.9 mW, shares of 0.32% and 0.37%.
+The drops are sign-off's ``ir`` check on release 4.0's outline in run
+23_release_5_1, with the supply fed at the taps above. ``ir_drop.txt`` and
+``ir_drop_130.txt`` in the hand-off hold each grade's figures. Release 4.0
+dropped 0.260% at 34.4 mW, and release 3.0 0.293% at 47.9 mW, at 130 MHz.
 
 The chip grid's share is what is left of the 2% on the worse rail. A chip
-built for release 3.0 takes release 4.0 at either grade as it is, since
-release 4.0's share is smaller at both. Both power figures are estimates at the typical
+built for release 3.0 or later takes release 5.1 at either grade as it is,
+since its share is smaller at both. Both power figures are estimates at the typical
 corner. During a BIST run (``make signoff-bist``, the window of the TAP run
 in which all twelve macros are tested) the figures were as below, against
-release 3.0's 111.5 and 125.7 mW:
+release 4.0's 100.5 and 113.3 mW:
 
 =======  ==========  ==============
 grade    power       drop VDD, VSS
 =======  ==========  ==============
-115 MHz  100.5 mW    0.308%, 0.271%
-130 MHz  113.3 mW    0.347%, 0.305%
+115 MHz  100.2 mW    0.313%, 0.279%
+130 MHz  113.0 mW    0.353%, 0.315%
 =======  ==========  ==============
 
 The GDS holds no metal fill, and the kit's density rules were not run on the
@@ -568,7 +606,7 @@ The test views hold ``scan_mode`` at 1, and ``scan_en`` at 1 in shift and
 at 0 in capture, as the constraints do. Each arc starts at the clock pin of
 the tree that clocks its register. That is ``pclk`` for the APB registers
 and the first registers of the chains that start on the ``pclk`` tree
-(chains 5 to 7), and ``clk_core`` for the rest, so the top must bring its
+(chains 6 and 7), and ``clk_core`` for the rest, so the top must bring its
 test clock to both pins.
 
 The view writer relates every arc of a clock to the clock's first port.
@@ -672,8 +710,9 @@ falling-edge registers put them near half of its 50 ns period.
 
 In shift and capture the figures count from the clock pins of the same
 trees as in func, and every port keeps its func figures within 1 ps, with
-three exceptions. The resets are timed, ``scan_in[5]`` to ``scan_in[7]`` get
-setup and hold against the ``pclk`` tree, and ``scan_en`` has no figure.
+three exceptions. The resets are timed, the scan inputs of the chains that
+start on the ``pclk`` tree get setup and hold against that tree, and
+``scan_en`` has no figure.
 The shift figures of the scan, reset and APB ports are below, and capture
 is within 1 ps of shift in every figure.
 
@@ -706,12 +745,13 @@ Arcs that the views leave out
   hold it at 1 in shift and at 0 in capture by case analysis, so the block,
   its sign-off and its views all leave its change between the two modes
   untimed. The top must allow for that change on its own.
-- ``scan_in[5]`` to ``scan_in[7]`` start chains in the ``pclk`` tree, so
+- ``scan_in[6]`` and ``scan_in[7]`` start chains in the ``pclk`` tree, so
   in func their paths cross from ``clk_core`` to ``pclk`` and are bound by
   a maximum delay that ignores clock latency. The func view folds the
-  ``pclk`` insertion delay into its setup arcs, and in run 18_release_2_0
-  the setup of these three ports comes out 1.65 to 1.67 ns (slow), 1.02 to
-  1.03 ns (typical) and 0.68 to 0.69 ns (fast) short of the flat figure.
+  ``pclk`` insertion delay into its setup arcs, and in run 18_release_2_0,
+  where ``scan_in[5]`` started on that tree as well, the setup of these
+  ports came out 1.65 to 1.67 ns (slow), 1.02 to 1.03 ns (typical) and 0.68
+  to 0.69 ns (fast) short of the flat figure.
   The ports are idle in func, and these arcs must not be used to time
   them. They are shown by ``make views-compare`` and not held to the
   tolerance. The shift and capture views time them against ``test_clk``
@@ -724,7 +764,7 @@ Arcs that the views leave out
   directly, and their arcs are compared as above.
 - The writer drops exceptions with ``-through`` or ``-to``. In func these
   are the clock crossings, and the only port paths that they bound are the
-  three scan inputs above. In shift and capture they are the crossings
+  scan inputs above. In shift and capture they are the crossings
   between ``tck`` and ``test_clk``, which bound no port path.
 - ``paddr[1:0]`` and ``pwdata[31:12]`` have no arc in any view and no timed
   path in the block, since nothing in the block reads them.
@@ -787,24 +827,26 @@ with ``scan_en`` shared. The protocol is:
   state that scan mode leaves, and then run one frame with CTRL.CAPTURE and
   CTRL.CLEAR set.
 
-The chains in run 18_release_2_0 are these. They hold 4,436 flip-flops,
-among them the 86 spare flip-flops on ``clk_core`` and ``pclk``.
+The chains in run 23_release_5_1 are these. They hold 4,480 flip-flops in
+release 4.0's layout and 4,468 in the compact layout, among them 84 and 72
+spare flip-flops on ``clk_core`` and ``pclk``.
 
-=======  ============  ============  =================================
-chain    flip-flops    lockup        clock trees
-=======  ============  ============  =================================
-0        554           0             clk_core
-1        555           0             clk_core
-2        554           0             clk_core
-3        555           0             clk_core
-4        554           0             clk_core
-5        555           1             pclk, then clk_core
-6        554           1             pclk, then clk_core
-7        555           1             pclk, then clk_core
-=======  ============  ============  =================================
+=======  ============  ============  ======  =========================
+chain    flip-flops,   flip-flops,   lockup  clock trees
+         release 4.0   compact
+=======  ============  ============  ======  =========================
+0        560           558           0       clk_core
+1        560           559           0       clk_core
+2        560           558           0       clk_core
+3        560           559           0       clk_core
+4        560           558           0       clk_core
+5        560           559           0       clk_core
+6        560           558           1       pclk, then clk_core
+7        560           559           1       pclk, then clk_core
+=======  ============  ============  ======  =========================
 
 The lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from the
-``pclk`` tree to the ``clk_core`` tree, in chains 5 to 7.
+``pclk`` tree to the ``clk_core`` tree, in chains 6 and 7 of both layouts.
 ``scan_chains.txt`` gives the order of every chain. The TAP's own flip-flops
 and the spare flip-flops on ``tck`` are not in the chains. Check scan shifts
 a pattern through every chain on the final netlist. No ATPG patterns come with the block.

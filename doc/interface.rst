@@ -7,7 +7,10 @@ shows exactly release 3.0's ports, registers and cycle timing, at either
 grade, and differs only in its IDCODE version. Its clock gates change no
 port, register or cycle. Release 5.0 adds a compact layout of the same
 RTL, so everything in this note holds for both layouts, the IDCODE
-included. The function behind
+included. Release 5.1 mends the scheduler, so that a run of band breaks no
+longer holds the records of a complete band (specification, section
+Scheduler and slot timing), and changes nothing else at the ports. The
+IDCODE stays at version 5. The function behind
 it is in the specification, whose formulas this document refers to by
 section.
 

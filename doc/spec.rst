@@ -512,40 +512,36 @@ The plan estimated about 31,000 standard cells. With ``OFFSETS`` at its
 largest value of 9, the block needs fewer logic cells than that, and the
 routed layout holds more cells in all, because scan, the clock trees, port
 buffers and repair add buffers and tie cells. We keep the function as
-specified and neither pad nor cut it to meet the estimate. Release 4.0's
-synthesized netlist holds 24,888 cells, of which sign-off's size check counts
-23,881 as logic cells, buffers and ties aside. The routed layout of run
-21_release_4_0, counted by the utilisation check, holds these cells, the
+specified and neither pad nor cut it to meet the estimate. Release 5.1's
+synthesized netlist holds 24,398 cells, of which sign-off's size check counts
+23,516 as logic cells, buffers and ties aside. Release 4.0's layout of run
+23_release_5_1, counted by the utilisation check, holds these cells, the
 spares apart from the function's:
 
 ===============  ======  ==========
 class            cells   area um2
 ===============  ======  ==========
-flip-flops        4,541     286,309
-latches               3          87
+flip-flops        4,541     286,318
+latches               2          58
 clock gates          81       2,498
-logic gates      16,804     168,307
-buffers and      10,541      74,908
+logic gates      16,667     165,517
+buffers and       9,924      71,306
 inverters
-clock buffers     1,002      18,741
-delay cells         212       3,268
-tie cells         1,457      10,574
+clock buffers     1,011      18,683
+delay cells         278       4,260
+tie cells         1,456      10,567
 antenna diodes        1           5
-function         34,642     564,698
-spare cells         720      11,942
-spare ties          144       1,045
-all              35,506     577,685
+function         33,961     559,213
+spare cells         675      11,251
+spare ties          135         980
+all              34,771     571,443
 ===============  ======  ==========
 
 Of the 4,541 flip-flops, 4,396 are scan flip-flops in the chains, and the
-TAP's 145 stay plain. The 96 spare flip-flops are counted with the spare
-cells, and 86 of them (80 on ``clk_core``, 6 on ``pclk``) are in the chains
-as well. With the
-twelve macros' 1,506,549 um2 the standard cells cover 52.00% of the core.
-Release 3.0 held 38,225 cells in 600,438 um2 (52.57%), with 37,397 in the
-function: release 4.0's gates replaced about 2,100 recirculating
-multiplexers, and the constant-net bound replaced release 3.0's upsizing
-of 773 drivers.
+TAP's 145 stay plain. The 90 spare flip-flops are counted with the spare
+cells, and 84 of them (80 on ``clk_core``, 4 on ``pclk``) are in the chains
+as well. With the twelve macros' 1,506,549 um2 the standard cells cover
+51.85% of the core.
 
 Release 1.1
 -----------
@@ -1189,3 +1185,18 @@ The power goals are release 4.0's figures plus 2%, as ``[[goal]]`` on
 ``power_mw`` in ``signoff/maltonic_wfs_compact.toml`` and
 ``signoff/maltonic_wfs_compact_130.toml``. Every other target is release
 4.0's, and the README gives each layout's results.
+
+Release 5.1
+-----------
+
+Release 5.1 mends two defects of release 5.0's RTL on both layouts
+(design review, RV-25 and RV-26). A band break now stops only the broken
+band's slots (section Scheduler and slot timing), so a run of breaks no
+longer holds the slots of a complete band, and the peak fit's check
+``sums_held`` no longer fires when ``scan_mode`` rises during a peak scan.
+Every cycle figure at full rate is release 5.0's (64 cycles a
+subaperture, band latency 964 cycles, pass-through 2 cycles, BIST 5,325
+cycles at 115 MHz), and so are the ports, registers and IDCODE
+(``0x5574_6001``, since the TAP is unchanged). The mended netlist is
+laid out again in both outlines, with release 5.0's targets and limits.
+The README gives each layout's results, from run 23_release_5_1.
