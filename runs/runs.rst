@@ -58,6 +58,15 @@ placed                   placement       +0.478 *    0        -0.620 *    --    
 22c (100, 56 um)         floorplan       --          --       --          --        --     --            --
 22a (130)                sign-off        +0.153 s    0 s      +0.063 s    37        0      582,528       66.0%
 22a (115)                sign-off        +1.156 s    0 s      +0.063 s    37        0      582,528       66.0%
+23a (4.0's; 130)         GDS             -0.107      -0.351   +0.060      --        0      574,180       --
+23a (compact; 130)       GDS             +0.046      0        +0.040      --        0      --            --
+23b (4.0's; 130)         GDS             -0.044      -0.165   +0.032      --        0      --            --
+23c (4.0's; 130)         sign-off        +0.218 s    0 s      +0.044 s    10        0      571,443       51.8%
+23c (4.0's; 115)         sign-off        +1.221 s    0 s      +0.044 s    10        0      571,443       51.8%
+23c (compact; 130)       sign-off        +0.125 s    0 s      +0.033 s    27        0      577,627       65.8%
+23c (compact; 115)       sign-off        +0.821 s    0 s      +0.033 s    27        0      577,627       65.8%
+23d (compact; 130)       sign-off        +0.149 s    0 s      +0.043 s    42        0      578,463       65.8%
+23d (compact; 115)       sign-off        +1.149 s    0 s      +0.043 s    42        0      578,463       65.8%
 =======================  ==============  ==========  =======  ==========  ========  =====  ============  ======
 
-\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. Runs 21a to 21d are layouts of release 4.0 at 130 MHz; run 21_release_4_0 (21e) is signed off at both grades on one layout. Runs 22a to 22c are compact layouts of release 4.0's netlist (bank channel and mirror gap in brackets), judged at 130 MHz; 22a's sign-off rows are whole runs, each ending in SIGNOFF PASS with --record, and ``make signoff`` from a clean clone of commit 06ab522 gave the same figures for 22a and for release 4.0's layout at both grades (run 22_release_5_0). --: not kept for that run.
+\* ideal clocks and placement wires. s: sign-off's figures. +: the ECO's own route (incremental in run 16, in a scratch design in run 19) stored no congestion marker of its own. Runs 20a to 20e and 20i are layouts of release 3.0 at 130 MHz (20i passed sign-off at both grades, and its hand-off failed the read-back); run 20_release_3_0 (20j) is signed off at both grades on one layout. Runs 21a to 21d are layouts of release 4.0 at 130 MHz; run 21_release_4_0 (21e) is signed off at both grades on one layout. Runs 22a to 22c are compact layouts of release 4.0's netlist (bank channel and mirror gap in brackets), judged at 130 MHz; 22a's sign-off rows are whole runs, each ending in SIGNOFF PASS with --record, and ``make signoff`` from a clean clone of commit 06ab522 gave the same figures for 22a and for release 4.0's layout at both grades (run 22_release_5_0). --: not kept for that run. Runs 23a to 23d are layouts of release 5.1's netlist at 130 MHz: 23a with release 5.0's settings, 23b with both layouts' routed repair on the corners' extraction, 23c with the SRAM lead reach at 500 um (``make signoff`` from a clean clone of af1b1d5, whose compact layout missed the SRAM lead limit by 1 ps), and 23d with the lead measured again after the idle buffers go (compact layout only; release 4.0's layout is 23c byte for byte).
