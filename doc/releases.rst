@@ -6,6 +6,53 @@ change only what a later release needs. This note keeps each release's
 status, targets and open items as they stood when it was signed off, and
 says how to build an older release from its commit.
 
+Release 5.1
+-----------
+
+Release 5.1 is signed off on commit 4cbb6c4 under all four configurations.
+It mends two defects of release 5.0's RTL (design review, RV-25 and RV-26)
+and lays the mended netlist out again in both outlines, with release 5.0's
+targets and limits. The IDCODE stays ``0x5574_6001``, and every cycle
+figure at full rate is release 5.0's. Three flow settings changed with the
+new layouts (run 23_release_5_1): both layouts repair their routed timing
+on the corners' extraction, the SRAM lead stage reaches 500 um and measures
+each lead again after the idle tree buffers go, and the floorplan's growth
+allowance is 1.38.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` from a clean
+checkout of commit af1b1d5, with an empty build folder and only ``PATH``
+and an empty ``HOME``, built both layouts from one netlist and ended in
+SIGNOFF PASS under the four configurations (29 passed each) after 112
+minutes. Every own check passed on release 4.0's layout and refused its
+bad case, and so did every one on the compact layout but the SRAM lead
+check (band buffer 1 at 0.501 ns against 0.5 ns), so ``make signoff``
+ended with status 2. Commit 099ff48 mends the lead stage and leaves
+release 4.0's layout byte for byte. From a clean checkout of it the
+compact layout passed sign-off under its two configurations with
+``--record`` (29 passed each) and every own check, each refusing its bad
+case. Commit 4cbb6c4 holds the record of both runs. Views compared with
+the flat blocks within 8 and 30 ps, both abstracts compared equal to
+release 5.0's but for antenna figures, and the BIST power and IR runs
+passed on both layouts at both grades. Release runs of sign-off
+(``--release``) on commit 4cbb6c4 passed under all four configurations
+(30 passed each, record 21 of 21). The figures are in the README and in
+run 23_release_5_1.
+
+Open items and known weaknesses, besides those of release 5.0 that the
+RTL change does not touch:
+
+- Mutants: 27 of 30 overall and 19 of 20 in control logic. The survivors
+  overall are release 4.0's three. The control survivor holds the band
+  port's phase term for the updater's held read word at 0. The updater
+  takes its word on phase 0 of every slot, where the fresh word is always
+  chosen, so the held word reaches no output outside scan shift.
+- No single ``make signoff`` over both layouts ran at commit 099ff48
+  (README, Open items).
+- The IDCODE does not tell release 5.1 from releases 4.0 and 5.0.
+- The bench builds ``OFFSETS`` = 9 only, and the scan part of
+  ``breaks_scan_fit`` aims at a ``sum_valid`` cycle that the specification
+  does not give (design review, Release 5.1).
+
 Release 5.0
 -----------
 
@@ -251,6 +298,10 @@ Earlier releases
 Earlier releases are built from their own commits with the commands of
 their time.
 
+- Release 5.0: ``git checkout 7a35775``, then ``make signoff``, and
+  ``make views`` and ``make views LAYOUT=compact`` for the views. Its
+  abstracts in build/handoff/ and build/handoff_compact/ are the
+  references of release 5.1's ``make lef-compare``.
 - Release 4.0: ``git checkout 5d5189f``, then ``make signoff``, or ``make
   route`` and ``make views``. Its abstract in build/handoff/ is the
   reference of ``make lef-compare`` for release 4.0's layout at later
@@ -283,5 +334,5 @@ Make gives ``PDK_ROOT`` no default at the commits of releases 1.0 and 1.1,
 so it must be set in the environment there (the kit is installed in
 /opt/pdk). Every check then runs from the checkout except sign-off's lock
 check, which compares the checkout with the locked files beside the working
-folder. Those hold release 5.0's files now, so the lock check passes on an
+folder. Those hold release 5.1's files now, so the lock check passes on an
 older release only with that release's locked files in place.
