@@ -193,6 +193,11 @@ one at a time, passed with the recorded figures, record 21 of 21 each:
    SIGNOFF PASS maltonic_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS maltonic_wfs_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+CI passed 19 of 19 from a clean clone of commit 44f7844 with an empty
+``HOME`` and no other environment (330 s), with the bench of twelve runs,
+both layouts through placement and the floorplan rules at the 1.38
+allowance.
+
 Before and after
 ----------------
 
